@@ -1,0 +1,520 @@
+Laterite-MDC interface
+======================
+
+This is what the rest of the memory controller sees of the metadata cache: its
+ports, the transfers on them, its registers, and the outcome wherever requests
+meet on one address or resource. The testbench is written from this document
+and the design specification (``doc/spec.rst``). Byte ``i`` of a 64-byte line
+is bits ``8i+7:8i`` of the line, beat 0 carries bytes 0 to 31 and beat 1 bytes
+32 to 63, and word ``k`` of a line is bytes ``8k`` to ``8k+7``.
+
+Ports
+-----
+
+Every port name starts with its interface's prefix. All ports are synchronous
+to the clock in the table and are registered right beside the pin, with no
+logic between the pin and its register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - block clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - channel reset, active low, asserted asynchronously
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 100 MHz, asynchronous to ``clk``
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - async
+     - register port reset, active low
+   * - ``req_valid``
+     - in
+     - 1
+     - clk
+     - request beat offered
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - request beat taken in this cycle if ``req_valid`` is high
+   * - ``req_write``
+     - in
+     - 1
+     - clk
+     - 1 for both beats of a write, 0 for a read
+   * - ``req_last``
+     - in
+     - 1
+     - clk
+     - last beat of the request (always 1 for a read)
+   * - ``req_addr``
+     - in
+     - 36
+     - clk
+     - byte address, first beat only; bits 5:0 are ignored
+   * - ``req_id``
+     - in
+     - 6
+     - clk
+     - request ID, first beat only
+   * - ``req_data``
+     - in
+     - 256
+     - clk
+     - write data, bytes 0-31 on the first beat and 32-63 on the second
+   * - ``rsp_valid``
+     - out
+     - 1
+     - clk
+     - response beat
+   * - ``rsp_last``
+     - out
+     - 1
+     - clk
+     - second beat of a response
+   * - ``rsp_id``
+     - out
+     - 6
+     - clk
+     - ID of the read being answered
+   * - ``rsp_data``
+     - out
+     - 256
+     - clk
+     - corrected read data
+   * - ``rsp_status``
+     - out
+     - 2
+     - clk
+     - status of the words in this beat (see below)
+   * - ``sch_cmd_valid``
+     - out
+     - 1
+     - clk
+     - DRAM command offered
+   * - ``sch_cmd_ready``
+     - in
+     - 1
+     - clk
+     - scheduler takes the command
+   * - ``sch_cmd_write``
+     - out
+     - 1
+     - clk
+     - 1 for a write
+   * - ``sch_cmd_addr``
+     - out
+     - 36
+     - clk
+     - line address, bits 5:0 zero
+   * - ``sch_cmd_id``
+     - out
+     - 7
+     - clk
+     - ``{0, req_id}`` for data, ``{1, tag}`` for the block's own metadata traffic
+   * - ``sch_wr_valid``
+     - out
+     - 1
+     - clk
+     - write data beat offered
+   * - ``sch_wr_ready``
+     - in
+     - 1
+     - clk
+     - scheduler takes the beat
+   * - ``sch_wr_last``
+     - out
+     - 1
+     - clk
+     - second beat of a write
+   * - ``sch_wr_data``
+     - out
+     - 256
+     - clk
+     - write data beat
+   * - ``sch_wr_mask``
+     - out
+     - 32
+     - clk
+     - byte enables of the beat, 1 writes the byte
+   * - ``sch_wr_drained``
+     - in
+     - 1
+     - clk
+     - every write beat that the scheduler has taken has reached DRAM
+   * - ``phy_rd_valid``
+     - in
+     - 1
+     - clk
+     - read return beat
+   * - ``phy_rd_last``
+     - in
+     - 1
+     - clk
+     - second beat of a return
+   * - ``phy_rd_id``
+     - in
+     - 7
+     - clk
+     - ID of the command being answered
+   * - ``phy_rd_data``
+     - in
+     - 256
+     - clk
+     - raw DRAM data
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - register access request (four-phase)
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - register access done
+   * - ``reg_write``
+     - in
+     - 1
+     - cfg_clk
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 6
+     - cfg_clk
+     - register word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - read data, valid while ``reg_ack`` is high
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable
+   * - ``scan_mode``
+     - in
+     - 1
+     - both
+     - test mode, 0 in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - chain outputs, tied low in the RTL and driven by the stitched chains
+
+``scan_en`` and ``scan_mode`` must be 0 in functional operation.
+
+Request channel
+---------------
+
+A beat is taken at a rising edge of ``clk`` where ``req_valid`` and
+``req_ready`` are both high. The requester must hold a beat's fields until it
+is taken. A read is one beat with ``req_write`` 0 and ``req_last`` 1. A write
+is two beats with ``req_write`` 1, the first with ``req_last`` 0 and the
+address and ID, the second with ``req_last`` 1. ``req_ready`` can be low
+between the two beats of a write. The data of a read beat and the address and
+ID of a second write beat are ignored.
+
+Writes are posted and get no response. A read gets one response of two beats.
+Its ID must not be reused by another read until the second beat of its
+response has been seen. Writes may reuse any ID.
+
+The 36-bit address space has a metadata region at its top, where
+``req_addr[35:33]`` is ``3'b111``. A write to the region is dropped and a read
+of it is sent to DRAM but answered with zero data and status ``2'b11``. Both
+are counted in ``ADDR_ERR``.
+
+At most one request is taken every two cycles. Under hits the block takes one
+64-byte request every two cycles without a gap (32 GB/s), as long as no fill or
+flush needs the pipeline, the check-word table has a free entry, and the
+scheduler takes commands and write beats when offered.
+
+Response channel
+----------------
+
+There is no ``rsp_ready``, so the requester must have room for every read it
+issues. A response is two beats on consecutive cycles, ``rsp_last`` on the
+second, both with the read's ID. Responses to different reads can come in any
+order and never interleave. ``rsp_status`` describes the four words of its
+beat:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Meaning
+   * - ``2'b00``
+     - no error found
+   * - ``2'b01``
+     - a single-bit error was found in at least one word (and corrected while ``CTRL.correct`` is 1)
+   * - ``2'b10``
+     - uncorrectable: a double-bit error in a word, or the line's check word was lost (an uncorrectable check line or a parity error in a dirty cached line)
+   * - ``2'b11``
+     - address in the metadata region, data is zero
+
+With ``CTRL.correct`` at 0 the data passes as DRAM returned it and the status
+still reports what was found.
+
+DRAM scheduler channel
+----------------------
+
+A command is taken where ``sch_cmd_valid`` and ``sch_cmd_ready`` are high, and
+a write beat where ``sch_wr_valid`` and ``sch_wr_ready`` are high. Every write
+command has exactly two write beats, ``sch_wr_last`` on the second. Write beats
+come in the order of their commands, and the first beat of a write is never
+offered before its command has been taken. The block holds both beats of a
+write before it offers the command, so a write never waits for its data.
+
+Data commands carry ``{1'b0, req_id}`` as ID and the request's line address.
+The block's own metadata reads and writes carry ``{1'b1, tag}`` and an address
+in the metadata region. A full-line write has all mask bits set. A root-word
+write is a line write whose mask selects the eight bytes of one word.
+
+Data commands to one data line are offered in the order their requests were
+taken. The scheduler must keep commands to one line address in the order it
+takes them (see ``doc/integration.rst``).
+
+``sch_wr_drained`` must be 1 only when every write beat the scheduler has taken
+is in DRAM. It must be 0 in the cycle after the scheduler takes a beat, unless
+that write is already in DRAM. It is read only at the end of a flush.
+
+PHY read return
+---------------
+
+Every read command is answered by two beats on consecutive cycles, with the
+command's ID and ``phy_rd_last`` on the second. Returns of different commands
+can come in any order and never interleave. ``phy_rd_valid`` cannot be
+stalled. A return whose ID is not outstanding (after a clk reset, say) is
+dropped.
+
+The check-word table holds 48 outstanding data reads. Full read rate is kept
+while the round trip, from the cycle a read command is taken to the cycle its
+first beat returns, is at most 80 cycles. Longer round trips still work, at a
+lower rate.
+
+Register port
+-------------
+
+The register port runs on ``cfg_clk`` with a four-phase handshake. The
+requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises
+``reg_req`` and holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid
+while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
+lowers ``reg_ack``. A new access may start once ``reg_ack`` is low. An access
+takes about four ``cfg_clk`` cycles and a few ``clk`` cycles.
+
+The registers live in the ``clk`` domain. Unmapped addresses read 0 and ignore
+writes. Counters are 16 bits, saturate at ``0xFFFF``, and are cleared by any
+write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addr
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``0x4D444301``
+     - block identifier and revision
+   * - 0x01
+     - ``CTRL``
+     - RW
+     - ``0x0000000F``
+     - [0] ``correct``: correct single-bit errors; [1] ``parity``: check cached-line parity; [2] ``scrub``: background scrub; [3] ``gate``: clock gating
+   * - 0x02
+     - ``COMMAND``
+     - WO
+     - 0
+     - [0] writing 1 starts a flush (ignored while one runs); reads 0
+   * - 0x03
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``flush_busy``; [1] ``flush_done``, set when a flush ends and cleared when the next starts; [2] ``quiet``, the read quiet period after a clk reset
+   * - 0x04
+     - ``SCRUB_INTERVAL``
+     - RW
+     - 1024
+     - [15:0] cycles between scrub reads; values below 16 act as 16
+   * - 0x05
+     - ``SCRUB_PTR``
+     - RW
+     - 0
+     - [8:0] next row to scrub: 0-255 are L1 rows (set x 4 + way), 256-383 are L2 rows (256 + set x 2 + way); a write of 384 or more stores 0
+   * - 0x06
+     - ``INJECT``
+     - RW
+     - 0
+     - [31] ``arm``, cleared by the block when the flip is applied; [30:28] target; [8:0] bit
+   * - 0x10
+     - ``DATA_CE``
+     - RW1C
+     - 0
+     - single-bit errors in returned data (one count per word)
+   * - 0x11
+     - ``DATA_UE``
+     - RW1C
+     - 0
+     - uncorrectable words in returned data
+   * - 0x12
+     - ``CL_CE``
+     - RW1C
+     - 0
+     - single-bit errors corrected in check lines at fill (one count per word)
+   * - 0x13
+     - ``CL_UE``
+     - RW1C
+     - 0
+     - uncorrectable check-line words at fill
+   * - 0x14
+     - ``PL_CE``
+     - RW1C
+     - 0
+     - single-bit errors corrected in parent lines at fill, root word errors included
+   * - 0x15
+     - ``PL_UE``
+     - RW1C
+     - 0
+     - uncorrectable parent-line words at fill
+   * - 0x16
+     - ``PARITY``
+     - RW1C
+     - 0
+     - parity mismatches found in cached L1 or L2 rows, by a request, a victim read or the scrub
+   * - 0x17
+     - ``MERGE``
+     - RW1C
+     - 0
+     - merges whose regenerated parity disagreed with the prediction
+   * - 0x18
+     - ``TAG``
+     - RW1C
+     - 0
+     - tag parity errors on valid ways
+   * - 0x19
+     - ``LOST``
+     - RW1C
+     - 0
+     - dirty check or parent lines whose content was lost (parity or tag error in a dirty line)
+   * - 0x1A
+     - ``ADDR_ERR``
+     - RW1C
+     - 0
+     - requests to the metadata region
+
+RW1C here means that any write clears the counter. The injection targets are 0
+L1 data (bit 0-511 of the line), 1 L1 parity (bit 0-63), 2 L1 tag (bit 0-27), 3
+L2 data (bit 0-511 of the parent line), 4 L2 parity (bit 0-63) and 5 L2 tag (bit
+0-27). The flip is applied to the next write of that array that writes the
+macro holding the bit, so a fill, a write hit, a parent update or a tag write
+can carry it. Other target values are never applied.
+
+Outcomes where requests meet
+----------------------------
+
+Requests take effect in the order they are taken, whatever hits, misses or
+waits. The table gives what a requester sees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - read after write, same data line
+     - the read returns the write's data, with status ``2'b00``
+   * - write after read, same data line
+     - the read returns the data from before the write; the write is not sent to DRAM until the read's command is
+   * - two writes, same data line
+     - DRAM and later reads hold the second write's data
+   * - requests to other data lines of one check line (one L1 line)
+     - each returns its own line; the order of their responses is free
+   * - requests to one set, other check lines
+     - no effect on data; requests may stall while the set's four ways are reserved by fills or evictions
+   * - requests under one parent line
+     - no effect on data
+   * - check-word table full (48 reads outstanding)
+     - ``req_ready`` stays low until a response's second beat leaves, then the next request is taken
+   * - tracker full, five requests waiting for one check line, or writeback buffer full
+     - ``req_ready`` stays low until room frees; requests are taken in order
+   * - a read and a fill or eviction in the same set at the same time
+     - the read sees the line either before or after the fill, never a mix; its data is the same either way
+   * - register write to ``CTRL`` during traffic
+     - takes effect within 8 ``clk`` cycles after ``reg_ack`` rises; which request first sees it inside that window is free
+   * - counter read during traffic
+     - returns a value between the count when ``reg_req`` rose and when ``reg_ack`` rose
+   * - counter clear and an error in the same cycle
+     - the order is free: the counter reads 0 or 1 afterwards
+   * - flush during traffic
+     - requests stop being taken while the flush runs; reads taken before it still get their responses
+   * - ``INJECT`` armed twice before a write applies it
+     - the second setting replaces the first
+   * - request offered in the first cycle after a clk reset ends
+     - not taken: ``req_ready`` stays low for the 128-cycle quiet period after the reset ends, then the request is taken
+   * - register access in the first cycle after a cfg reset ends
+     - completes normally
+   * - register access in the first cycle after a clk reset ends
+     - completes normally, after the clk logic leaves reset
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously inside the block.
+
+While ``rst_n`` is low and for 128 ``clk`` cycles after it rises, ``req_ready``
+is low, and ``rsp_valid``, ``sch_cmd_valid`` and ``sch_wr_valid`` are low from
+the first ``clk`` edge of the reset. A clk reset empties both caches, the
+tracker, the check-word table and the write buffers, and sets every ``clk``
+register (including ``CTRL``, ``SCRUB_*``, ``INJECT`` and the counters) to its
+reset value. Reads that were outstanding get no response, and their returns
+are dropped. Dirty check and parent lines are lost, so the metadata region no
+longer matches the data unless a flush completed before the reset. A register
+access in flight waits, with ``reg_ack`` low, and is carried out once the clk
+logic leaves reset.
+
+While ``cfg_rst_n`` is low, ``reg_ack`` is low and ``reg_rdata`` is 0. A cfg
+reset alone changes no register in the ``clk`` domain and nothing in the
+request, response, scheduler or PHY traffic. An access in flight when the cfg
+reset is asserted is abandoned: a write may or may not have taken effect, and
+a read's data is lost. The first access after the cfg reset completes
+normally.
+
+Flush
+-----
+
+Writing 1 to ``COMMAND[0]`` starts a flush. While it runs, ``STATUS.flush_busy``
+is 1 and no request is taken. The block writes back every dirty L1 line, which
+updates its parent word in L2, then every dirty L2 line with its root word,
+then waits until ``sch_wr_drained`` is 1 in a cycle after its last write beat
+was taken. It then clears ``flush_busy`` and sets ``flush_done``. The lines
+stay cached and clean. A clk reset after ``flush_done`` loses nothing.

@@ -1,0 +1,623 @@
+Laterite-MDC design specification
+=================================
+
+Laterite-MDC caches the ECC metadata of one LPDDR5X channel. Every 64-byte
+data line in DRAM is protected by an 8-byte check word, eight (72,64) SEC-DED
+codes, one for each 64-bit word. Eight check words make a 64-byte check line
+(L1), eight L1 check words make a 64-byte parent line (L2), and eight parent
+check words make a root line. Check and parent lines are cached on chip with
+per-byte even parity, so a read that hits needs no extra DRAM access and a
+cached line that goes bad is dropped and refetched from DRAM, where its parent
+corrects it. Root lines are not cached.
+
+The block is one flat level, ``mdc``, in ASAP7 at 1.0 GHz, with about 50,000
+standard cells and 20 SRAM macros. Ports, registers and the outcome of
+colliding requests are in ``doc/interface.rst``. This document covers how the
+block works inside, its floorplan and its clocking.
+
+Address map
+-----------
+
+For a data byte address ``A``, the fields are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - data line
+     - ``A[35:6]``
+     - unit of a request
+   * - check word within its check line
+     - ``A[8:6]``
+     - word of the L1 line
+   * - L1 set
+     - ``A[14:9]``
+     - 64 sets, 4 ways
+   * - L1 tag
+     - ``A[35:15]``
+     - 21 bits
+   * - parent word within its parent line
+     - ``A[11:9]``
+     - word of the L2 line
+   * - L2 set
+     - ``A[17:12]``
+     - 64 sets, 2 ways
+   * - L2 tag
+     - ``A[35:18]``
+     - 18 bits
+   * - root word within its root line
+     - ``A[14:12]``
+     -
+
+Data lives where ``A[35:33]`` is not ``3'b111``. The top eighth of the space is
+the metadata region, laid out by a fixed map so that every command east carries
+a plain line address:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Index
+     - DRAM address of the line
+   * - check line
+     - ``L = A[35:9]``
+     - ``36'hE_0000_0000 + 64 * L``
+   * - parent line
+     - ``P = A[35:12]``
+     - ``36'hF_C000_0000 + 64 * P``
+   * - root line
+     - ``R = A[35:15]``
+     - ``36'hF_F800_0000 + 64 * R``
+
+Because data addresses stop below ``36'hE_0000_0000``, the three tables fit
+the region with no overlap (check lines end below ``36'hF_C000_0000``, parent
+lines below ``36'hF_F800_0000``, root lines below ``36'hF_FF00_0000``).
+
+DRAM that is all zero is consistent at every level, because the zero word
+encodes to a zero check byte. Software initialises memory that way, or by
+writing through the block.
+
+Codes
+-----
+
+The SEC-DED code is a Hsiao (72,64) code. Data bit ``i`` of a 64-bit word has
+the 8-bit column ``h[i]``: ``h[0]`` to ``h[55]`` are the 56 byte values of
+weight 3 in ascending order, and ``h[56]`` to ``h[63]`` are the eight smallest
+byte values of weight 5 in ascending order. Check bit ``j`` is the XOR of the
+data bits ``i`` whose column has bit ``j`` set. The syndrome is the stored
+check byte XOR the recomputed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Syndrome
+     - Outcome
+   * - zero
+     - no error
+   * - equal to ``h[i]``
+     - single error in data bit ``i``, corrected by flipping it
+   * - weight 1
+     - single error in the check byte, data is good
+   * - anything else
+     - uncorrectable
+
+Every column has odd weight, so the parity of a check byte equals the parity
+of its 64 data bits. The front end uses this to predict the parity of a new
+check word from the parity of the write data, independently of the encoders.
+
+Byte ``k`` of a check word protects word ``k`` of its data line. Word ``j`` of
+a check line is the check word of data line ``8L + j``, word ``j`` of a parent
+line is the check word (SEC-DED of the eight 64-bit words) of check line
+``8P + j``, and word ``j`` of a root line is the check word of parent line
+``8R + j``.
+
+Cached lines carry even parity per byte: parity bit ``i`` is the XOR of the
+eight bits of byte ``i``, so a byte and its parity bit together have even
+weight.
+
+Memories
+--------
+
+All macros are single-ported, have no write mask, and give read data in the
+cycle after the read. Each sits behind a wrapper in ``rtl/lib``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Macro
+     - Instances
+     - Row
+     - Contents
+   * - L1 data
+     - fakeram_256x128
+     - ``u_l1.u_data0`` to ``u_data3``
+     - ``set * 4 + way``
+     - macro ``k``: bytes ``16k`` to ``16k+15`` of the check line (words ``2k``, ``2k+1``)
+   * - L1 parity
+     - fakeram_256x64
+     - ``u_l1.u_parity``
+     - ``set * 4 + way``
+     - parity bit of each of the 64 bytes
+   * - L1 tags
+     - fakeram7_64x28
+     - ``u_l1.u_tag0`` to ``u_tag3``
+     - set
+     - ``[20:0]`` tag, ``[21]`` even parity of the tag, ``[27:22]`` zero
+   * - L2 data
+     - fakeram7_128x64
+     - ``u_l2.u_data0`` to ``u_data7``
+     - ``set * 2 + way``
+     - macro ``k``: parent word ``k``
+   * - L2 parity
+     - fakeram7_128x64
+     - ``u_l2.u_parity``
+     - ``set * 2 + way``
+     - parity bit of each of the 64 bytes
+   * - L2 tags
+     - fakeram7_64x28
+     - ``u_l2.u_tag0``, ``u_tag1``
+     - set
+     - ``[17:0]`` tag, ``[18]`` even parity of the tag, ``[27:19]`` zero
+
+Each wrapper instance holds the macro as ``u_ram``. The kit's simulation models
+of the two larger macros OR a write into the old row, and the fakeram7 macros
+have no model, so the project has its own model of each type in ``macros/``, in
+which a write replaces the row. Like the kit's, they drive X on the read port
+in a cycle after one with ``ce_in`` low.
+
+Valid and dirty bits and the replacement state are flip-flops: tree PLRU (3
+bits a set) for L1 and one LRU bit a set for L2. A hit never writes a tag
+macro, and tag macros are written only by fills.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_fe``
+     - ``mdc_fe``
+     - request and response registers, request queue, write-data encoders and write buffer, check-word table (48 entries), read-return correction
+   * - ``u_l1``
+     - ``mdc_l1``
+     - head arbiter, tag stage, data array with read-modify-write merge and parity prediction, valid/dirty/PLRU
+   * - ``u_l2``
+     - ``mdc_l2``
+     - L2 lookup, parent-word read, parent-word update with parity read-modify-write
+   * - ``u_codec``
+     - ``mdc_codec``
+     - fill verification (eight decoders), re-encoding of victims (eight encoders), line registers
+   * - ``u_trk``
+     - ``mdc_trk``
+     - miss and eviction tracker (``TRK_DEPTH`` entries), writeback buffer of two lines, ordering rules, flush
+   * - ``u_east``
+     - ``mdc_east``
+     - command arbiter, write-data channel, read-return routing, scheduler and PHY pin registers
+   * - ``u_reg``
+     - ``mdc_reg``
+     - register port, handshake crossing, registers and counters, error injection control
+   * - ``u_scrub``
+     - ``mdc_scrub``
+     - background parity scrub of L1 and L2 rows
+   * - ``u_clk``
+     - ``mdc_clk``
+     - root clock gates, reset synchronizers and reset pipeline
+
+``TRK_DEPTH`` is a parameter of ``mdc`` (6 to 12). It sets how many check-line
+misses overlap and does not change hit throughput.
+
+Request path
+------------
+
+The front end registers every request beat beside the pins. A read moves into
+the request queue at once. A write waits for its second beat, then its check
+word is computed by eight encoders, its predicted parity from the parity of
+each data word, and its 64 bytes are held in one of four write-buffer slots
+until the east unit takes its command. A read first reserves a check-word table
+entry, and is held in the queue while none is free. Writes to the metadata
+region are dropped here and counted. The queue offers one operation at a time
+to the L1 head.
+
+``req_ready`` is high when the pin registers and queue can take a beat, and
+drops for one cycle after a read is taken, so requests are taken at most one
+every two cycles. It is low during reset, the quiet period after a clk reset,
+and a flush.
+
+Pipeline
+--------
+
+Every operation on the L1 arrays enters one pipeline at its head and passes the
+tag stage: requests, fills with their victim read, evictions for a flush, and
+scrub reads. Counting from the cycle in which a read is taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Action
+   * - 0
+     - pins
+     - request taken and registered
+   * - 1
+     - head
+     - operation chosen, set index presented to the four tag macros
+   * - 2
+     - tag
+     - tags read, ways compared, tag parity checked, set-busy, reservations and pending writebacks checked, victim selected, PLRU and dirty bits updated, result registered
+   * - 3
+     - data read
+     - row presented to the word's data macro and to the parity macro (all five for a fill, victim read or scrub)
+   * - 4
+     - data write
+     - word and parity selected, parity regenerated and compared, check word written to the check-word table; a write hit or fill writes its macros
+   * - 5
+     - east
+     - check word ready; the read's command is queued east if the compare passed
+
+Operations enter the head at least two cycles apart, so each owns the data
+read slot of its cycle 3 and the write slot of its cycle 4, and the next
+operation's read follows the previous write with no bypass. A fill writes its
+tag macro in its cycle 4, so the head stays empty in that cycle. A read hit's
+check word is in the table in cycle 4, within the five cycles of the
+requirements.
+
+The head takes, in this order: a tracker operation (fill, or eviction for a
+flush), a replayed operation, a scrub read that has waited 4,096 cycles, the
+front end's request, then any other scrub read. Fills therefore never starve
+behind a stream of hits.
+
+The tag stage replays an operation (sends it back to the head, where it goes
+before newer requests) when its set matches a fill, eviction or scrub read in
+cycles 3 or 4, when it misses and can neither allocate nor attach, and when its
+check line has a writeback or parent update pending. A hit behind a hit in the
+same set is not replayed, because a hit changes no tag or valid bit and its
+dirty and PLRU bits are flip-flops updated in the tag stage. An operation that
+drops its line in cycle 4 (a parity error, or a scrub drop) replays the
+younger operation in the tag stage if it is in the same set. At most one
+operation is younger than the one in cycle 4, because of the two-cycle
+cadence, and a replayed operation always re-enters ahead of the front end's
+next request, so requests keep their order of acceptance.
+
+A write hit reads its word's data macro and the parity macro in cycle 3 and
+writes both in cycle 4. The merge keeps the other word of the 128-bit row and
+the other 56 parity bits. The stored parity of the new word is the prediction
+from the front end, and the parity regenerated from the merged 128 bits is
+compared with the merged parity bits. A mismatch is counted in ``MERGE``; the
+stored row is still the merged one. A write hit sets the line's dirty bit.
+
+Misses and fills
+----------------
+
+A request whose check line misses allocates a tracker entry, or attaches to
+the entry that already holds its check line. An entry keeps up to four waiting
+requests in order of acceptance. A write that would attach behind a waiting
+read of the same data line is replayed until that read's command has gone
+east. At allocation the victim way is chosen and reserved: an invalid way if
+there is one, otherwise the PLRU way, and never a reserved way. When all four
+ways of the set are reserved the request is replayed.
+
+A tracker entry then:
+
+#. issues the check-line read east (``sch_cmd_id = {1, tag}``),
+#. looks up the parent word in L2; on an L2 miss it reads the parent line and
+   its root line, verifies the parent line against the root word (correcting
+   single errors), and installs it in L2,
+#. verifies the returned check line against the parent word with the codec's
+   eight decoders, correcting single errors,
+#. applies the waiting requests in order of acceptance: each write merges its
+   check word into the line image, and each read takes the check word as the
+   line stands at that point, which goes to the check-word table, after which
+   the read's command is queued east,
+#. enters the head as a fill. In the tag stage the victim's dirty bit is read
+   afresh; a dirty victim's row is read in cycle 3 into the writeback buffer
+   (the fill replays while the buffer is full). In cycle 4 the fill writes all
+   five data macros, the victim way's tag macro, and sets valid, dirty (if a
+   write was applied) and the PLRU.
+
+A data write command goes east in pipeline order at cycle 5 whether it hit or
+missed, since its data is already held. Only reads wait for a check word.
+
+A check line whose verification finds an uncorrectable word is not installed.
+Its waiting reads are queued east with status ``2'b10`` in their table entry,
+its waiting writes lose their check word (their data still goes to DRAM), and
+``CL_UE`` counts the words. An uncorrectable parent line likewise is not
+installed, and the child fill that needed it is treated as uncorrectable.
+
+Evictions and writebacks
+------------------------
+
+A dirty L1 victim is read into the writeback buffer (two lines) with its
+parity, which is checked. The codec re-encodes its 512 bits into the parent
+word, the line is written to DRAM as a check line, and the parent word is
+written into L2 (a write of its word macro and a read-modify-write of the
+parity macro). When the parent line is not in L2 it is fetched and verified
+first. A dirty L2 victim is written to DRAM with its root word, a masked
+8-byte write into the root line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Hazard it prevents
+     - How it is held
+   * - no parent is evicted while a child update is pending
+     - a re-encoded word is lost
+     - L2 victim select skips lines with a pending parent update
+   * - no data read goes east before its check word is on chip
+     - data returns with nothing to check it against
+     - reads are queued east only after the table write
+   * - a check line is not refetched while its writeback or parent update is pending
+     - the fill is verified against a stale parent
+     - each miss compares its check-line address with the writeback buffer and stalls on a match, and a set with an eviction or parent update in flight stalls
+   * - requests to one check line complete in order of acceptance
+     - a read sees a write's old check word
+     - waiting requests are applied in order; replays keep order
+
+The address compare is kept apart from the set stall so that it survives the
+victim-lock change, which narrows the set stall to the locked ways.
+
+Errors
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Found by
+     - Outcome
+   * - DRAM data word, one bit
+     - return decoders
+     - corrected (when ``CTRL.correct``), status ``2'b01``, ``DATA_CE``
+   * - DRAM data word, two bits
+     - return decoders
+     - status ``2'b10``, ``DATA_UE``
+   * - check line in DRAM, one bit a word
+     - fill verification
+     - corrected, ``CL_CE``
+   * - check line in DRAM, two bits in a word
+     - fill verification
+     - not installed, waiting reads get ``2'b10``, ``CL_UE``
+   * - parent line or its root word, one bit
+     - parent verification
+     - corrected, ``PL_CE``
+   * - parent line or root word, two bits
+     - parent verification
+     - not installed, child treated as uncorrectable, ``PL_UE``
+   * - parity of a clean cached line
+     - read hit, victim read or scrub
+     - line dropped (valid cleared), the read replays and refetches it, ``PARITY``
+   * - parity of a dirty cached line
+     - read hit, victim read or scrub
+     - reads of it get ``2'b10``; ``PARITY`` and ``LOST``; the line stays
+   * - merge prediction
+     - write hit or fill merge
+     - ``MERGE``
+   * - tag parity on a valid way
+     - tag stage
+     - the way is treated as a miss and invalidated; ``TAG``, and ``LOST`` if it was dirty
+
+Parity checking can be turned off with ``CTRL.parity``, and nothing is then
+dropped or counted for parity.
+
+Error injection (``INJECT``) flips one bit of the next array write that
+writes the macro holding the chosen bit, so every detection path above can be
+driven from the ports. DRAM errors are driven by the testbench's DRAM model.
+
+Scrub
+-----
+
+While ``CTRL.scrub`` is 1, the scrub unit reads one row every
+``SCRUB_INTERVAL`` cycles (1,024 after reset), in the order of ``SCRUB_PTR``:
+the 256 L1 rows, then the 128 L2 rows. An invalid row is skipped, with no
+array access. An L1 row is read through the pipeline like any operation (all
+five data macros and the parity macro); an L2 row through the L2 lookup port.
+A parity error drops a clean line and is counted; a dirty one is counted as
+lost and kept. The scrub opens its clock gate only for its reads, so at idle it
+costs one row per interval.
+
+Check-word table
+----------------
+
+The table holds the check word, status and ``req_id`` of every outstanding
+data read, from the read's entry into the queue until the second beat of its
+response leaves. An entry lives about the round trip plus ten cycles. At one
+read every two cycles, 48 entries sustain full rate for a round trip of up to
+86 cycles; the interface promises 80. A return whose ID has no valid entry is
+dropped.
+
+The return path registers the PHY beat, corrects its four words with four
+decoders using bytes 0-3 or 4-7 of the check word, and registers the result on
+``rsp_``. A beat leaves two cycles after it arrives.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``shift``
+     - port ``clk``
+   * - ``cfg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - port ``cfg_clk``
+
+The clk tree starts at a bank of root clock gates near the core centre, one a
+group. Each group's enable is a register at its source that is 1 in every
+cycle at whose end a register of its group may change, including the cycles of
+reset. The enables are only OR-ed beside the gate bank, with the inverse of
+``CTRL.gate``, so they cross the block in one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Enable
+   * - request
+     - request queue and write buffer, L1 pipeline, valid/dirty/PLRU, L1 macros
+     - registered request valid, or any operation waiting for or in the pipeline
+   * - return
+     - check-word table and return path (past the PHY pin registers)
+     - a return beat in the pin registers, or a table write pending
+   * - tracker
+     - tracker, codec, L2 and its macros
+     - any tracker entry, writeback, L2 operation or metadata return busy
+   * - east
+     - east command and write-data queues
+     - any command or beat queued or offered
+   * - scrub
+     - scrub row logic
+     - a scrub read due
+   * - free
+     - pin registers, handshakes, enables, counters of the scrub interval, reset pipeline, registers
+     - never gated
+
+Each domain has a reset synchronizer (asynchronous assertion, synchronous
+release) whose output is pipelined to the units as a synchronous reset,
+because ASAP7's scan flip-flops have no asynchronous reset. The clk reset
+lasts four cycles past the release of ``rst_n``. The quiet period of 128
+cycles then holds ``req_ready`` low, longer than any read's round trip that the
+scheduler may still answer, and returns with IDs that are not outstanding are
+dropped. Register accesses cross from ``cfg_clk`` to ``clk`` by a four-phase
+request and acknowledge, each through a two-flop synchronizer, with the
+address and data held stable by the protocol while the request is up.
+
+Modes and scan
+--------------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and both clocks run at 100 MHz. Clock gates take
+``scan_en`` on their test enable.
+
+There are 16 scan chains. Chains 0 to 14 hold the clk flip-flops, balanced
+within 5%, and chain 15 the cfg_clk flip-flops. Flip-flops are swapped to scan
+flip-flops after the floorplan and stitched by location after a first global
+placement. No chain ends on a synchronizer's first stage.
+
+Unit connections
+----------------
+
+Signals between units (all on ``clk``; ``fe`` is the front end, ``core`` means
+``u_l1`` and ``u_trk`` together):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Meaning
+   * - ``op_valid``, ``op_write``, ``op_meta``, ``op_line[29:0]``, ``op_id[5:0]``, ``op_slot[5:0]``, ``op_cw[63:0]``, ``op_cw_parity[7:0]``
+     - fe
+     - l1
+     - operation offered to the head; ``op_slot`` is the table entry of a read or the write-buffer slot of a write; ``op_meta`` marks a read of the metadata region
+   * - ``op_take``
+     - l1
+     - fe
+     - the head took the operation
+   * - ``cwt_wr_valid``, ``cwt_wr_slot[5:0]``, ``cwt_wr_cw[63:0]``, ``cwt_wr_status[1:0]``
+     - l1
+     - fe
+     - table write from the pipeline (cycle 4)
+   * - ``cwt_fill_valid``, ``cwt_fill_slot[5:0]``, ``cwt_fill_cw[63:0]``, ``cwt_fill_status[1:0]``
+     - trk
+     - fe
+     - table write for a waiting read
+   * - ``dcmd_valid``, ``dcmd_write``, ``dcmd_line[29:0]``, ``dcmd_id[5:0]``, ``dcmd_slot[1:0]``
+     - core
+     - east
+     - data command; writes name their write-buffer slot
+   * - ``dcmd_ready``
+     - east
+     - core, fe
+     - east took the data command (and, for a write, copied its data, which frees the slot)
+   * - ``wbuf_line[511:0]``
+     - fe
+     - east
+     - data of the write-buffer slot named by ``dcmd_slot``
+   * - ``mcmd_valid``, ``mcmd_write``, ``mcmd_line[29:0]``, ``mcmd_tag[5:0]``, ``mcmd_mask[63:0]``, ``mcmd_data[511:0]``
+     - trk
+     - east
+     - metadata command; write data is copied when taken
+   * - ``mcmd_ready``
+     - east
+     - trk
+     - east took the metadata command
+   * - ``dret_valid``, ``dret_last``, ``dret_id[5:0]``, ``dret_data[255:0]``
+     - east
+     - fe
+     - data return beat
+   * - ``mret_valid``, ``mret_last``, ``mret_tag[5:0]``, ``mret_data[255:0]``
+     - east
+     - trk
+     - metadata return beat
+   * - ``wr_drained``
+     - east
+     - trk
+     - east has nothing queued and the scheduler has reported drained since east's last beat was taken
+   * - ``ctrl_correct``, ``ctrl_parity``, ``ctrl_scrub``, ``ctrl_gate``, ``scrub_interval[15:0]``
+     - reg
+     - units
+     - register fields
+   * - ``scrub_ptr_wr``, ``scrub_ptr_wdata[8:0]`` / ``scrub_ptr[8:0]``
+     - reg / scrub
+     - scrub / reg
+     - scrub pointer write and read
+   * - ``flush_start`` / ``flush_busy``
+     - reg / trk
+     - trk / reg
+     - flush command and state
+   * - ``inj_arm``, ``inj_target[2:0]``, ``inj_bit[8:0]`` / ``inj_applied``
+     - reg / l1, l2
+     - l1, l2 / reg
+     - error injection
+   * - ``cnt_*``
+     - fe, l1, l2, trk, codec
+     - reg
+     - counter increments (a count per cycle, for example ``cnt_data_ce[2:0]``)
+   * - ``quiet``
+     - fe
+     - reg
+     - quiet period active
+   * - ``en_req``, ``en_ret``, ``en_trk``, ``en_east``, ``en_scrub``
+     - units
+     - clk
+     - clock-gate enables, registered at the source
+   * - ``gclk_req``, ``gclk_ret``, ``gclk_trk``, ``gclk_east``, ``gclk_scrub``
+     - clk
+     - units
+     - gated clocks
+   * - ``rst_clk``, ``rst_cfg``
+     - clk
+     - units
+     - synchronous resets of each domain, active high
+
+These names are the RTL's. Signals inside the core (between ``u_l1``,
+``u_trk``, ``u_l2``, ``u_codec`` and ``u_scrub``) are described in the modules.
+
+Sizes
+-----
+
+The check-word table depth: an entry lives from cycle 1 (reservation) to
+about ten cycles past the first return beat, so at round trip ``T`` it lives
+``T + 10`` cycles, and at one read every two cycles ``(T + 10) / 2`` entries are
+busy. 48 entries cover ``T`` up to 86.
+
+Write-buffer slots: a write holds its slot from its second beat until east
+takes its command, at most about six cycles while the scheduler keeps up, so
+four slots cover one write every two cycles with room for back-pressure.
+
+Macro area is 10,097 um2 (four 16.72 x 84, one 16.72 x 42, nine 16.72 x 21.6
+and six 14.63 x 6). The outline is derived from the synthesized netlist in
+the floorplan script and recorded with the run that measured it.
