@@ -251,10 +251,13 @@ The 36-bit address space has a metadata region at its top, where
 of it is sent to DRAM but answered with zero data and status ``2'b11``. Both
 are counted in ``ADDR_ERR``.
 
-At most one request is taken every two cycles. Under hits the block takes one
-64-byte request every two cycles without a gap (32 GB/s), as long as no fill or
-flush needs the pipeline, the check-word table has a free entry, and the
-scheduler takes commands and write beats when offered.
+``req_ready`` is a registered output. A short burst of beats can be taken on
+consecutive cycles into the request queue, after which requests are taken at
+the pipeline's rate of one every two cycles. Under hits the block takes one
+64-byte request every two cycles without a gap (32 GB/s), as long as no fill,
+tag repair, flush or forced scrub read needs the pipeline, the check-word table
+has a free entry, and the scheduler takes commands and write beats when
+offered.
 
 Response channel
 ----------------
@@ -314,10 +317,12 @@ can come in any order and never interleave. ``phy_rd_valid`` cannot be
 stalled. A return whose ID is not outstanding (after a clk reset, say) is
 dropped.
 
-The check-word table holds 48 outstanding data reads. Full read rate is kept
-while the round trip, from the cycle a read command is taken to the cycle its
-first beat returns, is at most 80 cycles. Longer round trips still work, at a
-lower rate.
+The check-word table holds 48 outstanding data reads. Full read rate on hits
+is kept while the round trip, from the cycle a read command is taken to the
+cycle its first beat returns, is at most 80 cycles. Longer round trips still
+work, at a lower rate. The scheduler and PHY are reset by ``rst_n`` with the
+block, and must not return a read taken before a reset later than 128 cycles
+after ``rst_n`` rises.
 
 Register port
 -------------
@@ -420,12 +425,12 @@ write.
      - ``TAG``
      - RW1C
      - 0
-     - tag parity errors on valid ways
+     - tag errors found on valid ways, corrected or not
    * - 0x19
      - ``LOST``
      - RW1C
      - 0
-     - dirty check or parent lines whose content was lost (parity or tag error in a dirty line)
+     - detections of a parity error in a dirty line, dirty lines dropped for an uncorrectable tag, and parent updates lost to an uncorrectable parent line
    * - 0x1A
      - ``ADDR_ERR``
      - RW1C
@@ -491,9 +496,12 @@ Resets
 Each clock domain has its own reset, asserted asynchronously and released
 synchronously inside the block.
 
-While ``rst_n`` is low and for 128 ``clk`` cycles after it rises, ``req_ready``
-is low, and ``rsp_valid``, ``sch_cmd_valid`` and ``sch_wr_valid`` are low from
-the first ``clk`` edge of the reset. A clk reset empties both caches, the
+``rst_n`` must stay low for at least four ``clk`` cycles. ``req_ready``,
+``rsp_valid``, ``sch_cmd_valid`` and ``sch_wr_valid`` fall within four ``clk``
+cycles of ``rst_n`` falling, and ``req_ready`` stays low until 128 cycles after
+``rst_n`` rises. A response or a write in progress can be cut, because
+``rst_n`` is the channel reset and also resets the requester's response logic,
+the scheduler and the PHY side. A clk reset empties both caches, the
 tracker, the check-word table and the write buffers, and sets every ``clk``
 register (including ``CTRL``, ``SCRUB_*``, ``INJECT`` and the counters) to its
 reset value. Reads that were outstanding get no response, and their returns
@@ -513,8 +521,9 @@ Flush
 -----
 
 Writing 1 to ``COMMAND[0]`` starts a flush. While it runs, ``STATUS.flush_busy``
-is 1 and no request is taken. The block writes back every dirty L1 line, which
-updates its parent word in L2, then every dirty L2 line with its root word,
-then waits until ``sch_wr_drained`` is 1 in a cycle after its last write beat
-was taken. It then clears ``flush_busy`` and sets ``flush_done``. The lines
+is 1 and no request is taken. The block first lets every request already taken
+finish, fills included. It then writes back every dirty L1 line, which updates
+its parent word in L2, then every dirty L2 line with its root word, and waits
+until ``sch_wr_drained``, seen through its pin register, is 1 at least two
+cycles after its last write beat was taken. It then clears ``flush_busy`` and sets ``flush_done``. The lines
 stay cached and clean. A clk reset after ``flush_done`` loses nothing.

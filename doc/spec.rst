@@ -117,6 +117,14 @@ Cached lines carry even parity per byte: parity bit ``i`` is the XOR of the
 eight bits of byte ``i``, so a byte and its parity bit together have even
 weight.
 
+Tags carry a shortened SEC-DED code with six check bits, because a dirty line
+lost to a tag upset would leave stale check words in DRAM that later
+miscorrect new data. Tag bit ``i`` has the 6-bit column ``g[i]``: ``g[0]`` to
+``g[19]`` are the 20 values of weight 3 in ascending order and ``g[20]`` is
+``6'b011111``. The L1 tag uses ``g[0]`` to ``g[20]``, the L2 tag ``g[0]`` to
+``g[17]``. Check bit ``j`` is the XOR of the tag bits whose column has bit
+``j`` set, and the syndrome is read like the data code's.
+
 Memories
 --------
 
@@ -145,7 +153,7 @@ cycle after the read. Each sits behind a wrapper in ``rtl/lib``.
      - fakeram7_64x28
      - ``u_l1.u_tag0`` to ``u_tag3``
      - set
-     - ``[20:0]`` tag, ``[21]`` even parity of the tag, ``[27:22]`` zero
+     - ``[20:0]`` tag, ``[26:21]`` tag check bits, ``[27]`` zero
    * - L2 data
      - fakeram7_128x64
      - ``u_l2.u_data0`` to ``u_data7``
@@ -160,7 +168,7 @@ cycle after the read. Each sits behind a wrapper in ``rtl/lib``.
      - fakeram7_64x28
      - ``u_l2.u_tag0``, ``u_tag1``
      - set
-     - ``[17:0]`` tag, ``[18]`` even parity of the tag, ``[27:19]`` zero
+     - ``[17:0]`` tag, ``[23:18]`` tag check bits, ``[27:24]`` zero
 
 Each wrapper instance holds the macro as ``u_ram``. The kit's simulation models
 of the two larger macros OR a write into the old row, and the fakeram7 macros
@@ -224,10 +232,18 @@ entry, and is held in the queue while none is free. Writes to the metadata
 region are dropped here and counted. The queue offers one operation at a time
 to the L1 head.
 
-``req_ready`` is high when the pin registers and queue can take a beat, and
-drops for one cycle after a read is taken, so requests are taken at most one
-every two cycles. It is low during reset, the quiet period after a clk reset,
-and a flush.
+``req_ready`` is a registered output, high when the queue has room for two
+more beats, so a beat taken while it was already committed high always has a
+place. It is low during reset, the quiet period after a clk reset, and a
+flush. A read taken in cycle 0 is offered to the head in cycle 1. A write whose
+second beat is taken in cycle ``t`` is offered in cycle ``t+1``, with its check
+word computed in that cycle from the beat registers.
+
+The ready inputs ``sch_cmd_ready`` and ``sch_wr_ready`` drive the load enables
+of their output registers directly, so a command or beat can be offered in
+every cycle. This is the one gate between a pin and its register that the
+block allows. It costs about 30 ps of the 550 ps left after the scheduler's
+450 ps.
 
 Pipeline
 --------
@@ -250,7 +266,7 @@ scrub reads. Counting from the cycle in which a read is taken:
      - operation chosen, set index presented to the four tag macros
    * - 2
      - tag
-     - tags read, ways compared, tag parity checked, set-busy, reservations and pending writebacks checked, victim selected, PLRU and dirty bits updated, result registered
+     - tags read, ways compared, tag syndromes checked, victim selected, hit, miss or replay decided and registered
    * - 3
      - data read
      - row presented to the word's data macro and to the parity macro (all five for a fill, victim read or scrub)
@@ -259,12 +275,21 @@ scrub reads. Counting from the cycle in which a read is taken:
      - word and parity selected, parity regenerated and compared, check word written to the check-word table; a write hit or fill writes its macros
    * - 5
      - east
-     - check word ready; the read's command is queued east if the compare passed
+     - check word ready; the read's command is queued east, unless a parity error in a clean line dropped it
+
+The checks that need only the address (set matches with cycles 3 and 4, the
+tracker's attach match, the writeback-buffer match, set-busy and reservations)
+are made in the head cycle and registered, so the tag stage holds only the
+tag read, the compares, the syndromes and victim select. State updates decided
+in the tag stage (PLRU, dirty, reservations, tracker allocation) take effect at
+the end of cycle 2 or from registers in cycle 3. The two-cycle cadence means
+the next operation's head-cycle checks see them.
 
 Operations enter the head at least two cycles apart, so each owns the data
 read slot of its cycle 3 and the write slot of its cycle 4, and the next
-operation's read follows the previous write with no bypass. A fill writes its
-tag macro in its cycle 4, so the head stays empty in that cycle. A read hit's
+operation's read follows the previous write with no bypass. A fill or tag
+repair writes its tag macro in its cycle 4, so the head stays empty in that
+cycle. A read hit's
 check word is in the table in cycle 4, within the five cycles of the
 requirements.
 
@@ -274,29 +299,45 @@ front end's request, then any other scrub read. Fills therefore never starve
 behind a stream of hits.
 
 The tag stage replays an operation (sends it back to the head, where it goes
-before newer requests) when its set matches a fill, eviction or scrub read in
-cycles 3 or 4, when it misses and can neither allocate nor attach, and when its
-check line has a writeback or parent update pending. A hit behind a hit in the
+before newer requests) when its set matches a fill, eviction, tag repair or
+scrub read in cycles 3 or 4, when it misses and can neither allocate nor
+attach, when its check line has a writeback or parent update pending, and when
+a valid way of its set has a nonzero tag syndrome. In the last case the
+operation becomes a tag repair in its cycles 3 and 4: the way's tag is
+rewritten corrected, or the way is invalidated when the error is
+uncorrectable. A hit behind a hit in the
 same set is not replayed, because a hit changes no tag or valid bit and its
 dirty and PLRU bits are flip-flops updated in the tag stage. An operation that
-drops its line in cycle 4 (a parity error, or a scrub drop) replays the
-younger operation in the tag stage if it is in the same set. At most one
-operation is younger than the one in cycle 4, because of the two-cycle
-cadence, and a replayed operation always re-enters ahead of the front end's
-next request, so requests keep their order of acceptance.
+drops its line in cycle 4 (a parity error in a clean line, or a scrub drop)
+replays the younger operation in the tag stage if it is in the same set. At
+most one operation is younger than the one in cycle 4, because of the two-cycle
+cadence. Replays wait in a queue of two entries and re-enter oldest first,
+ahead of the front end's next request, so requests keep their order of
+acceptance. A read that drops its line replays itself, and so goes back ahead
+of the younger operation it squashed.
+
+A replaying request holds up the requests behind it, so a request that cannot
+attach, finds the tracker full or finds its set busy stalls the request
+channel, as the plan intends. This limits miss throughput only; hits behind a
+miss that attached are not held up.
 
 A write hit reads its word's data macro and the parity macro in cycle 3 and
 writes both in cycle 4. The merge keeps the other word of the 128-bit row and
-the other 56 parity bits. The stored parity of the new word is the prediction
-from the front end, and the parity regenerated from the merged 128 bits is
-compared with the merged parity bits. A mismatch is counted in ``MERGE``; the
-stored row is still the merged one. A write hit sets the line's dirty bit.
+the other 56 parity bits. The kept word's bytes are first checked against
+their old parity; a mismatch there is a parity error in the cached line
+(handled as in the Errors table, so a clean line is dropped and the write
+replays). The stored parity of the new word is the prediction from the front
+end, and the parity regenerated from the new word is compared with it. A
+mismatch there is counted in ``MERGE``, and the merged row is still written. A
+write hit sets the line's dirty bit.
 
 Misses and fills
 ----------------
 
 A request whose check line misses allocates a tracker entry, or attaches to
-the entry that already holds its check line. An entry keeps up to four waiting
+the entry that already holds its check line. Once an entry has applied its
+waiting requests (step 4 below), a new request for its check line is replayed
+until the fill has passed cycle 4, and then hits. An entry keeps up to four waiting
 requests in order of acceptance. A write that would attach behind a waiting
 read of the same data line is replayed until that read's command has gone
 east. At allocation the victim way is chosen and reserved: an invalid way if
@@ -308,7 +349,10 @@ A tracker entry then:
 #. issues the check-line read east (``sch_cmd_id = {1, tag}``),
 #. looks up the parent word in L2; on an L2 miss it reads the parent line and
    its root line, verifies the parent line against the root word (correcting
-   single errors), and installs it in L2,
+   single errors), and installs it in L2. There is one fetch at a time for
+   each parent line, matched by address, and a second miss under the same
+   parent waits for it. The L2 victim way is reserved when the fetch starts,
+   and a line already in L2 is never installed again,
 #. verifies the returned check line against the parent word with the codec's
    eight decoders, correcting single errors,
 #. applies the waiting requests in order of acceptance: each write merges its
@@ -324,11 +368,19 @@ A tracker entry then:
 A data write command goes east in pipeline order at cycle 5 whether it hit or
 missed, since its data is already held. Only reads wait for a check word.
 
-A check line whose verification finds an uncorrectable word is not installed.
-Its waiting reads are queued east with status ``2'b10`` in their table entry,
-its waiting writes lose their check word (their data still goes to DRAM), and
-``CL_UE`` counts the words. An uncorrectable parent line likewise is not
-installed, and the child fill that needed it is treated as uncorrectable.
+A check line whose verification finds an uncorrectable word is not installed,
+and its reserved way is released. Its waiting reads are queued east with
+status ``2'b10`` in their table entry, its waiting writes lose their check word
+(their data still goes to DRAM), and ``CL_UE`` counts the words. An
+uncorrectable parent line likewise is not installed, and the child fill that
+needed it is treated as uncorrectable. A dirty L1 writeback whose parent line
+is uncorrectable still writes the check line to DRAM, but its parent update is
+dropped and counted in ``PL_UE`` and ``LOST``.
+
+The block has no write path into the metadata region, so an uncorrectable
+metadata line stays so in DRAM, and the data lines under it keep reading with
+status ``2'b10``. Recovery is a reinitialisation of the channel's memory, as
+the integration notes describe. This is a known limit of the design.
 
 Evictions and writebacks
 ------------------------
@@ -363,6 +415,20 @@ first. A dirty L2 victim is written to DRAM with its root word, a masked
 The address compare is kept apart from the set stall so that it survives the
 victim-lock change, which narrows the set stall to the locked ways.
 
+Flush
+-----
+
+A flush first stops the front end from taking requests and waits until the
+request queue, the pipeline, the write buffer, the tracker and the writeback
+buffer are empty, so that every check word already on its way into L1 has
+arrived. It then walks the L1 rows and sends each dirty line through the
+pipeline as an eviction (victim read into the writeback buffer, re-encode,
+check-line write and parent update), and walks the L2 rows and writes each
+dirty line back with its root word. Lines stay valid and become clean. Last,
+it waits for ``sch_wr_drained`` as seen through its pin register at least two
+cycles after the last write beat was taken, because the scheduler clears it
+only in the cycle after it takes a beat.
+
 Errors
 ------
 
@@ -395,16 +461,26 @@ Errors
      - line dropped (valid cleared), the read replays and refetches it, ``PARITY``
    * - parity of a dirty cached line
      - read hit, victim read or scrub
-     - reads of it get ``2'b10``; ``PARITY`` and ``LOST``; the line stays
+     - a read of it goes east with table status ``2'b10``; ``PARITY`` and ``LOST`` at each detection; the line stays
    * - merge prediction
      - write hit or fill merge
      - ``MERGE``
-   * - tag parity on a valid way
+   * - tag of a valid way, one bit
      - tag stage
-     - the way is treated as a miss and invalidated; ``TAG``, and ``LOST`` if it was dirty
+     - tag rewritten corrected, the operation replays; ``TAG``
+   * - tag of a valid way, two bits
+     - tag stage
+     - the way is invalidated, the operation replays; ``TAG``, and ``LOST`` if it was dirty
 
-Parity checking can be turned off with ``CTRL.parity``, and nothing is then
-dropped or counted for parity.
+Parity and tag checking can be turned off with ``CTRL.parity``, and nothing is
+then dropped, repaired or counted for them.
+
+Correction at fill time does not depend on ``CTRL.correct``. A read whose
+check word was lost returns the raw data with status ``2'b10`` on both beats
+and is not counted in ``DATA_CE`` or ``DATA_UE``. An error in the check byte
+itself, found on the return path, gives ``2'b01`` and counts in ``DATA_CE``.
+A parity error in a parent word of a dirty L2 line makes the child fill
+uncorrectable.
 
 Error injection (``INJECT``) flips one bit of the next array write that
 writes the macro holding the chosen bit, so every detection path above can be
@@ -419,8 +495,9 @@ the 256 L1 rows, then the 128 L2 rows. An invalid row is skipped, with no
 array access. An L1 row is read through the pipeline like any operation (all
 five data macros and the parity macro); an L2 row through the L2 lookup port.
 A parity error drops a clean line and is counted; a dirty one is counted as
-lost and kept. The scrub opens its clock gate only for its reads, so at idle it
-costs one row per interval.
+lost and kept. Each step advances the pointer by one row, invalid rows included. The scrub
+opens its clock gate only for its reads, so at idle it costs one row per
+interval.
 
 Check-word table
 ----------------
@@ -455,7 +532,8 @@ Clocks and resets
 The clk tree starts at a bank of root clock gates near the core centre, one a
 group. Each group's enable is a register at its source that is 1 in every
 cycle at whose end a register of its group may change, including the cycles of
-reset. The enables are only OR-ed beside the gate bank, with the inverse of
+reset. A missing term loses an update silently, so the terms are listed in
+full below. The enables are only OR-ed beside the gate bank, with the inverse of
 ``CTRL.gate``, so they cross the block in one cycle.
 
 .. list-table::
@@ -466,19 +544,19 @@ reset. The enables are only OR-ed beside the gate bank, with the inverse of
      - Enable
    * - request
      - request queue and write buffer, L1 pipeline, valid/dirty/PLRU, L1 macros
-     - registered request valid, or any operation waiting for or in the pipeline
+     - a beat in the request pin registers, the queue or write buffer not empty, an operation offered to or in the pipeline, a tracker or scrub operation waiting for the head, a write-buffer slot freed by east
    * - return
      - check-word table and return path (past the PHY pin registers)
-     - a return beat in the pin registers, or a table write pending
+     - a table entry reserved, a read being queued, a return beat in the pin registers, a table write next cycle
    * - tracker
      - tracker, codec, L2 and its macros
-     - any tracker entry, writeback, L2 operation or metadata return busy
+     - an operation in the head or tag stage, any tracker entry, writeback, L2 operation or metadata return busy, a flush
    * - east
      - east command and write-data queues
      - any command or beat queued or offered
    * - scrub
      - scrub row logic
-     - a scrub read due
+     - a scrub read due, a scrub-pointer write
    * - free
      - pin registers, handshakes, enables, counters of the scrub interval, reset pipeline, registers
      - never gated
@@ -486,7 +564,8 @@ reset. The enables are only OR-ed beside the gate bank, with the inverse of
 Each domain has a reset synchronizer (asynchronous assertion, synchronous
 release) whose output is pipelined to the units as a synchronous reset,
 because ASAP7's scan flip-flops have no asynchronous reset. The clk reset
-lasts four cycles past the release of ``rst_n``. The quiet period of 128
+reaches the units within four cycles of ``rst_n`` falling and lasts four
+cycles past its release. The quiet period of 128
 cycles then holds ``req_ready`` low, longer than any read's round trip that the
 scheduler may still answer, and returns with IDs that are not outstanding are
 dropped. Register accesses cross from ``cfg_clk`` to ``clk`` by a four-phase

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the requirements and the plan. Each row is a fault they showed
+with a concrete case, the fix now in the specification, and the test or run
+that covers it. Runs are the testbench's plusargs entries (``tb/README.rst``).
+Rows SR-1 to SR-4 come from a second reading of the plan against the
+requirements, and rows CR-* from the review of the specification's own
+refinements of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A fill replaces way 0 of set S between a read hit's tag compare and its data read, so the hit returns the new line's word; a write hit can merge into a row whose victim read has gone.
+     - serious
+     - Every L1 array operation, fills and scrub reads included, enters at the head and passes the tag stage, which replays on a set match with a fill, eviction or scrub read in cycles 3 or 4.
+     - ``test=ordering``; pipeline model
+   * - DR-2
+     - Five write misses to one set take five tracker entries for four ways, and the fifth fill overwrites the first, now dirty, without a writeback. The PLRU can walk back to a way whose fill is pending.
+     - serious
+     - The victim is reserved at allocation and victim select skips reserved ways; the set stalls with all four reserved; the fill reads the victim's dirty bit afresh.
+     - ``test=misses``
+   * - DR-3
+     - A read miss R1 and a later write W2 to the same data line wait on one entry; applied writes first, R1 takes W2's check word and W2's data can reach DRAM first.
+     - serious
+     - Waiting requests are applied in acceptance order; a write behind a waiting read of the same data line stalls until the read's command has gone east.
+     - ``test=ordering``
+   * - DR-4
+     - The kit's models of the two larger macros OR a write into the row, and the fakeram7 macros have none, so write hits that clear bits read back wrong.
+     - serious
+     - The project's own model of each of the four types, in which a write replaces the row.
+     - ``test=misses`` (fill over a valid victim), ``test=workload`` (write hits that clear bits)
+   * - DR-5
+     - 32 check-word table entries cap a 64-cycle round trip near 30 GB/s.
+     - serious
+     - 48 entries, sized in the specification's Sizes section for a round trip of up to 80 cycles.
+     - ``test=workload`` at an 80-cycle round trip, ``FIGURE hit_gbps``
+   * - DR-6
+     - A read's command went east before its parity check; a parity error then had no place to wait, and a write hit merged into the dropped way.
+     - serious
+     - The read's command goes east in cycle 5 after the compare passes; a drop replays the younger operation on its set.
+     - ``test=errors``
+   * - DR-7
+     - After a clk reset the first read reused the ID of a read still in flight in the scheduler.
+     - serious
+     - ``rst_n`` is the channel reset (integration notes); returns with IDs that are not outstanding are dropped; no request is taken for 128 cycles after the reset.
+     - ``test=resets``
+   * - DR-8
+     - A clk reset lost dirty check words and could split a write at the east port.
+     - serious
+     - A clk reset loses dirty lines unless a flush completed first, as stated; a write command is offered only with both beats held.
+     - ``test=resets``
+   * - DR-9
+     - The scrub read a row in every free slot at idle and kept the large clock gates open.
+     - serious
+     - One row per programmable interval (1,024 cycles after reset).
+     - idle power from ``test=workload``
+   * - DR-10
+     - A gated capture register loses the first request after idle, since no register can know of it a cycle ahead.
+     - serious
+     - The ``req_`` pin registers are on the free clock; the request group is enabled from the registered valid.
+     - ``test=workload`` (first request after a long idle)
+   * - DR-11
+     - The gate-enable budget left out the clock insertion delay.
+     - minor
+     - The budget is stated against a gate-to-leaf insertion delay of at most 300 ps.
+     - enable paths in the placed and post-tree timing reports
+   * - DR-12
+     - The floorplan regions overlapped and left a gap.
+     - minor
+     - The regions tile the core.
+     - floorplan check in CI
+   * - SR-1
+     - A write W is replayed in the tag stage while a younger read R of the same data line already holds the next head slot; R passes the tag stage unopposed and its command goes east before W's.
+     - serious
+     - A replayed operation re-enters at the next head slot ahead of the front end's request; with the two-cycle cadence no younger operation is past the head when one replays, and a drop replays the younger one.
+     - ``test=ordering``
+   * - SR-2
+     - With the victim-lock change only the evicting way is locked, so a request for the line being written back takes another way and refetches the stale check line.
+     - serious
+     - Every miss compares its check-line address with the writeback buffer and pending parent updates and stalls on a match, apart from the set stall.
+     - ``test=ordering``
+   * - SR-3
+     - A flush reports completion when the scheduler has accepted its last write, and a reset then discards the scheduler's queue.
+     - serious
+     - The input ``sch_wr_drained``; a flush ends only when it is seen high after the last beat was taken.
+     - ``test=resets``
+   * - SR-4
+     - A steady stream of read hits leaves a fill no free head slot, so the missing read never completes.
+     - serious
+     - The head takes tracker operations before requests.
+     - ``test=stalls``
+   * - CR-1
+     - A ready input registered at its pin is seen a cycle late, so a command or beat offered every cycle is either sent twice or dropped, and writes fall to 16 GB/s.
+     - serious
+     - ``sch_cmd_ready`` and ``sch_wr_ready`` drive the load enables of their output registers; ``req_ready`` is registered, with queue room for a beat taken while it was committed high.
+     - ``test=stalls``, ``test=workload``
+   * - CR-2
+     - At idle the tracker's gate is shut, so a miss found in the tag stage allocates into an unclocked entry and the read never completes.
+     - serious
+     - The enable terms are listed in full in the specification, the tracker's including an operation in the head or tag stage.
+     - ``test=workload`` (first miss after idle), all runs with gating on
+   * - CR-3
+     - A request attaches to an entry after the entry applied its waiting requests; its check word is never merged.
+     - serious
+     - Such a request replays until the fill has passed cycle 4.
+     - ``test=ordering``
+   * - CR-4
+     - A read that drops its line and the write it squashed replay in one cycle; the write re-enters first and the read returns its data.
+     - serious
+     - A two-entry replay queue that re-enters oldest first.
+     - ``test=errors``
+   * - CR-5
+     - Two misses under one uncached parent fetch and install it twice, and an update between the installs is lost.
+     - serious
+     - One fetch a parent line, matched by address; the L2 way is reserved at the start; a present line is never installed again.
+     - ``test=misses``
+   * - CR-6
+     - A flush finishes while a write's check word is still in a pending fill; a reset after ``flush_done`` loses it. A drained flag sampled one cycle after the last beat can be stale.
+     - serious
+     - The flush first drains every request already taken, and reads ``sch_wr_drained`` at least two cycles after the last beat.
+     - ``test=resets``
+   * - CR-7
+     - An uncorrectable check or parent line is never installed or repaired, a dirty writeback under an uncorrectable parent has no outcome, and its reserved way is never released.
+     - serious
+     - Reserved ways are released and the writeback case is defined. No fix for the permanence: the block has no write path into the metadata region, and recovery is a memory reinitialisation (integration notes).
+     - ``test=errors``
+   * - CR-8
+     - A dirty line dropped for a tag parity error leaves stale check words in DRAM, which later miscorrect new data silently.
+     - serious
+     - Tags carry a six-bit SEC-DED code; a single error is repaired in place, and only a double error loses the line.
+     - ``test=errors``
+   * - CR-9
+     - A clk reset alone cuts a two-beat response or write, and outputs fall some cycles after ``rst_n``.
+     - serious
+     - The interface states the four-cycle bound and that ``rst_n`` also resets the requester's response logic, the scheduler and the PHY side.
+     - ``test=resets``
+   * - CR-10
+     - The 128-cycle quiet period assumes a round-trip bound the interface did not state.
+     - serious
+     - The interface bounds returns of reads taken before a reset to 128 cycles after ``rst_n`` rises.
+     - ``test=resets``
+   * - CR-11
+     - In-order replay makes a request that cannot attach stall every request behind it.
+     - serious (misses only)
+     - No fix: the plan stalls the request channel in these cases on purpose. Hit throughput is not affected, and the limit is stated in the specification.
+     - ``test=stalls``
+   * - CR-12
+     - The tag stage also held the allocate and replay decisions and their fan-out, beyond the 800 ps budget.
+     - serious
+     - Address-only checks move to the head cycle; state updates take effect from registers.
+     - tag-path report of each placed run
+   * - CR-13
+     - A write hit over a clean row with an upset in the kept word makes the line dirty with the error in it, so a repairable error becomes a lost line.
+     - serious
+     - The kept bytes' old parity is checked in cycle 4; a clean line is dropped and the write replays.
+     - ``test=errors``
+   * - CR-14
+     - The throughput and latency claims ignored fills, tag repairs, the forced scrub slot and a read right behind a write.
+     - minor
+     - The interface lists the exclusions; a write enters the head in the cycle after its second beat.
+     - ``test=workload``
+   * - CR-15
+     - A read hitting a dirty line with a parity error had no response under the pipeline rule.
+     - minor
+     - It goes east with table status ``2'b10``; ``LOST`` counts detections.
+     - ``test=errors``

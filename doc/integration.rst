@@ -1,0 +1,254 @@
+Laterite-MDC integration notes
+==============================
+
+Laterite-MDC sits in each LPDDR5X channel of the memory controller, between
+the controller's front end and its DRAM scheduler, so the SoC carries four
+instances. The block computes a check word for every data write and corrects
+every data read on its way back. The check words live in DRAM, in
+a metadata region at the top of the channel's address space, and the block
+caches them. Seen from the front end the block is a memory with posted writes
+and out-of-order read responses. Seen from the scheduler it is a requester
+that adds its own metadata reads and writes to the data traffic.
+
+These notes give what the SoC and the neighbouring controller blocks must do
+for the block to work. Ports, transfers and registers are specified in the
+*Laterite-MDC interface*, and the block's inside in the *Laterite-MDC design
+specification*.
+
+Connections
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Connects to
+     - Clock
+     - Budget outside the block
+   * - ``req_``, ``rsp_``
+     - controller front end (west)
+     - ``clk``
+     - 400 ps in, 400 ps out
+   * - ``sch_``
+     - DRAM scheduler (east)
+     - ``clk``
+     - 450 ps in, 450 ps out
+   * - ``phy_``
+     - read return from the PHY side (east)
+     - ``clk``
+     - 500 ps in
+   * - ``reg_``
+     - SoC register bus bridge (north)
+     - ``cfg_clk``
+     - 5 ns in, 5 ns out
+   * - ``scan_``
+     - SoC test controller (south)
+     - both
+     - 5 ns in shift
+
+A budget is the part of the clock period that the logic outside the block may
+use on that port. Every port is registered beside its pin inside the block,
+so the remainder of the period is taken by the pin register and the wire to
+it.
+
+Address map
+-----------
+
+The channel's address space is 36 bits (64 GiB). Data may use everything below
+``36'hE_0000_0000`` (56 GiB). The top eighth, where ``A[35:33]`` is ``3'b111``,
+is the metadata region, and the block reads and writes it with plain line
+addresses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - From
+     - To (exclusive)
+     - Size
+   * - check lines
+     - ``36'hE_0000_0000``
+     - ``36'hF_C000_0000``
+     - 7 GiB
+   * - parent lines
+     - ``36'hF_C000_0000``
+     - ``36'hF_F800_0000``
+     - 896 MiB
+   * - root lines
+     - ``36'hF_F800_0000``
+     - ``36'hF_FF00_0000``
+     - 112 MiB
+   * - unused
+     - ``36'hF_FF00_0000``
+     - end of space
+     - 16 MiB
+
+The SoC's address decode must never send data to the region. A front-end write
+there is dropped and a read is answered with zero data and status ``2'b11``,
+and both are counted in ``ADDR_ERR``, so a stray access shows up but does no
+harm.
+
+The region holds one check line for every eight data lines, whether DRAM
+behind them is populated or not. A channel with less DRAM than the full space
+needs the scheduler's address decode to place the region's lines in real DRAM.
+Only the lines that cover data in use are ever read or written. For example,
+the first 4 GiB of data (``36'h0`` to ``36'h0_FFFF_FFFF``) use the check lines
+up to ``36'hE_1FFF_FFFF`` (512 MiB), the parent lines up to ``36'hF_C3FF_FFFF``
+(64 MiB) and the root lines up to ``36'hF_F87F_FFFF`` (8 MiB).
+
+Memory initialisation
+---------------------
+
+DRAM that is all zero is consistent at every level, because a zero word has a
+zero check byte. Random power-up contents are not, and a check line that fails
+verification is never installed, so writes through the block cannot repair
+it. The channel must therefore be initialised in one of two ways before its
+first request:
+
+#. Zero the whole channel, data and metadata region, at the scheduler while
+   the block is in reset or before it has taken its first request.
+#. Zero at least the metadata lines that cover the data in use, then write
+   every data line in use through the block.
+
+Zeroing at the scheduler bypasses the block, and must never happen while the
+block holds cached lines. Right after a clk reset its caches are empty, so
+that is the safe moment.
+
+Requests and responses
+----------------------
+
+There is no ``rsp_ready``. The front end must keep room for the two beats of
+every read it has issued, and count its own credits: one taken when a read is
+accepted, one returned with the response's ``rsp_last`` beat. The block holds
+at most 48 reads (its check-word table), so a front end with room for 48
+responses can issue freely. A smaller buffer must limit the reads that it has
+outstanding to its size.
+
+A read ID is reused only after the second beat of its response has been seen.
+Responses come in any order, each as two consecutive beats. Writes are posted
+and may reuse any ID.
+
+The block takes at most one request every two cycles, which under hits
+matches the bandwidth of one x32 LPDDR5X channel. The round trip at which the
+scheduler and PHY keep that rate is given in the interface (section PHY read
+return).
+
+DRAM scheduler
+--------------
+
+The scheduler must keep commands to one line address in the order in which it
+takes them, for data and metadata lines alike. A read after a write to the
+same line must return the written data, a write after a read must not change
+what the read returns, and of two writes the later one stays. Commands to
+different lines, and reads of one line among themselves, may be reordered
+freely. The block relies on this rule in two places. It offers the data
+commands of one data line in the order their requests were taken, and it
+refetches a check line once that line's writeback command has been taken.
+
+Write data follows the commands in order, two beats a write. The block never
+offers a write command before it holds both beats. Most writes are full lines,
+but a root-word write enables only the eight bytes of one word, so the
+scheduler must honour ``sch_wr_mask``. A scheduler that merges a masked write
+by reading the line first must keep that read and write together with respect
+to other commands to the line.
+
+``sch_wr_drained`` tells the block, at the end of a flush, that every write the
+scheduler has taken is in DRAM. "In DRAM" means that a channel reset can no
+longer lose it: the write has been issued to the device with its data, not
+just queued in the scheduler. The signal must drop in the cycle after the
+scheduler takes a write beat, unless that write is already in DRAM. For
+example, a scheduler with a 32-entry posted-write queue drives 0 while any
+entry is in the queue or on its way to the device, and 1 once all of them have
+been written.
+
+Every read command is answered with two consecutive beats on ``phy_`` carrying
+the command's 7-bit ID. The block's own metadata reads carry IDs with bit 6
+set. Returns cannot be stalled.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - ``clk``
+     - 1.0 GHz functional, 100 MHz in scan shift
+     - the channel's controller clock, shared with the front end and scheduler
+   * - ``cfg_clk``
+     - 100 MHz
+     - asynchronous to ``clk``, from the register bus
+
+The clock gates sit inside the block. With ``CTRL.gate`` at its reset value of
+1 the block gates its own clock branches when idle, and no SoC-level gating of
+``clk`` is needed. ``clk`` must run whenever the block is in use or in reset.
+
+Resets
+------
+
+``rst_n`` is the channel reset. It must reset the block, the DRAM scheduler and
+the PHY read-return path together. The reason is the read IDs: a read in
+flight in a scheduler that was not reset can return long after the block has
+forgotten it and reused its ID for a new read. The block defends itself by
+dropping returns whose ID is not outstanding and by taking no request for a
+quiet period after the reset (see *Laterite-MDC interface*, section Resets),
+but that only covers a scheduler whose returns stop within the quiet period.
+
+``rst_n`` is asserted asynchronously and released inside the block by a
+synchronizer. The units are reset synchronously, so ``clk`` must be running
+while ``rst_n`` is low and for the cycles after it rises.
+
+``cfg_rst_n`` resets only the register port, and may be asserted on its own at
+any time. It changes nothing in the ``clk`` domain, including the registers
+themselves.
+
+A clk reset empties both caches, and any dirty check or parent line in them is
+lost. Before a planned reset the SoC must flush the block:
+
+#. Write 1 to ``COMMAND[0]``. From then on the block takes no request until
+   the flush ends.
+#. Poll ``STATUS`` until ``flush_done`` is 1.
+#. Issue no write between ``flush_done`` and the reset, because it would make
+   a line dirty again. Reads may go on, but a read still outstanding at the
+   reset gets no response.
+#. Assert ``rst_n``.
+
+The flush ends only when the scheduler reports ``sch_wr_drained``. Because no
+request is taken during the flush, a scheduler that holds writes back to batch
+them must write out its queue without waiting for more traffic, or the flush
+never ends.
+
+Recovering metadata
+-------------------
+
+A reset without a completed flush can leave DRAM inconsistent in two ways. A
+data line whose check word was only in a dirty cached line now meets its old
+check word, and its reads report errors. Writing that data line again through
+the block repairs it. Worse, a dirty check line may have been written back to
+DRAM while its parent word, dirty in the parent cache, was lost. That check
+line then fails verification against the old parent word on every fill, so
+it is never installed and every read under it returns ``2'b10``. A write
+through the block cannot repair it either.
+
+The same holds for a check or parent line that DRAM itself has corrupted
+beyond correction (``CL_UE``, ``PL_UE``). The block has no path to rewrite a
+metadata line directly, because writes to the region are dropped. Software
+repairs such a line at the scheduler, right after a clk reset and before the
+first request, in one of two ways. It can compute the check line, its parent
+word and the parent line's root word from the data with the code of the
+design specification (section Codes) and write them. Or it can zero a whole
+parent line's worth and rewrite the data through the block afterwards. The
+smallest unit that can be zeroed on its own is one parent line: its 64 data
+lines (4 KiB), its eight check lines, the parent line itself and its word in
+the root line.
+
+Scan
+----
+
+The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
+Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``cfg_clk``
+flip-flops. In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run
+at 100 MHz. In functional operation both must be 0, because ``scan_en`` also
+opens every clock gate.
