@@ -1,0 +1,16 @@
+// Root clock gate, one kit cell
+module mdc_icg (
+  input logic clk,
+  input logic enable,
+  input logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(scan_en),
+    .GCLK(gclk)
+  );
+
+endmodule
