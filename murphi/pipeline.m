@@ -1,0 +1,807 @@
+-- Laterite-MDC L1 tag and data pipeline, one rule firing per clock cycle
+
+-- Words are held as the versions of the writes they encode, as in
+-- protocol.m. Below the tracker the model keeps only a check-line store
+-- and a parent word per check line; protocol.m covers L2 and DRAM.
+
+const
+  REQUESTS: 4;
+  WAYS: 1;
+  CHECK_LINES: 2;
+  TRK_DEPTH: 2;
+  WAIT_DEPTH: 2;
+  REPLAY_DEPTH: 2;
+  DROPS: 1;
+  SCRUBS: 0;
+
+  -- 0 is the design. Every other value removes one rule (see run.sh).
+  VARIANT: 0;
+
+type
+  Seq: 1..REQUESTS;
+  Version: 0..REQUESTS;
+  DataLine: 0..CHECK_LINES;
+  CheckLine: 0..CHECK_LINES-1;
+  Word: 0..1;
+  Way: 0..WAYS-1;
+  TrkIndex: 0..TRK_DEPTH-1;
+  WaitIndex: 0..WAIT_DEPTH-1;
+  ReplayIndex: 0..REPLAY_DEPTH-1;
+  Stage: 1..5;
+
+  LineImage: array [Word] of Version;
+
+  ReqState: enum { R_IDLE, R_OFFER, R_PIPE, R_REPLAY, R_WAITING, R_DONE };
+  Request: record
+    state: ReqState;
+    write: boolean;
+    line: DataLine;
+    expect: Version;
+    cw: Version;
+    merged: boolean;
+    sent: boolean;
+  end;
+
+  OpKind: enum { OP_NONE, OP_REQ, OP_FILL, OP_SCRUB, OP_REPAIR };
+
+  -- The checks that need only the address are made in the head cycle and
+  -- registered with the operation (match, open, setMatch, setBusy, wbMatch).
+  Op: record
+    kind: OpKind;
+    seq: Seq;
+    entry: TrkIndex;
+    way: Way;
+    hit: boolean;
+    victim: boolean;
+    tags: array [Way] of CheckLine;
+    match: 0..TRK_DEPTH;
+    open: boolean;
+    setMatch: boolean;
+    setBusy: boolean;
+    wbMatch: boolean;
+    row: LineImage;
+  end;
+
+  TrkState: enum { T_FREE, T_FETCH, T_APPLIED, T_PIPE };
+  Entry: record
+    state: TrkState;
+    line: CheckLine;
+    way: Way;
+    dirty: boolean;
+    image: LineImage;
+    count: 0..WAIT_DEPTH;
+    waiting: array [WaitIndex] of Seq;
+  end;
+
+  WbEntry: record
+    valid: boolean;
+    line: CheckLine;
+    captured: boolean;
+    image: LineImage;
+  end;
+
+  Tables: record
+    tag: array [Way] of CheckLine;
+    data: array [Way] of LineImage;
+    valid: array [Way] of boolean;
+    dirty: array [Way] of boolean;
+    reserved: array [Way] of boolean;
+    lru: Way;
+  end;
+
+  Commands: record
+    count: 0..TRK_DEPTH * WAIT_DEPTH + 1;
+    seq: array [0..TRK_DEPTH * WAIT_DEPTH] of Seq;
+  end;
+
+var
+  request: array [Seq] of Request;
+  accepted: Version;
+  offer: 0..REQUESTS;
+  pipe: array [Stage] of Op;
+  replay: array [ReplayIndex] of Seq;
+  replays: 0..REPLAY_DEPTH;
+  l1: Tables;
+  trk: array [TrkIndex] of Entry;
+  wb: WbEntry;
+  scrubWay: 0..WAYS;
+  drops: 0..DROPS;
+  scrubs: 0..SCRUBS;
+
+  store: array [CheckLine] of LineImage;
+  parentWord: array [CheckLine] of LineImage;
+  dramData: array [DataLine] of Version;
+
+  -- reference state
+  lastWrite: array [DataLine] of Version;
+  latest: array [CheckLine] of LineImage;
+  lastDone: array [CheckLine] of Version;
+  lastCommand: array [DataLine] of Version;
+
+-- D0 and D1 are words 0 and 1 of check line C0, every further data line
+-- is word 0 of the next check line, and all check lines sit in the model's
+-- single set.
+
+function CheckOf(d: DataLine): CheckLine;
+begin
+  if d <= 1 then return 0; else return d - 1; endif;
+end;
+
+function WordOf(d: DataLine): Word;
+begin
+  if d = 1 then return 1; else return 0; endif;
+end;
+
+function EntryOf(c: CheckLine): 0..TRK_DEPTH;
+begin
+  for t: TrkIndex do
+    if trk[t].state != T_FREE & trk[t].line = c then return t; endif;
+  endfor;
+  return TRK_DEPTH;
+end;
+
+function FreeEntry(): 0..TRK_DEPTH;
+begin
+  for t: TrkIndex do
+    if trk[t].state = T_FREE then return t; endif;
+  endfor;
+  return TRK_DEPTH;
+end;
+
+function HitWay(var op: Op; c: CheckLine; var tables: Tables): 0..WAYS;
+begin
+  for w: Way do
+    if tables.valid[w] & !isundefined(op.tags[w]) & op.tags[w] = c then
+      return w;
+    endif;
+  endfor;
+  return WAYS;
+end;
+
+function CachedWay(c: CheckLine): 0..WAYS;
+begin
+  for w: Way do
+    if l1.valid[w] & l1.tag[w] = c then return w; endif;
+  endfor;
+  return WAYS;
+end;
+
+-- an invalid unreserved way, else the LRU way, never a reserved one
+function Victim(var tables: Tables): 0..WAYS;
+begin
+  for w: Way do
+    if !tables.valid[w] & !tables.reserved[w] then return w; endif;
+  endfor;
+  if !tables.reserved[tables.lru] then return tables.lru; endif;
+  for w: Way do
+    if !tables.reserved[w] then return w; endif;
+  endfor;
+  return WAYS;
+end;
+
+procedure Touch(w: Way);
+begin
+  if WAYS > 1 then
+    l1.lru := (w + 1) % WAYS;
+  endif;
+end;
+
+function WaitingReadOf(var e: Entry; d: DataLine): boolean;
+begin
+  return exists i: WaitIndex do
+    i < e.count & !request[e.waiting[i]].write
+      & request[e.waiting[i]].line = d
+  endexists;
+end;
+
+procedure Bubble(var op: Op);
+begin
+  undefine op;
+  op.kind := OP_NONE;
+end;
+
+-- The replay buffer returns requests in acceptance order. A request
+-- replayed twice can otherwise fall behind a younger one that a drop
+-- replayed with it.
+procedure PushReplay(s: Seq);
+var at: 0..REPLAY_DEPTH;
+begin
+  if replays = REPLAY_DEPTH then
+    error "replay buffer overflow";
+  endif;
+  at := replays;
+  if VARIANT != 10 then
+    for i: ReplayIndex do
+      if i < replays & at = replays & replay[i] > s then at := i; endif;
+    endfor;
+  endif;
+  for i: ReplayIndex do
+    if REPLAY_DEPTH - 1 - i > at & REPLAY_DEPTH - 1 - i <= replays then
+      replay[REPLAY_DEPTH - 1 - i] := replay[REPLAY_DEPTH - 2 - i];
+    endif;
+  endfor;
+  replay[at] := s;
+  replays := replays + 1;
+  request[s].state := R_REPLAY;
+end;
+
+procedure PopReplay();
+begin
+  for i: ReplayIndex do
+    if i + 1 < replays then replay[i] := replay[i + 1]; endif;
+  endfor;
+  replays := replays - 1;
+  undefine replay[replays];
+end;
+
+procedure AddCommand(var list: Commands; s: Seq);
+begin
+  list.seq[list.count] := s;
+  list.count := list.count + 1;
+end;
+
+-- completion of a request at its check line
+
+procedure Complete(s: Seq; var image: LineImage);
+begin
+  alias r: request[s] do
+    if lastDone[CheckOf(r.line)] > s then
+      error "requests to one check line completed out of acceptance order";
+    endif;
+    lastDone[CheckOf(r.line)] := s;
+    if r.write then
+      image[WordOf(r.line)] := s;
+      latest[CheckOf(r.line)][WordOf(r.line)] := s;
+      r.merged := true;
+      if r.sent then r.state := R_DONE; endif;
+    else
+      r.cw := image[WordOf(r.line)];
+    endif;
+  endalias;
+end;
+
+-- a data command reaches the scheduler; one data line's commands stay in
+-- order there, so it is executed at once
+procedure SendData(s: Seq);
+begin
+  alias r: request[s] do
+    if !r.write & isundefined(r.cw) then
+      error "data read sent east before its check word is on chip";
+    endif;
+    if lastCommand[r.line] > s then
+      error "data commands to one data line out of acceptance order";
+    endif;
+    lastCommand[r.line] := s;
+    if r.write then
+      dramData[r.line] := s;
+      r.sent := true;
+      if r.merged then r.state := R_DONE; endif;
+    else
+      if dramData[r.line] != r.expect then
+        error "read returned data other than the last write before it";
+      endif;
+      if r.cw != dramData[r.line] then
+        error "read returned with a check word that does not match its data";
+      endif;
+      r.state := R_DONE;
+      undefine r.expect;
+      undefine r.cw;
+    endif;
+  endalias;
+end;
+
+function PipeEmpty(): boolean;
+begin
+  return forall k: Stage do pipe[k].kind = OP_NONE endforall;
+end;
+
+function Quiescent(): boolean;
+begin
+  return accepted = REQUESTS & offer = 0 & replays = 0 & scrubWay = 0
+    & PipeEmpty() & !wb.valid
+    & (forall s: Seq do request[s].state = R_DONE endforall)
+    & (forall t: TrkIndex do trk[t].state = T_FREE endforall);
+end;
+
+startstate
+begin
+  undefine request;
+  for s: Seq do request[s].state := R_IDLE; endfor;
+  accepted := 0;
+  offer := 0;
+  undefine pipe;
+  for k: Stage do pipe[k].kind := OP_NONE; endfor;
+  undefine replay;
+  replays := 0;
+  undefine l1;
+  for w: Way do
+    l1.valid[w] := false;
+    l1.dirty[w] := false;
+    l1.reserved[w] := false;
+  endfor;
+  l1.lru := 0;
+  undefine trk;
+  for t: TrkIndex do trk[t].state := T_FREE; endfor;
+  undefine wb;
+  wb.valid := false;
+  scrubWay := 0;
+  drops := 0;
+  scrubs := 0;
+  for c: CheckLine do
+    lastDone[c] := 0;
+    for w: Word do
+      store[c][w] := 0;
+      parentWord[c][w] := 0;
+      latest[c][w] := 0;
+    endfor;
+  endfor;
+  for d: DataLine do
+    dramData[d] := 0;
+    lastWrite[d] := 0;
+    lastCommand[d] := 0;
+  endfor;
+end;
+
+-- One firing is one clock cycle. The parameters are what the environment
+-- does in the cycle: a request taken at the pins, a tracker entry whose
+-- check line has been verified, a writeback that completes, a parity
+-- error in cycle 4, an uncorrectable tag in the tag stage, a scrub read
+-- becoming due, and which of two data commands queued east in one cycle
+-- goes first.
+
+ruleset arrive: 0..2 * CHECK_LINES + 2; apply: 0..TRK_DEPTH; wbDone: boolean;
+        drop: boolean; tagFault: 0..WAYS; scrub: 0..WAYS;
+        trackerFirst: boolean do
+rule "clock"
+  (arrive != 0 -> offer = 0 & accepted < REQUESTS)
+  & (apply != 0 -> trk[apply - 1].state = T_FETCH)
+  & (wbDone -> wb.valid & wb.captured)
+  & (drop -> drops < DROPS
+       & ((pipe[4].kind = OP_REQ & pipe[4].hit) | pipe[4].kind = OP_SCRUB)
+       & !l1.dirty[pipe[4].way])
+  & (tagFault != 0 -> drops < DROPS & !drop & pipe[2].kind != OP_NONE
+       & l1.valid[tagFault - 1] & !l1.dirty[tagFault - 1])
+  & (scrub != 0 -> scrubs < SCRUBS & scrubWay = 0)
+  & (trackerFirst -> VARIANT = 9 & apply != 0 & pipe[5].kind = OP_REQ)
+==>
+var
+  pre: Tables;
+  preTrk: array [TrkIndex] of Entry;
+  preWb: WbEntry;
+  next: array [Stage] of Op;
+  east: Commands;
+  trackerEast: Commands;
+  replayTag: boolean;
+  dropped: boolean;
+  open: boolean;
+  c: CheckLine;
+  w: 0..WAYS;
+  t: 0..TRK_DEPTH;
+  s: Seq;
+begin
+  pre := l1;
+  preTrk := trk;
+  preWb := wb;
+  undefine next;
+  for k: Stage do next[k].kind := OP_NONE; endfor;
+  undefine east;
+  east.count := 0;
+  undefine trackerEast;
+  trackerEast.count := 0;
+  replayTag := false;
+  dropped := false;
+
+  if pipe[3].kind != OP_NONE & pipe[4].kind != OP_NONE then
+    error "two operations own the data arrays in one cycle";
+  endif;
+  if (pipe[4].kind = OP_FILL | pipe[4].kind = OP_REPAIR)
+     & pipe[1].kind != OP_NONE & VARIANT != 11 then
+    error "tag macro read and written in one cycle";
+  endif;
+
+  -- cycle 5: data command east
+  if pipe[5].kind = OP_REQ then
+    AddCommand(east, pipe[5].seq);
+  endif;
+
+  -- cycle 4: word select, parity compare, array write
+  alias op: pipe[4] do
+  switch op.kind
+  case OP_REQ:
+    alias r: request[op.seq] do
+    if !op.hit then
+      -- write miss, command only
+      next[5] := op;
+    elsif drop then
+      -- parity error in a clean line: drop it, and the request replays
+      drops := drops + 1;
+      l1.valid[op.way] := false;
+      dropped := true;
+      PushReplay(op.seq);
+    elsif r.write then
+      Complete(op.seq, op.row);
+      l1.data[op.way] := op.row;
+      next[5] := op;
+    else
+      Complete(op.seq, op.row);
+      next[5] := op;
+    endif;
+    endalias;
+  case OP_FILL:
+    alias e: trk[op.entry] do
+    l1.data[op.way] := e.image;
+    l1.tag[op.way] := e.line;
+    l1.valid[op.way] := true;
+    l1.dirty[op.way] := e.dirty;
+    l1.reserved[op.way] := false;
+    Touch(op.way);
+    for i: WaitIndex do
+      if i < e.count & request[e.waiting[i]].state = R_WAITING
+         & !(request[e.waiting[i]].write & request[e.waiting[i]].merged) then
+        error "fill leaves a waiting request unapplied";
+      endif;
+    endfor;
+    undefine e;
+    e.state := T_FREE;
+    endalias;
+  case OP_SCRUB:
+    if drop then
+      drops := drops + 1;
+      l1.valid[op.way] := false;
+      dropped := true;
+    endif;
+  case OP_REPAIR:
+    -- uncorrectable tag: the way is invalidated
+    l1.valid[op.way] := false;
+  else
+  endswitch;
+  endalias;
+
+  -- cycle 3: data read (victim row into the writeback buffer for a fill)
+  alias op: pipe[3] do
+  switch op.kind
+  case OP_REQ:
+    if op.hit then
+      op.row := pre.data[op.way];
+    endif;
+    next[4] := op;
+  case OP_FILL:
+    if op.victim then
+      wb.image := pre.data[op.way];
+      wb.captured := true;
+    endif;
+    next[4] := op;
+  case OP_SCRUB, OP_REPAIR:
+    next[4] := op;
+  else
+  endswitch;
+  endalias;
+
+  -- cycle 2: tag stage
+  alias op: pipe[2] do
+  replayTag := dropped & VARIANT != 4;
+  if op.kind != OP_NONE & VARIANT != 5 then
+    replayTag := replayTag | op.setMatch;
+  endif;
+
+  -- An operation that replays for a set match read its tags before a
+  -- fill's tag write, so it repairs nothing.
+  if tagFault != 0 & (VARIANT = 12 | !replayTag) then
+    -- the operation replays and becomes a tag repair in cycles 3 and 4
+    drops := drops + 1;
+    switch op.kind
+    case OP_REQ:
+      PushReplay(op.seq);
+    case OP_FILL:
+      trk[op.entry].state := T_APPLIED;
+    else
+    endswitch;
+    next[3].kind := OP_REPAIR;
+    next[3].way := tagFault - 1;
+  else
+
+  switch op.kind
+  case OP_REQ:
+    alias r: request[op.seq] do
+    c := CheckOf(r.line);
+    w := HitWay(op, c, pre);
+    if replayTag then
+      PushReplay(op.seq);
+    elsif VARIANT != 1 & VARIANT != 3 & op.setBusy then
+      -- set busy: eviction or parent update in flight
+      PushReplay(op.seq);
+    elsif VARIANT != 2 & VARIANT != 3 & op.wbMatch then
+      -- pending writeback of this check line
+      PushReplay(op.seq);
+    elsif w != WAYS then
+      if EntryOf(c) != TRK_DEPTH then
+        error "hit on a line that has a tracker entry";
+      endif;
+      op.hit := true;
+      op.way := w;
+      Touch(w);
+      if r.write then l1.dirty[w] := true; endif;
+      next[3] := op;
+    elsif op.match != TRK_DEPTH then
+      t := op.match;
+      -- The entry must still be open in this cycle: an apply in cycle 1 or
+      -- 2 of the request would miss the attach.
+      if VARIANT = 6 then
+        open := true;
+      elsif VARIANT = 7 then
+        open := op.open;
+      else
+        open := preTrk[t].state = T_FETCH & apply != t + 1;
+      endif;
+      if !open then
+        PushReplay(op.seq);
+      elsif r.write & WaitingReadOf(preTrk[t], r.line) then
+        PushReplay(op.seq);
+      elsif preTrk[t].count = WAIT_DEPTH then
+        PushReplay(op.seq);
+      else
+        trk[t].waiting[trk[t].count] := op.seq;
+        trk[t].count := trk[t].count + 1;
+        r.state := R_WAITING;
+        if r.write then
+          op.hit := false;
+          next[3] := op;
+        endif;
+      endif;
+    else
+      t := FreeEntry();
+      w := Victim(pre);
+      if t = TRK_DEPTH | w = WAYS then
+        PushReplay(op.seq);
+      else
+        trk[t].state := T_FETCH;
+        trk[t].line := c;
+        trk[t].way := w;
+        trk[t].dirty := false;
+        trk[t].count := 1;
+        trk[t].waiting[0] := op.seq;
+        l1.reserved[w] := true;
+        r.state := R_WAITING;
+        if r.write then
+          op.hit := false;
+          next[3] := op;
+        endif;
+      endif;
+    endif;
+    endalias;
+
+  case OP_FILL:
+    alias e: trk[op.entry] do
+    op.victim := pre.valid[e.way] & pre.dirty[e.way];
+    if replayTag | (op.victim & preWb.valid) then
+      e.state := T_APPLIED;
+    else
+      if op.victim then
+        wb.valid := true;
+        wb.line := op.tags[e.way];
+        wb.captured := false;
+      endif;
+      op.way := e.way;
+      next[3] := op;
+    endif;
+    endalias;
+
+  case OP_SCRUB:
+    -- an invalid row is skipped, and a scrub that meets a replay is dropped
+    if !replayTag & pre.valid[op.way] then
+      next[3] := op;
+    endif;
+  else
+  endswitch;
+  endif;
+  endalias;
+
+  -- A request in the head when a line is dropped would reach the tag stage
+  -- before the dropped request is replayed, so it replays too.
+  if dropped & VARIANT != 8 & pipe[1].kind = OP_REQ then
+    PushReplay(pipe[1].seq);
+    Bubble(pipe[1]);
+  endif;
+
+  -- cycle 1: head; tag macros and address checks see the state before
+  -- this edge
+  alias op: pipe[1] do
+  if op.kind != OP_NONE then
+    op.tags := pre.tag;
+    op.setMatch := false;
+    for k: Stage do
+      if (k = 2 | k = 3) & (pipe[k].kind = OP_FILL | pipe[k].kind = OP_SCRUB
+                            | pipe[k].kind = OP_REPAIR) then
+        op.setMatch := true;
+      endif;
+    endfor;
+    if op.kind = OP_REQ then
+      c := CheckOf(request[op.seq].line);
+      op.setBusy := preWb.valid;
+      op.wbMatch := preWb.valid & preWb.line = c;
+      op.match := EntryOf(c);
+      op.open := op.match != TRK_DEPTH & preTrk[op.match].state = T_FETCH;
+    endif;
+    next[2] := op;
+  endif;
+  endalias;
+
+  -- tracker: verify the returned check line and apply the waiting requests
+  if apply != 0 then
+    alias e: trk[apply - 1] do
+    if store[e.line] != parentWord[e.line] then
+      error "check line verified against a stale parent word";
+    endif;
+    e.image := store[e.line];
+    for i: WaitIndex do
+      if i < preTrk[apply - 1].count then
+        s := e.waiting[i];
+        if request[s].write then e.dirty := true; endif;
+        Complete(s, e.image);
+        if !request[s].write then
+          AddCommand(trackerEast, s);
+        endif;
+      endif;
+    endfor;
+    e.state := T_APPLIED;
+    endalias;
+  endif;
+
+  -- data commands east in this cycle, the pipeline's first
+  if trackerFirst then
+    for i: 0..TRK_DEPTH * WAIT_DEPTH do
+      if i < trackerEast.count then SendData(trackerEast.seq[i]); endif;
+    endfor;
+  endif;
+  for i: 0..TRK_DEPTH * WAIT_DEPTH do
+    if i < east.count then SendData(east.seq[i]); endif;
+  endfor;
+  if !trackerFirst then
+    for i: 0..TRK_DEPTH * WAIT_DEPTH do
+      if i < trackerEast.count then SendData(trackerEast.seq[i]); endif;
+    endfor;
+  endif;
+
+  -- writeback: check line to DRAM and parent word into L2
+  if wbDone then
+    store[wb.line] := wb.image;
+    parentWord[wb.line] := wb.image;
+    undefine wb;
+    wb.valid := false;
+  endif;
+
+  -- request taken at the pins
+  if arrive != 0 then
+    s := accepted + 1;
+    accepted := s;
+    offer := s;
+    request[s].state := R_OFFER;
+    request[s].write := (arrive % 2 = 0);
+    request[s].line := (arrive - 1) / 2;
+    request[s].merged := false;
+    request[s].sent := false;
+    if request[s].write then
+      lastWrite[request[s].line] := s;
+    else
+      request[s].expect := lastWrite[request[s].line];
+    endif;
+  endif;
+  if scrub != 0 then
+    scrubs := scrubs + 1;
+    scrubWay := scrub;
+  endif;
+
+  -- head arbitration for the next cycle: tracker, replay, request, scrub.
+  -- Entries are two cycles apart, and the head is empty while a fill or
+  -- tag repair writes its tag macro.
+  if next[2].kind = OP_NONE
+     & (VARIANT = 11 | (next[4].kind != OP_FILL & next[4].kind != OP_REPAIR)) then
+    t := TRK_DEPTH;
+    for u: TrkIndex do
+      if t = TRK_DEPTH & trk[u].state = T_APPLIED then t := u; endif;
+    endfor;
+    if t != TRK_DEPTH then
+      next[1].kind := OP_FILL;
+      next[1].entry := t;
+      trk[t].state := T_PIPE;
+    elsif replays > 0 then
+      next[1].kind := OP_REQ;
+      next[1].seq := replay[0];
+      request[replay[0]].state := R_PIPE;
+      PopReplay();
+    elsif offer != 0 then
+      next[1].kind := OP_REQ;
+      next[1].seq := offer;
+      request[offer].state := R_PIPE;
+      offer := 0;
+    elsif scrubWay != 0 then
+      next[1].kind := OP_SCRUB;
+      next[1].way := scrubWay - 1;
+      scrubWay := 0;
+    endif;
+  endif;
+
+  -- only the fields a later stage uses are kept
+  for k: Stage do
+    if k >= 3 then
+      undefine next[k].tags;
+      undefine next[k].match;
+      undefine next[k].open;
+      undefine next[k].setMatch;
+      undefine next[k].setBusy;
+      undefine next[k].wbMatch;
+    endif;
+  endfor;
+  pipe := next;
+endrule;
+endruleset;
+
+rule "quiescent"
+  Quiescent()
+==>
+begin
+endrule;
+
+-- ownership
+
+invariant "one copy and one owner of each check line"
+  forall c: CheckLine do
+    (forall v: Way do forall u: Way do
+       (v != u & l1.valid[v] & l1.valid[u]) -> l1.tag[v] != l1.tag[u]
+     endforall endforall)
+    & ((CachedWay(c) != WAYS & wb.valid & wb.line = c)
+       -> exists k: Stage do
+            (k = 3 | k = 4) & pipe[k].kind = OP_FILL & pipe[k].victim
+          endexists)
+    & (CachedWay(c) != WAYS -> EntryOf(c) = TRK_DEPTH
+       | trk[EntryOf(c)].state = T_FREE)
+    & ((wb.valid & wb.line = c) -> EntryOf(c) = TRK_DEPTH)
+  endforall;
+
+invariant "cached check line holds the latest check words"
+  forall v: Way do
+    l1.valid[v] -> l1.data[v] = latest[l1.tag[v]]
+  endforall;
+
+invariant "writeback buffer holds the latest check words"
+  (wb.valid & wb.captured) -> wb.image = latest[wb.line];
+
+invariant "applied fill holds the latest check words"
+  forall t: TrkIndex do
+    (trk[t].state = T_APPLIED | trk[t].state = T_PIPE)
+      -> trk[t].image = latest[trk[t].line]
+  endforall;
+
+-- data: once quiet, the cached lines, the store and the parent words agree
+
+invariant "quiet state is consistent"
+  Quiescent() ->
+  (forall d: DataLine do
+     (CachedWay(CheckOf(d)) != WAYS
+        -> l1.data[CachedWay(CheckOf(d))][WordOf(d)] = dramData[d])
+     & (CachedWay(CheckOf(d)) = WAYS
+        -> store[CheckOf(d)][WordOf(d)] = dramData[d])
+   endforall)
+  & (forall c: CheckLine do
+       (CachedWay(c) = WAYS | !l1.dirty[CachedWay(c)])
+         -> parentWord[c] = store[c]
+     endforall);
+
+liveness "every run can finish" Quiescent();
+
+cover "fill with a dirty victim" pipe[3].kind = OP_FILL & pipe[3].victim;
+cover "request replayed behind a fill"
+  pipe[2].kind = OP_REQ & (pipe[4].kind = OP_FILL | pipe[3].kind = OP_FILL);
+cover "request dropped in cycle 4" drops = DROPS & replays > 0;
+cover "tag repair in cycle 4" pipe[4].kind = OP_REPAIR;
+cover "scrub read in cycle 4" SCRUBS = 0 | pipe[4].kind = OP_SCRUB;
+cover "two requests waiting on one entry"
+  exists t: TrkIndex do trk[t].state != T_FREE & trk[t].count = 2 endexists;
+cover "miss meets a pending writeback in the tag stage"
+  WAYS > 1 | pipe[2].kind = OP_REQ & wb.valid
+  & wb.line = CheckOf(request[pipe[2].seq].line);
+cover "victim select skips a reserved LRU way"
+  WAYS = 1 | (l1.reserved[l1.lru] & exists v: Way do !l1.reserved[v] endexists
+              & pipe[2].kind = OP_REQ);
+cover "two requests replayed by one drop"
+  replays = 1 & pipe[1].kind = OP_REQ & pipe[1].seq < replay[0];
