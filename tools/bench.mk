@@ -27,7 +27,7 @@ BENCH_MACROS := $(filter-out $(BENCH_RTL),$(wildcard macros/*.v))
 BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # runs: name and plusargs, as listed in design.json
-BENCH_RUNS := workload misses ordering errors resets registers stalls random-1 random-2 random-3
+BENCH_RUNS := workload misses ordering protocol errors resets registers stalls random-1 random-2 random-3
 bench_args = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1))
 
 VERILATOR ?= verilator
