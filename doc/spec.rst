@@ -241,9 +241,11 @@ word computed in that cycle from the beat registers.
 
 The ready inputs ``sch_cmd_ready`` and ``sch_wr_ready`` drive the load enables
 of their output registers directly, so a command or beat can be offered in
-every cycle. This is the one gate between a pin and its register that the
-block allows. It costs about 30 ps of the 550 ps left after the scheduler's
-450 ps.
+every cycle, and ``req_valid``, ``req_write`` and ``req_last`` feed the
+register of ``req_ready`` through one gate, so that ``req_ready`` drops in the
+cycle after a read is taken and a read never waits in the queue behind the
+two-cycle cadence. These are the only gates between a pin and its register.
+Each costs about 30 ps of the 550 ps or more left after the port budget.
 
 Pipeline
 --------
