@@ -1,6 +1,6 @@
 // Inline-ECC metadata cache of one LPDDR5X channel
 module mdc #(
-  parameter int TRK_DEPTH = 8
+  parameter int TRK_DEPTH = 6
 ) (
   input logic clk,
   input logic rst_n,
