@@ -1,8 +1,9 @@
 // Check-line codec. Eight check-byte generators serve both verification,
 // where the stored check word is folded in to give syndromes, and the
-// re-encoding of victims. A job presents its source line in cycle V1, where
-// the syndromes (or new check bytes) and the line's parity compare are
-// registered, and is decoded in V2. A fill keeps its corrected line in the
+// re-encoding of victims. A job presents its source line in cycle V0, where
+// it is registered beside the codec, because the tracker's line registers
+// lie across the block. The syndromes (or new check bytes) and the line's
+// regenerated parity are registered in V1, and the job is decoded in V2. A fill keeps its corrected line in the
 // image register, where its waiting writes are merged before it goes to L1.
 module mdc_codec
   import mdc_pkg::*;
@@ -12,7 +13,7 @@ module mdc_codec
   input logic rst_clk,
   input logic ctrl_parity,
 
-  // job, source held stable through V1 and V2
+  // job, source valid in V0
   input logic start,
   input logic [1:0] mode,
   input logic force_ue,
@@ -47,15 +48,46 @@ module mdc_codec
   localparam logic [1:0] MODE_PARENT = 2'd1;
   localparam logic [1:0] MODE_ENCODE = 2'd2;
 
-  // V1: check bytes and parity compare
+  // V0: source registers
+  logic v1_valid;
+  logic [1:0] v1_mode;
+  logic v1_force_ue;
+  logic [511:0] line_q;
+  logic [63:0] parity_q;
+  logic [63:0] check_q;
+  logic [63:0] fold_check;
+
+  assign fold_check = (mode == MODE_ENCODE) ? 64'h0 : src_check;
+
+  always_ff @(posedge gclk_trk) begin
+    if (rst_clk) begin
+      v1_valid <= 1'b0;
+      v1_mode <= MODE_FILL;
+      v1_force_ue <= 1'b0;
+    end
+    else begin
+      v1_valid <= start;
+      if (start) begin
+        v1_mode <= mode;
+        v1_force_ue <= force_ue;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_trk) begin
+    if (start) begin
+      line_q <= src_line;
+      parity_q <= src_parity;
+      check_q <= fold_check;
+    end
+  end
+
+  // V1: check bytes and regenerated parity
   logic v2_valid;
   logic [1:0] v2_mode;
   logic v2_force_ue;
   logic [63:0] src_regen;
   logic [63:0] syndrome;
-  logic [63:0] fold_check;
-
-  assign fold_check = (mode == MODE_ENCODE) ? 64'h0 : src_check;
 
   always_ff @(posedge gclk_trk) begin
     if (rst_clk) begin
@@ -64,18 +96,18 @@ module mdc_codec
       v2_force_ue <= 1'b0;
     end
     else begin
-      v2_valid <= start;
-      if (start) begin
-        v2_mode <= mode;
-        v2_force_ue <= force_ue;
+      v2_valid <= v1_valid;
+      if (v1_valid) begin
+        v2_mode <= v1_mode;
+        v2_force_ue <= v1_force_ue;
       end
     end
   end
 
   always_ff @(posedge gclk_trk) begin
-    if (start) begin
-      syndrome <= hsiao_encode_line(src_line) ^ fold_check;
-      src_regen <= parity512(src_line);
+    if (v1_valid) begin
+      syndrome <= hsiao_encode_line(line_q) ^ check_q;
+      src_regen <= parity512(line_q);
     end
   end
 
@@ -92,7 +124,7 @@ module mdc_codec
     for (int k = 0; k < 8; k++) begin
       decode_t decoded;
       logic [63:0] flip;
-      decoded = hsiao_correct(src_line[64*k +: 64], syndrome[8*k +: 8]);
+      decoded = hsiao_correct(line_q[64*k +: 64], syndrome[8*k +: 8]);
       for (int i = 0; i < 64; i++) begin
         flip[i] = syndrome[8*k +: 8] == HSIAO_COLUMN[i];
       end
@@ -105,7 +137,7 @@ module mdc_codec
     end
   end
 
-  assign v2_parity_error = src_regen != src_parity;
+  assign v2_parity_error = src_regen != parity_q;
 
   assign result_ue = |word_ue;
   assign result_check = syndrome;

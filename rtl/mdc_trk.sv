@@ -769,6 +769,9 @@ module mdc_trk
   logic [IW-1:0] j_choose_entry;
   logic evict_busy;
   logic j_v2;
+  // J_V1 lasts two cycles: the codec registers the source line, then its
+  // check bytes
+  logic j_settled;
   logic j_end;
   logic fill_job;
   logic pf_job;
@@ -859,12 +862,14 @@ module mdc_trk
       j_step <= 3'd0;
       j_ue <= 1'b0;
       j_wrote <= 1'b0;
+      j_settled <= 1'b0;
     end
     else begin
       if (j_choose) begin
         j_valid <= 1'b1;
         j_kind <= j_choose_kind;
         j_phase <= J_V1;
+        j_settled <= 1'b0;
         j_entry <= j_choose_entry;
         j_owner_wb <= j_choose_wb;
       end
@@ -874,7 +879,10 @@ module mdc_trk
       else if (j_valid) begin
         case (j_phase)
           J_V1: begin
-            j_phase <= J_V2;
+            if (j_settled) begin
+              j_phase <= J_V2;
+            end
+            j_settled <= 1'b1;
           end
           J_V2: begin
             if (j_kind == J_PF) begin
@@ -928,43 +936,54 @@ module mdc_trk
 
   // Codec source, an AND-OR of the line registers under a one-hot select
   // registered with the job, so that no decode sits before the check-byte
-  // trees.
-  logic [DEPTH-1:0] src_entry;
-  logic [1:0] src_wb;
-  logic src_root;
+  // trees. The select is kept once for each 64-bit word, because a single
+  // copy driving all 576 bits took 300 ps of buffering ahead of the trees.
+  logic [DEPTH-1:0] src_entry [8];
+  logic [1:0] src_wb [8];
+  logic [7:0] src_root;
 
   always_ff @(posedge gclk_trk) begin
     if (rst_clk) begin
-      src_entry <= '0;
-      src_wb <= 2'b00;
-      src_root <= 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        src_entry[k] <= '0;
+        src_wb[k] <= 2'b00;
+      end
+      src_root <= 8'h00;
     end
     else if (j_choose) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        src_entry[i] <= !j_choose_wb & ((j_choose_kind == J_FILL) | (j_choose_kind == J_PF)) & (j_choose_entry == IW'(i));
+      for (int k = 0; k < 8; k++) begin
+        for (int i = 0; i < DEPTH; i++) begin
+          src_entry[k][i] <= !j_choose_wb & ((j_choose_kind == J_FILL) | (j_choose_kind == J_PF)) & (j_choose_entry == IW'(i));
+        end
+        src_wb[k][0] <= j_choose_wb & !wb_head;
+        src_wb[k][1] <= j_choose_wb & wb_head;
+        src_root[k] <= j_choose_kind == J_L2WB;
       end
-      src_wb[0] <= j_choose_wb & !wb_head;
-      src_wb[1] <= j_choose_wb & wb_head;
-      src_root <= j_choose_kind == J_L2WB;
     end
   end
 
   // The check word is a fill's parent word, a parent line's root word, or
   // nothing for an encode; the parity goes with the lines that are encoded.
   always_comb begin
-    codec_src_line = {512{src_root}} & r_data;
-    codec_src_parity = {64{src_root}} & r_par;
+    codec_src_line = '0;
+    codec_src_parity = '0;
     codec_src_check = 64'h0;
     codec_force_ue = 1'b0;
-    for (int n = 0; n < 2; n++) begin
-      codec_src_line = codec_src_line | ({512{src_wb[n]}} & w_data[n]);
-      codec_src_parity = codec_src_parity | ({64{src_wb[n]}} & w_par[n]);
-      codec_src_check = codec_src_check | ({64{src_wb[n]}} & w_par[n]);
+    for (int k = 0; k < 8; k++) begin
+      codec_src_line[64*k +: 64] = {64{src_root[k]}} & r_data[64*k +: 64];
+      codec_src_parity[8*k +: 8] = {8{src_root[k]}} & r_par[8*k +: 8];
+      for (int n = 0; n < 2; n++) begin
+        codec_src_line[64*k +: 64] = codec_src_line[64*k +: 64] | ({64{src_wb[k][n]}} & w_data[n][64*k +: 64]);
+        codec_src_parity[8*k +: 8] = codec_src_parity[8*k +: 8] | ({8{src_wb[k][n]}} & w_par[n][8*k +: 8]);
+        codec_src_check[8*k +: 8] = codec_src_check[8*k +: 8] | ({8{src_wb[k][n]}} & w_par[n][8*k +: 8]);
+      end
+      for (int i = 0; i < DEPTH; i++) begin
+        codec_src_line[64*k +: 64] = codec_src_line[64*k +: 64] | ({64{src_entry[k][i]}} & e_data[i][64*k +: 64]);
+        codec_src_check[8*k +: 8] = codec_src_check[8*k +: 8] | ({8{src_entry[k][i]}} & e_pword[i][8*k +: 8]);
+      end
     end
     for (int i = 0; i < DEPTH; i++) begin
-      codec_src_line = codec_src_line | ({512{src_entry[i]}} & e_data[i]);
-      codec_src_check = codec_src_check | ({64{src_entry[i]}} & e_pword[i]);
-      codec_force_ue = codec_force_ue | (src_entry[i] & e_pbad[i] & (j_kind == J_FILL));
+      codec_force_ue = codec_force_ue | (src_entry[0][i] & e_pbad[i] & (j_kind == J_FILL));
     end
   end
 
@@ -983,7 +1002,7 @@ module mdc_trk
 
   assign pf_merge = pf_job & (j_phase == J_MERGE);
 
-  assign codec_start = j_valid & (j_phase == J_V1);
+  assign codec_start = j_valid & (j_phase == J_V1) & !j_settled;
   assign codec_image_load = j_v2 & ((j_kind == J_FILL) | ((j_kind == J_PF) & !codec_result_ue));
   assign codec_merge_valid = (apply_write & !j_ue) | pf_merge;
   assign codec_merge_word = pf_merge ? wb_head_line[2:0] : apply_req.word;
