@@ -1,7 +1,7 @@
 // Root clock gates, reset synchronizers and the reset pipeline. The clk
 // reset is asserted at once and released four clk edges after rst_n rises,
 // the cfg reset two cfg_clk edges after cfg_rst_n rises. Every gate is open
-// while its domain is in reset or while clock gating is off.
+// while its domain is in reset, while clock gating is off, and in test mode.
 module mdc_clk (
   input logic clk,
   input logic rst_n,
@@ -34,7 +34,6 @@ module mdc_clk (
   ) u_rst_clk (
     .clk(clk),
     .rst_n(rst_n),
-    .scan_mode(scan_mode),
     .rst(rst_clk)
   );
 
@@ -43,14 +42,13 @@ module mdc_clk (
   ) u_rst_cfg (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
-    .scan_mode(scan_mode),
     .rst(rst_cfg)
   );
 
   // gate enables
   logic open_all;
 
-  assign open_all = rst_clk | !ctrl_gate;
+  assign open_all = rst_clk | !ctrl_gate | scan_mode;
 
   mdc_icg u_gate_req (
     .clk(clk),

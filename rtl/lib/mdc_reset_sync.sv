@@ -4,7 +4,6 @@ module mdc_reset_sync #(
 ) (
   input logic clk,
   input logic rst_n,
-  input logic scan_mode,
   output logic rst
 );
 
@@ -19,8 +18,6 @@ module mdc_reset_sync #(
     end
   end
 
-  // In test mode the raw reset pin drives the domain, so that scan shift
-  // and capture never wait on these unscanned flops.
-  assign rst = scan_mode ? !rst_n : chain[STAGES-1];
+  assign rst = chain[STAGES-1];
 
 endmodule
