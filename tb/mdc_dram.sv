@@ -32,6 +32,8 @@ module mdc_dram
   int latency_min = 20;
   int latency_max = 20;
   int drain_delay = 4;
+  int kind_drain_delay [5] = '{default: -1};
+  bit drained_lag = 0;
   bit keep_reads_on_reset = 0;
   bit trace = 0;
 
@@ -74,8 +76,13 @@ module mdc_dram
   return_t data_returns [$];
   meta_event_t meta_log [$];
 
+  // check lines whose writeback the test expects before any read of them
+  bit writeback_due [line_addr_t];
+
   bit [63:0] now = 0;
   bit [63:0] seq = 0;
+  bit drained_before = 1;
+  bit [63:0] last_commit = 0;
   bit in_reset = 0;
   bit sending = 0;
   read_t current;
@@ -183,6 +190,14 @@ module mdc_dram
     meta_log.delete();
   endfunction
 
+  function automatic void expect_writeback(line_addr_t line);
+    writeback_due[line] = 1;
+  endfunction
+
+  function automatic bit writeback_outstanding(line_addr_t line);
+    return writeback_due.exists(line);
+  endfunction
+
   function automatic int count_meta(bit write, line_addr_t line);
     int count;
     count = 0;
@@ -226,6 +241,7 @@ module mdc_dram
   endfunction
 
   function automatic void on_reset();
+    writeback_due.delete();
     writes.delete();
     cmd_waiting = 0;
     wr_waiting = 0;
@@ -324,7 +340,7 @@ module mdc_dram
     entry.line = write.line;
     entry.mask = write.mask;
     entry.data = write.data;
-    entry.drain_at = now + 64'(drain_delay);
+    entry.drain_at = now + 64'(kind_drain_delay[kind] >= 0 ? kind_drain_delay[kind] : drain_delay);
     pending.push_back(entry);
   endfunction
 
@@ -353,6 +369,12 @@ module mdc_dram
                            sch_cmd_id, sch_cmd_addr));
     if (!sch_cmd_id[6] && sch_cmd_write && kind != KIND_DATA)
       bench_fail($sformatf("data write command to metadata address %h", sch_cmd_addr));
+    if (writeback_due.exists(line)) begin
+      if (sch_cmd_write)
+        writeback_due.delete(line);
+      else
+        bench_fail($sformatf("check line %h read while its writeback is pending", line));
+    end
     seq++;
     if (trace)
       $display("%0d: %s command id %h line %h", now, choose(sch_cmd_write, "write", "read"),
@@ -434,6 +456,7 @@ module mdc_dram
     while (pending.size() > 0 && pending[0].drain_at <= now) begin
       pending_t entry;
       entry = pending.pop_front();
+      last_commit = now;
       memory[entry.line] = merge(memory.exists(entry.line) ? memory[entry.line] : '0,
                                  entry.data, entry.mask);
     end
@@ -482,6 +505,20 @@ module mdc_dram
     end
   endfunction
 
+  // With drained_lag the flag is as late as the interface allows: a taken command without
+  // beats leaves it high, and it falls only in the cycle after the first beat is taken.
+  function automatic void drive_drained();
+    bit drained_now;
+    if (drained_lag) begin
+      drained_now = pending.size() == 0 && !(writes.size() > 0 && writes[0].beats > 0);
+      sch_wr_drained = drained_before;
+    end else begin
+      drained_now = writes.size() == 0 && pending.size() == 0;
+      sch_wr_drained = drained_now;
+    end
+    drained_before = drained_now;
+  endfunction
+
   // one clk cycle, called at the falling edge: the outputs set here are sampled at the next
   // rising edge, and the block's outputs seen here are the ones it presents at that edge
   function automatic void step(bit [63:0] cycle);
@@ -494,7 +531,7 @@ module mdc_dram
       in_reset = 1;
       sch_cmd_ready = 0;
       sch_wr_ready = 0;
-      sch_wr_drained = writes.size() == 0 && pending.size() == 0;
+      drive_drained();
       if (keep_reads_on_reset) begin
         resolve_reads();
         drive_return();
@@ -517,7 +554,7 @@ module mdc_dram
     drain();
     resolve_reads();
     drive_return();
-    sch_wr_drained = writes.size() == 0 && pending.size() == 0;
+    drive_drained();
   endfunction
 
 endmodule

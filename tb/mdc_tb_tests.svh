@@ -6,6 +6,10 @@
     // common steps
 
     bit [20:0] lines_l2_evictors [4] = '{21'd41, 21'd42, 21'd43, 21'd45};
+    // A read hit's check word is ready in cycle 5 at the latest; its command then passes
+    // the east queue and the pin register.
+    localparam int SEQ_COMMAND_CYCLES = 7;
+    localparam int MISS_UNDER_HITS_CYCLES = 500;
     int hits = 1500;
 
     task set_latency(int low, int high);
@@ -75,6 +79,62 @@
            / (real'(u_sb.accept_log[count - 1] - u_sb.accept_log[0] + 2) * period_ns);
     endtask
 
+    // Requests to consecutive data lines from FIRST, every WRITE_EVERY-th a write (0 for none).
+    // Every read's command must reach the scheduler within SEQ_COMMAND_CYCLES of its
+    // acceptance, which a replay would break.
+    task sequence_phase(line_addr_t first, int count, int write_every, output real gbps);
+      bit [63:0] first_seq;
+      int late;
+      int gaps;
+      int worst;
+      u_sb.accept_log.delete();
+      u_sb.log_accepts = 1;
+      first_seq = u_sb.accept_seq + 1;
+      for (int i = 0; i < count; i++) begin
+        if (write_every > 0 && i % write_every == write_every - 1)
+          void'(write_random(first + line_addr_t'(i)));
+        else
+          read_req(first + line_addr_t'(i));
+      end
+      wait_requests();
+      u_sb.log_accepts = 0;
+      wait_quiet();
+      late = 0;
+      worst = 0;
+      for (int i = 0; i < count; i++) begin
+        bit [63:0] seq;
+        seq = first_seq + 64'(i);
+        if (write_every > 0 && i % write_every == write_every - 1)
+          continue;
+        if (!u_sb.command_delay_of.exists(seq)) begin
+          bench_fail($sformatf("sequential read %0d: no command seen", i));
+          continue;
+        end
+        if (u_sb.command_delay_of[seq] > worst)
+          worst = u_sb.command_delay_of[seq];
+        if (u_sb.command_delay_of[seq] > SEQ_COMMAND_CYCLES) begin
+          late++;
+          if (late <= 3)
+            bench_fail($sformatf("sequential read %0d of line %h: command %0d cycles after acceptance",
+                                 i, first + line_addr_t'(i), u_sb.command_delay_of[seq]));
+        end
+      end
+      gaps = 0;
+      for (int i = 1; i < count; i++) begin
+        if (u_sb.accept_log[i] - u_sb.accept_log[i - 1] > 2) begin
+          gaps++;
+          if (gaps <= 3)
+            $display("sequential: request %0d taken %0d cycles after the one before",
+                     i, u_sb.accept_log[i] - u_sb.accept_log[i - 1]);
+        end
+      end
+      gbps = 64.0 * real'(count)
+           / (real'(u_sb.accept_log[count - 1] - u_sb.accept_log[0] + 2) * period_ns);
+      $display("sequential: %0d requests%s, %0.2f GB/s, read commands at most %0d cycles after acceptance",
+               count, write_every > 0 ? $sformatf(", one write in %0d", write_every) : "",
+               gbps, worst);
+    endtask
+
     task test_workload();
       line_addr_t lines [$];
       line_addr_t far [$];
@@ -116,6 +176,22 @@
                              u_sb.accept_log[0] - offered - 1));
       wait_quiet();
 
+      // sequential hits: eight consecutive data lines share one check line and one set
+      begin
+        real read_gbps;
+        real mixed_gbps;
+        set_latency(80, 80);
+        for (int s = 0; s < 32; s++)
+          read_req(make_line(21'd0, 6'(s), 3'd0));
+        wait_quiet();
+        sequence_phase(make_line(21'd0, 6'd0, 3'd0), 256, 0, read_gbps);
+        sequence_phase(make_line(21'd0, 6'd0, 3'd0), 256, 4, mixed_gbps);
+        gbps = read_gbps < mixed_gbps ? read_gbps : mixed_gbps;
+        $display("FIGURE seq_gbps %0.2f", gbps);
+        if (gbps < 32.0)
+          bench_fail($sformatf("sequential hit throughput %0.2f GB/s is below 32", gbps));
+      end
+
       // miss phase over a footprint far larger than both caches
       set_latency(40, 80);
       for (int i = 0; i < 600; i++)
@@ -150,6 +226,16 @@
       wait_quiet();
       expect_kind(0, KIND_CHECK, 2, "L1 hit");
       expect_kind(1, KIND_CHECK, 0, "clean lines");
+
+      // clean victims and a flush of clean lines write nothing back
+      for (int t = 0; t < 8; t++)
+        read_req(make_line(21'(20 + t), 6'd11, 3'(t)));
+      wait_quiet();
+      flush();
+      wait_quiet();
+      expect_kind(1, KIND_CHECK, 0, "clean victims");
+      expect_kind(1, KIND_PARENT, 0, "clean victims");
+      expect_kind(1, KIND_ROOT, 0, "clean victims");
 
       // write misses and hits
       void'(write_random(make_line(21'd5, 6'd4, 3'd1)));
@@ -271,10 +357,179 @@
       set_latency(30, 30);
       read_back_all();
       finish_section("PLRU back to a pending way");
+
+      // In every set, after hits on A, B, C and D in that order, a tree PLRU never picks C
+      // or D for the next miss, whichever ways the four fills took.
+      set_latency(20, 20);
+      for (int t = 0; t < 4; t++)
+        for (int s = 0; s < 64; s++)
+          read_req(make_line(21'(640 + t), 6'(s), 3'd0));
+      wait_quiet();
+      for (int s = 0; s < 64; s++)
+        for (int t = 0; t < 4; t++)
+          read_req(make_line(21'(640 + t), 6'(s), 3'd1));
+      for (int s = 0; s < 64; s++)
+        read_req(make_line(21'd644, 6'(s), 3'd0));
+      wait_quiet();
+      u_dram.clear_log();
+      for (int s = 0; s < 64; s++)
+        for (int t = 2; t < 4; t++)
+          read_req(make_line(21'(640 + t), 6'(s), 3'd2));
+      wait_quiet();
+      for (int s = 0; s < 64; s++)
+        for (int t = 2; t < 4; t++)
+          expect_meta_reads(check_line_of(make_line(21'(640 + t), 6'(s), 3'd0)), 0,
+                            $sformatf("replacement order in set %0d", s));
     endtask
 
     // ---------------------------------------------------------------------------------------
     // ordering
+
+    // X hits set s in cycle 0, W writes D (also in set s) in cycles 2 and 3, and R reads D in
+    // cycle 4. R must return W's data, and D's commands leave in acceptance order, which the
+    // scoreboard checks.
+    task write_behind_hit(line_addr_t x, line_addr_t d, string label);
+      u_sb.accept_log.delete();
+      u_sb.log_accepts = 1;
+      read_req(x);
+      void'(write_random(d));
+      read_req(d);
+      wait_requests();
+      u_sb.log_accepts = 0;
+      if (u_sb.accept_log[1] != u_sb.accept_log[0] + 2 || u_sb.accept_log[2] != u_sb.accept_log[0] + 4)
+        bench_fail($sformatf("bench: %s: requests taken in cycles 0, %0d and %0d, not 0, 2 and 4",
+                             label, u_sb.accept_log[1] - u_sb.accept_log[0],
+                             u_sb.accept_log[2] - u_sb.accept_log[0]));
+    endtask
+
+    // A replayed write sends its command later than a hit does.
+    function void expect_write_replayed(bit [63:0] write_seq, bit replays, string label);
+      int delay;
+      delay = u_sb.command_delay_of.exists(write_seq) ? u_sb.command_delay_of[write_seq] : -1;
+      if (delay < 0)
+        bench_fail($sformatf("%s: no command for the write", label));
+      else if (replays && delay <= SEQ_COMMAND_CYCLES)
+        bench_fail($sformatf("bench: %s: the write was not replayed (command after %0d cycles)",
+                             label, delay));
+      else if (!replays && delay > SEQ_COMMAND_CYCLES)
+        bench_fail($sformatf("%s: write hit sent its command after %0d cycles", label, delay));
+      else
+        $display("%s: write command %0d cycles after acceptance", label, delay);
+    endfunction
+
+    // until the scheduler has taken the write command of a check line given to expect_writeback
+    task wait_writeback(line_addr_t line, string label);
+      int waited;
+      waited = 0;
+      while (u_dram.writeback_outstanding(line) && waited < 2000) begin
+        @(tick);
+        waited++;
+      end
+      if (u_dram.writeback_outstanding(line))
+        bench_fail($sformatf("bench: %s: check line %h never written back", label, line));
+    endtask
+
+    task write_replay_cases();
+      bit [63:0] write_seq;
+      int depth;
+      set_latency(30, 30);
+
+      // no replay: W hits
+      read_req(make_line(21'd700, 6'd47, 3'd0));
+      wait_quiet();
+      write_seq = u_sb.accept_seq + 2;
+      write_behind_hit(make_line(21'd700, 6'd47, 3'd1), make_line(21'd700, 6'd47, 3'd4),
+                       "write hit behind a hit");
+      wait_quiet();
+      expect_write_replayed(write_seq, 0, "write hit behind a hit");
+
+      // the four ways of the set reserved by pending fills, X hitting one of them
+      for (int t = 0; t < 4; t++)
+        read_req(make_line(21'(701 + t), 6'd44, 3'd0));
+      wait_quiet();
+      set_latency(200, 200);
+      for (int t = 0; t < 4; t++)
+        read_req(make_line(21'(705 + t), 6'd44, 3'd0));
+      wait_requests();
+      cycles(20);
+      write_seq = u_sb.accept_seq + 2;
+      write_behind_hit(make_line(21'd701, 6'd44, 3'd1), make_line(21'd709, 6'd44, 3'd4),
+                       "four ways reserved");
+      wait_quiet();
+      expect_write_replayed(write_seq, 1, "four ways reserved");
+
+      // The tracker full. Its depth is a parameter, so it is counted first, as the check-line
+      // reads in flight while more misses than any depth wait with their parents cached.
+      set_latency(30, 30);
+      read_req(make_line(21'd710, 6'd45, 3'd0));
+      read_req(make_line(21'd711, 6'd48, 3'd0));
+      read_req(make_line(21'd711, 6'd56, 3'd0));
+      wait_quiet();
+      set_latency(300, 300);
+      for (int i = 0; i < 12; i++)
+        read_req(make_line(21'd711, 6'(i < 7 ? 49 + i : 50 + i), 3'd0));
+      cycles(150);
+      depth = u_dram.check_reads_open;
+      wait_quiet();
+      for (int i = 0; i < depth; i++)
+        read_req(make_line(21'd712, 6'(48 + i), 3'd0));
+      wait_requests();
+      cycles(20);
+      write_seq = u_sb.accept_seq + 2;
+      write_behind_hit(make_line(21'd710, 6'd45, 3'd1), make_line(21'd713, 6'd45, 3'd4),
+                       $sformatf("tracker full at %0d", depth));
+      wait_quiet();
+      expect_write_replayed(write_seq, 1, $sformatf("tracker full at %0d", depth));
+
+      // D's check line in the writeback buffer, its write beats held at the scheduler; the
+      // hits on the other three lines leave D's line to the PLRU
+      set_latency(30, 30);
+      for (int t = 0; t < 4; t++)
+        void'(write_random(make_line(21'(714 + t), 6'd46, 3'd0)));
+      for (int t = 1; t < 4; t++)
+        read_req(make_line(21'(714 + t), 6'd46, 3'd0));
+      wait_quiet();
+      u_dram.expect_writeback(check_line_of(make_line(21'd714, 6'd46, 3'd0)));
+      u_dram.wr_hold = 1;
+      read_req(make_line(21'd718, 6'd46, 3'd0));
+      wait_writeback(check_line_of(make_line(21'd714, 6'd46, 3'd0)), "line in the writeback buffer");
+      write_seq = u_sb.accept_seq + 2;
+      write_behind_hit(make_line(21'd715, 6'd46, 3'd1), make_line(21'd714, 6'd46, 3'd4),
+                       "line in the writeback buffer");
+      cycles(300);
+      u_dram.wr_hold = 0;
+      wait_quiet();
+      expect_write_replayed(write_seq, 1, "line in the writeback buffer");
+      finish_section("write replayed behind a hit");
+    endtask
+
+    // V is dirty in L1 and its parent line has left L2, so V's writeback must fetch the
+    // parent before it can update it. Four misses reserve every way of V's set, so V is
+    // evicted when they fill, about 170 cycles after the last of them is taken at a round
+    // trip of 40, and a read of V is swept from just before that eviction to past the
+    // parent update. No read of V's check line may reach the scheduler before its write.
+    task writeback_parent_cases();
+      set_latency(40, 40);
+      for (int r = 0; r < 15; r++) begin
+        bit [20:0] base;
+        line_addr_t v;
+        base = 21'(800 + 32 * r);
+        v = make_line(base, 6'd40, 3'd2);
+        void'(write_random(v));
+        wait_quiet();
+        read_req(make_line(base + 21'd8, 6'd41, 3'd0));
+        read_req(make_line(base + 21'd16, 6'd41, 3'd0));
+        wait_quiet();
+        u_dram.expect_writeback(check_line_of(v));
+        for (int t = 1; t < 5; t++)
+          read_req(make_line(base + 21'(t), 6'd40, 3'd0));
+        read_req(v, 150 + 10 * r);
+        wait_quiet();
+        if (u_dram.writeback_outstanding(check_line_of(v)))
+          bench_fail($sformatf("bench: writeback behind its parent: line %h was never evicted", v));
+      end
+      finish_section("writeback behind its parent");
+    endtask
 
     task test_ordering();
       bit [20:0] resident [$];
@@ -282,7 +537,7 @@
       bit [63:0] miss_seq;
       set_latency(30, 30);
 
-      // DR-1: fills land among a stream of hits and write hits to the same set
+      // fills land among a stream of hits and write hits to the same set
       for (int t = 0; t < 4; t++) begin
         void'(write_random(make_line(21'(100 + t), 6'd12, 3'(t))));
         resident.push_back(21'(100 + t));
@@ -310,9 +565,9 @@
       end
       set_latency(30, 30);
       read_back_all();
-      finish_section("DR-1");
+      finish_section("fills among hits");
 
-      // DR-3: read miss then write to the same data line, and the other order
+      // read miss then write to the same data line, and the other order
       d = make_line(21'd120, 6'd20, 3'd3);
       read_req(d);
       void'(write_random(d));
@@ -358,7 +613,7 @@
       if (!u_sb.command_delay_of.exists(miss_seq) || u_sb.command_delay_of[miss_seq] > 30)
         bench_fail("write behind a read of another data line waited for the read");
       set_latency(30, 30);
-      finish_section("DR-3");
+      finish_section("read and write of one line");
 
       // A write to a data line whose read miss has been applied while the fill still waits
       // for room in the writeback buffer: the read returns the old data, the next read the new.
@@ -379,31 +634,19 @@
       read_req(d);
       finish_section("late attach");
 
-      // case 1: X hits set s at cycle 0, W writes D in set s at cycles 2-3, R reads D at 4
-      read_req(make_line(21'd130, 6'd22, 3'd0));
-      read_req(make_line(21'd131, 6'd22, 3'd4));
-      wait_quiet();
-      for (int v = 0; v < 4; v++) begin
-        line_addr_t x;
-        x = make_line(21'd130, 6'd22, 3'(v));
-        d = v >= 2 ? make_line(21'(132 + v), 6'd22, 3'd4) : make_line(21'd131, 6'd22, 3'd4);
-        if (v % 2 == 0)
-          read_req(x);
-        else
-          void'(write_random(x));
-        void'(write_random(d));
-        read_req(d);
-        wait_quiet();
-      end
-      finish_section("case 1");
+      // a write replayed in the tag stage while a younger read of its data line waits
+      write_replay_cases();
 
-      // case 2: a request misses on a dirty check line that sits in the writeback buffer
+      // a miss on a dirty check line held in the writeback buffer, whose write is held up
+      // at the scheduler
       for (int variant = 0; variant < 2; variant++) begin
         bit [5:0] set;
         set = 6'(24 + variant);
         for (int t = 0; t < 4; t++)
           void'(write_random(make_line(21'(140 + t), set, 3'(t))));
         wait_quiet();
+        for (int t = 0; t < 4; t++)
+          u_dram.expect_writeback(check_line_of(make_line(21'(140 + t), set, 3'd0)));
         if (variant == 0)
           u_dram.wr_hold = 1;
         else
@@ -422,26 +665,50 @@
           read_req(make_line(21'(140 + t), set, 3'(t + 1)));
         wait_quiet();
       end
-      finish_section("case 2");
+      finish_section("writeback held at the scheduler");
 
-      // case 4: a read miss completes within 500 cycles under a steady stream of read hits
+      // a miss on a dirty check line whose writeback waits for its parent line
+      writeback_parent_cases();
+
+      // A read miss under a steady stream of read hits to other sets. The specification
+      // gives no bound for the miss; it completes within MISS_UNDER_HITS_CYCLES here, while
+      // the hits go on being taken well past its response.
       set_latency(80, 80);
       for (int s = 0; s < 8; s++)
         read_req(make_line(21'd150, 6'(30 + s), 3'd0));
       wait_quiet();
+      u_sb.accept_log.delete();
+      u_sb.log_accepts = 1;
       miss_seq = u_sb.accept_seq + 1;
       read_req(make_line(21'd151, 6'd40, 3'd2));
       for (int i = 0; i < 600; i++)
         read_req(make_line(21'd150, 6'(30 + random_below(8)), 3'(random64())));
+      wait_requests();
+      u_sb.log_accepts = 0;
       wait_quiet();
-      if (!u_sb.latency_of.exists(miss_seq))
-        bench_fail("case 4: the miss got no response");
-      else if (u_sb.latency_of[miss_seq] > 500)
-        bench_fail($sformatf("case 4: the miss took %0d cycles under hits", u_sb.latency_of[miss_seq]));
-      else
-        $display("case 4: miss answered after %0d cycles under hits", u_sb.latency_of[miss_seq]);
+      if (!u_sb.latency_of.exists(miss_seq)) begin
+        bench_fail("miss under hits: no response");
+      end else begin
+        bit [63:0] answered;
+        int taken;
+        answered = u_sb.accept_log[0] + 64'(u_sb.latency_of[miss_seq]);
+        taken = 0;
+        foreach (u_sb.accept_log[i])
+          if (i > 0 && u_sb.accept_log[i] <= answered)
+            taken++;
+        $display("miss under hits: answered after %0d cycles, %0d hits taken meanwhile",
+                 u_sb.latency_of[miss_seq], taken);
+        if (u_sb.latency_of[miss_seq] > MISS_UNDER_HITS_CYCLES)
+          bench_fail($sformatf("miss under hits: answered after %0d cycles, more than %0d",
+                               u_sb.latency_of[miss_seq], MISS_UNDER_HITS_CYCLES));
+        if (u_sb.accept_log[600] <= answered + 200)
+          bench_fail("bench: miss under hits: the hit stream ended too soon after the miss");
+        if (2 * taken < int'(answered - u_sb.accept_log[0]) - 40)
+          bench_fail($sformatf("bench: miss under hits: only %0d hits taken in %0d cycles",
+                               taken, answered - u_sb.accept_log[0]));
+      end
       set_latency(30, 30);
-      finish_section("case 4");
+      finish_section("miss under hits");
       read_back_all();
     endtask
 
@@ -635,7 +902,7 @@
       set_latency(30, 30);
       errors_cold();
 
-      // DR-6: parity error in a clean line, then a read of that word and a write hit beside it
+      // parity error in a clean line, then a read of that word and a write hit beside it
       inject(INJ_L1_PARITY, 8*3 + 2);
       u_dram.clear_log();
       read_req(make_line(21'd210, 6'd5, 3'd0));
@@ -664,6 +931,55 @@
       wait_quiet();
       expect_count(PARITY, 1);
       check_counters("replay order");
+
+      // A read that drops its line and a read of the same data line right behind it replay
+      // in one cycle, and their commands must keep acceptance order. Each round takes three
+      // requests, so the eight rounds meet every value of a three-bit order count.
+      for (int r = 0; r < 8; r++) begin
+        line = make_line(21'd210, 6'(48 + r), 3'd6);
+        inject(INJ_L1_PARITY, 8*6 + r);
+        read_req(make_line(21'd210, 6'(48 + r), 3'd0));
+        wait_quiet();
+        expect_inject_applied("two reads behind a drop");
+        read_req(line);
+        read_req(line);
+        wait_quiet();
+        expect_count(PARITY, 1);
+      end
+      check_counters("two reads behind a drop");
+
+      // A drop is no access for the replacement state. After A, B, C and D in that order, the
+      // last a read of D that drops its line and refetches it, a tree PLRU never picks C, the
+      // second most recent line, for the next miss. D fills second so that it pairs with A
+      // if the ways fill in order.
+      begin
+        line_addr_t lines [4];
+        for (int t = 0; t < 4; t++)
+          lines[t] = make_line(21'(290 + t), 6'd57, 3'd0);
+        read_req(lines[0]);
+        wait_quiet();
+        inject(INJ_L1_PARITY, 8*2);
+        read_req(lines[3]);
+        wait_quiet();
+        expect_inject_applied("replacement after a drop");
+        read_req(lines[1]);
+        read_req(lines[2]);
+        wait_quiet();
+        u_dram.clear_log();
+        for (int t = 0; t < 4; t++)
+          read_req(lines[t] + 30'd2);
+        wait_quiet();
+        expect_meta_reads(check_line_of(lines[3]), 1, "replacement after a drop");
+        read_req(make_line(21'd294, 6'd57, 3'd0));
+        wait_quiet();
+        read_req(lines[2] + 30'd1);
+        read_req(lines[3] + 30'd1);
+        wait_quiet();
+        expect_meta_reads(check_line_of(lines[2]), 0, "second most recent line kept");
+        expect_meta_reads(check_line_of(lines[3]), 1, "most recent line kept");
+        expect_count(PARITY, 1);
+        check_counters("replacement after a drop");
+      end
 
       // parity error in a dirty line: its reads report the check word lost, the line stays
       line = make_line(21'd211, 6'd6, 3'd2);
@@ -727,6 +1043,28 @@
       expect_count(PARITY, 2);
       expect_count(LOST, 2);
       check_counters("kept word, dirty");
+
+      // An applied flip leaves the later writes of its macro alone, while INJECT still
+      // holds the bit: fills and write hits of that macro's words read back clean.
+      for (int m = 0; m < 4; m++) begin
+        inject(INJ_L1_DATA, 128 * m + 64 + 7);
+        read_req(make_line(21'd296, 6'(m), 3'd0));
+        wait_quiet();
+        expect_inject_applied("writes after a flip");
+        read_req(make_line(21'd296, 6'(m), 3'(2 * m + 1)));
+        for (int t = 0; t < 4; t++)
+          read_req(make_line(21'(297 + t), 6'(m), 3'(2 * m)));
+        wait_quiet();
+        for (int t = 0; t < 4; t++) begin
+          line = make_line(21'(297 + t), 6'(m), 3'(2 * m));
+          read_req(line);
+          void'(write_random(line + 30'd1));
+          read_req(line + 30'd1);
+        end
+        wait_quiet();
+        expect_count(PARITY, 1);
+      end
+      check_counters("writes after a flip");
 
       // single tag errors are corrected in place: no refetch and nothing lost
       inject(INJ_L1_TAG, 21);
@@ -822,6 +1160,41 @@
       expect_count(TAG, 1);
       check_counters("L2 injection");
 
+      // an L2 tag error in the second way, found by the next lookup in its set
+      errors_cold();
+      read_req(make_line(21'd944, 6'd8, 3'd0));
+      wait_quiet();
+      inject(INJ_L2_TAG, 3);
+      read_req(make_line(21'd952, 6'd8, 3'd0));
+      wait_quiet();
+      expect_inject_applied("L2 tag, second way");
+      u_dram.clear_log();
+      read_req(make_line(21'd944, 6'd9, 3'd0));
+      read_req(make_line(21'd952, 6'd9, 3'd0));
+      wait_quiet();
+      expect_meta_reads(parent_line_of(make_line(21'd944, 6'd9, 3'd0)), 0, "L2 tag, second way");
+      expect_meta_reads(parent_line_of(make_line(21'd952, 6'd9, 3'd0)), 0, "L2 tag, second way");
+      expect_count(TAG, 1);
+      check_counters("L2 tag, second way");
+
+      // a tag error written by one fill is found by the next fill to its set, which retries
+      read_req(make_line(21'd941, 6'd59, 3'd0));
+      read_req(make_line(21'd942, 6'd59, 3'd0));
+      wait_quiet();
+      inject(INJ_L1_TAG, 4);
+      read_req(make_line(21'd941, 6'd58, 3'd0));
+      read_req(make_line(21'd942, 6'd58, 3'd0));
+      wait_quiet();
+      expect_inject_applied("fill behind a bad tag");
+      u_dram.clear_log();
+      read_req(make_line(21'd941, 6'd58, 3'd1));
+      read_req(make_line(21'd942, 6'd58, 3'd1));
+      wait_quiet();
+      expect_meta_reads(check_line_of(make_line(21'd941, 6'd58, 3'd0)), 0, "fill behind a bad tag");
+      expect_meta_reads(check_line_of(make_line(21'd942, 6'd58, 3'd0)), 0, "fill behind a bad tag");
+      expect_count(TAG, 1);
+      check_counters("fill behind a bad tag");
+
       // A parity error in a parent word of a dirty L2 line makes the child fill uncorrectable.
       // The flip lands on the parent update of an evicted dirty child, so the evicting
       // misses find their parents in L2 and write no L2 data macro before it.
@@ -900,6 +1273,31 @@
       check_counters("scrub dirty");
       void'(write_random(line));
       wait_quiet();
+
+      // Scrub reads meeting fills in their L1 set and lookups in L2. The scrub pointer is set
+      // to the set of a miss while its check line is on its way, and the miss is swept over
+      // the scrub interval of 16 cycles.
+      set_latency(40, 40);
+      for (int t = 0; t < 4; t++)
+        read_req(make_line(21'(960 + t), 6'd60, 3'd0));
+      wait_quiet();
+      write_register(REG_SCRUB_INTERVAL, 16);
+      set_ctrl(4'b1111);
+      for (int k = 0; k < 24; k++) begin
+        read_req(make_line(21'(964 + k), 6'd61, 3'd0));
+        wait_quiet();
+        read_req(make_line(21'(964 + k), 6'd60, 3'd0), k);
+        write_register(REG_SCRUB_PTR, 60 * 4);
+        wait_quiet();
+      end
+      set_latency(30, 30);
+      write_register(REG_SCRUB_PTR, 256);
+      for (int i = 0; i < 40; i++)
+        read_req(make_line(21'(976 + 8 * (i % 2)), 6'(i / 2), 3'd0), i % 3);
+      wait_quiet();
+      set_ctrl(4'b1011);
+      write_register(REG_SCRUB_INTERVAL, 1024);
+      check_counters("scrub among fills and lookups");
 
       // parity checking off: nothing dropped or counted, then on again
       line = make_line(21'd223, 6'd20, 3'd0);
@@ -1054,7 +1452,7 @@
       check_counters("cfg reset");
       read_back_all();
 
-      // DR-7: two clk resets within one round trip, the scheduler returning old reads
+      // two clk resets within one round trip, the scheduler returning old reads
       set_latency(100, 100);
       u_dram.keep_reads_on_reset = 1;
       for (int i = 0; i < 24; i++)
@@ -1081,9 +1479,9 @@
         read_req(pool[i]);
       wait_quiet();
       u_dram.keep_reads_on_reset = 0;
-      finish_section("DR-7");
+      finish_section("two resets in one round trip");
 
-      // DR-8 and case 3: flush with writes held in the scheduler, then a reset right after it
+      // flush with writes held in the scheduler, then a reset right after it
       set_latency(20, 60);
       u_dram.drain_delay = 150;
       for (int i = 0; i < 160; i++) begin
@@ -1107,6 +1505,36 @@
       check_metadata("flush then reset");
       read_back_all();
       check_counters("flush then reset");
+
+      // A flush of one dirty line, then a reset. The scheduler commits root-word writes 300
+      // cycles after it takes them and lowers sch_wr_drained as late as the interface
+      // allows. A read offered during the flush is taken once the flush ends, which must be
+      // after the last write is in DRAM.
+      set_latency(20, 20);
+      u_dram.drain_delay = 1;
+      u_dram.kind_drain_delay[KIND_ROOT] = 300;
+      u_dram.drained_lag = 1;
+      for (int r = 0; r < 3; r++) begin
+        line_addr_t line;
+        line = make_line(21'(530 + 8 * r), 6'(44 + r), 3'(r));
+        void'(write_random(line));
+        wait_quiet();
+        write_register(REG_COMMAND, 32'h1);
+        read_req(line);
+        flush();
+        wait_requests();
+        if (u_dram.writes_pending() || u_sb.last_accept_cycle <= u_dram.last_commit)
+          bench_fail($sformatf("flush ended by cycle %0d, before the last write reached DRAM",
+                               u_sb.last_accept_cycle));
+        clk_reset(4);
+        wait_ready();
+        wait_quiet();
+        check_metadata("flush of one line then reset");
+      end
+      u_dram.kind_drain_delay[KIND_ROOT] = -1;
+      u_dram.drained_lag = 0;
+      u_dram.drain_delay = 4;
+      check_counters("flush of one line then reset");
 
       // a flush that starts while a write miss is still in the tracker, then a reset
       set_latency(100, 100);
@@ -1234,7 +1662,8 @@
       counter_ignore[TAG] = 1;
       case_end("M2");
 
-      // M3 and DR-6: a read hit drops A0, a write of A0 follows one to six cycles later
+      // M3, and the drop with a write in the tag stage: a read hit drops A0, a write of A0
+      // follows one to six cycles later
       case_begin();
       for (int r = 0; r < 6; r++) begin
         case_lines(r);
@@ -1338,7 +1767,7 @@
       end
       case_end("L2 install wait");
 
-      // one fetch per parent line, and a write behind a read of its data line (DR-3)
+      // one fetch per parent line, and a write behind a read of its data line
       case_begin();
       for (int r = 0; r < 4; r++) begin
         case_lines(r);
@@ -1369,7 +1798,7 @@
       wait_quiet();
       case_end("L2 victim register");
 
-      // DR-2: the victim's dirty bit is read afresh when the delayed fill arrives
+      // the victim's dirty bit is read afresh when the delayed fill arrives
       case_begin();
       case_lines(0);
       read_req(a0);
@@ -1386,7 +1815,7 @@
       expect_write_before_refetch(a0, "victim dirty afresh");
       case_end("victim dirty afresh");
 
-      // DR-1: reads and writes of A0 and B1 swept across B4's fill of A0's way
+      // set match: reads and writes of A0 and B1 swept across B4's fill of A0's way
       case_begin();
       for (int r = 0; r < 8; r++) begin
         case_lines(r);
@@ -1689,6 +2118,29 @@
       read_req(make_line(21'd252, 6'd3, 3'd1));
       wait_quiet();
       finish_section("table and tracker");
+
+      // Both ways of an L2 set held by pending parent updates when a third parent line
+      // arrives for that set: its install waits until one is done. The writebacks are held
+      // behind two data writes whose beats the scheduler does not take.
+      set_latency(20, 20);
+      void'(write_random(make_line(21'd904, 6'd48, 3'd0)));
+      void'(write_random(make_line(21'd912, 6'd49, 3'd0)));
+      wait_quiet();
+      u_dram.wr_hold = 1;
+      void'(write_random(make_line(21'd930, 6'd10, 3'd0)));
+      void'(write_random(make_line(21'd930, 6'd10, 3'd1)));
+      for (int t = 1; t < 5; t++) begin
+        read_req(make_line(21'(904 + t), 6'd48, 3'd0));
+        read_req(make_line(21'(912 + t), 6'd49, 3'd0));
+      end
+      cycles(200);
+      read_req(make_line(21'd920, 6'd50, 3'd0));
+      cycles(300);
+      u_dram.wr_hold = 0;
+      wait_quiet();
+      read_req(make_line(21'd904, 6'd48, 3'd0));
+      read_req(make_line(21'd912, 6'd49, 3'd0));
+      finish_section("L2 set pinned by two updates");
 
       // scheduler back-pressure on commands and write beats, dirty victims queueing
       set_latency(20, 80);
