@@ -5,7 +5,7 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each row is a fault they showed
 with a concrete case, the fix now in the specification, and the test or run
 that covers it. Runs are the testbench's plusargs entries (``tb/README.rst``).
-Rows SR-1 to SR-4 come from a second reading of the plan against the
+Rows SR-1 to SR-5 come from a second reading of the plan against the
 requirements, and rows CR-* from the review of the specification's own
 refinements of the plan.
 
@@ -96,8 +96,13 @@ refinements of the plan.
    * - SR-4
      - A steady stream of read hits leaves a fill no free head slot, so the missing read never completes.
      - serious
-     - The head takes tracker operations before requests.
-     - ``test=stalls``
+     - The head takes tracker operations before requests, so a ready fill waits at most two cycles for its slot.
+     - ``test=ordering`` (a read miss answered under an endless stream of read hits)
+   * - SR-5
+     - Eight consecutive data lines share one check line and one L1 set. If every operation of a set in cycles 3 or 4 replayed the tag stage, a sequential stream of hits would pass one request every four cycles, 16 GB/s, and each replayed read would miss its check word's five-cycle limit.
+     - serious
+     - A hit behind a hit in the same set is not replayed, since a hit writes no tag or valid bit and its dirty and PLRU bits are flip-flops; the set compare stays for fills, evictions, tag repairs and scrub reads.
+     - ``test=workload`` (sequential reads, and reads mixed with writes, at 32 GB/s with every read command out by cycle 7)
    * - CR-1
      - A ready input registered at its pin is seen a cycle late, so a command or beat offered every cycle is either sent twice or dropped, and writes fall to 16 GB/s.
      - serious

@@ -217,7 +217,7 @@ logic between the pin and its register.
      - in
      - 1
      - both
-     - test mode, 0 in functional operation
+     - test mode, 0 in functional operation; holds every root clock gate open
    * - ``scan_in``
      - in
      - 16

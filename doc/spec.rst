@@ -297,8 +297,9 @@ requirements.
 
 The head takes, in this order: a tracker operation (fill, or eviction for a
 flush), a replayed operation, a scrub read that has waited 4,096 cycles, the
-front end's request, then any other scrub read. Fills therefore never starve
-behind a stream of hits.
+front end's request, then any other scrub read. A fill that is ready
+therefore takes the head at its next slot, at most two cycles later, and
+never starves behind a stream of hits.
 
 The tag stage replays an operation (sends it back to the head, where it goes
 before newer requests) when its set matches a fill, eviction, tag repair or
@@ -348,13 +349,14 @@ ways of the set are reserved the request is replayed.
 
 A tracker entry then:
 
-#. issues the check-line read east (``sch_cmd_id = {1, tag}``),
 #. looks up the parent word in L2; on an L2 miss it reads the parent line and
    its root line, verifies the parent line against the root word (correcting
    single errors), and installs it in L2. There is one fetch at a time for
    each parent line, matched by address, and a second miss under the same
    parent waits for it. The L2 victim way is reserved when the fetch starts,
    and a line already in L2 is never installed again,
+#. issues the check-line read east (``sch_cmd_id = {1, tag}``) once the parent
+   word is on chip, so a miss that also misses L2 takes two round trips,
 #. verifies the returned check line against the parent word with the codec's
    eight decoders, correcting single errors,
 #. applies the waiting requests in order of acceptance: each write merges its
@@ -579,7 +581,11 @@ Modes and scan
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``scan_mode`` are 1 and both clocks run at 100 MHz. Clock gates take
-``scan_en`` on their test enable.
+``scan_en`` on their test enable, and ``scan_mode`` holds every root gate
+open. The reset synchronizers have no test bypass: with the reset pins held
+high the domains leave reset two or four edges into the shift, and a bypass
+mux would give the raw reset pins a path to the domains' flip-flops in
+functional mode.
 
 There are 16 scan chains. Chains 0 to 14 hold the clk flip-flops, balanced
 within 5%, and chain 15 the cfg_clk flip-flops. Flip-flops are swapped to scan
