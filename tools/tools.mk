@@ -56,3 +56,6 @@ endef
 
 # Testbench rules, kept beside the simulator's other settings
 -include tools/bench.mk
+
+# Gate-level checks: scan shift and the four-state reset check
+-include tools/netsim.mk
