@@ -59,3 +59,6 @@ endef
 
 # Gate-level checks: scan shift and the four-state reset check
 -include tools/netsim.mk
+
+# Idle power from a gate-level run of the workload
+-include tools/power.mk
