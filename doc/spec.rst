@@ -244,7 +244,10 @@ of their output registers directly, so a command or beat can be offered in
 every cycle, and ``req_valid``, ``req_write`` and ``req_last`` feed the
 register of ``req_ready`` through one gate, so that ``req_ready`` drops in the
 cycle after a read is taken and a read never waits in the queue behind the
-two-cycle cadence. These are the only gates between a pin and its register.
+two-cycle cadence. ``req_valid`` and ``phy_rd_valid`` are also the load
+enables of their channels' address, ID and data registers, so that an idle bus
+costs no power behind its pins.
+These are the only gates between a pin and its register.
 Each costs about 30 ps of the 550 ps or more left after the port budget.
 
 Pipeline

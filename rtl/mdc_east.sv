@@ -332,11 +332,18 @@ module mdc_east (
   logic [6:0] return_id;
   logic [255:0] return_data;
 
+  // The wide registers load only with a beat, so that an idle bus costs no
+  // power behind its pins.
   always_ff @(posedge clk) begin
     return_valid <= phy_rd_valid;
     return_last <= phy_rd_last;
-    return_id <= phy_rd_id;
-    return_data <= phy_rd_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (phy_rd_valid) begin
+      return_id <= phy_rd_id;
+      return_data <= phy_rd_data;
+    end
   end
 
   assign dret_valid = return_valid & !return_id[6];

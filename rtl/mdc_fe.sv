@@ -92,13 +92,20 @@ module mdc_fe
   logic [255:0] beat_data;
   logic ready_prev;
 
+  // The wide registers load only with a beat, so that an idle bus costs no
+  // power behind its pins.
   always_ff @(posedge clk) begin
     beat_valid <= req_valid;
     beat_write <= req_write;
     beat_last <= req_last;
-    beat_addr <= req_addr;
-    beat_id <= req_id;
-    beat_data <= req_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (req_valid) begin
+      beat_addr <= req_addr;
+      beat_id <= req_id;
+      beat_data <= req_data;
+    end
   end
 
   always_ff @(posedge clk) begin
