@@ -66,8 +66,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL*
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route final signoff model test early equivalence clean \
-	floorplan-check tag-path test-bench pytest FORCE
+.PHONY: all synth floorplan place cts route eco final signoff model test early equivalence clean \
+	floorplan-check tag-path cell-mix test-bench pytest FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -98,7 +98,7 @@ synth: $(SYNTH_NETLIST)
 # A step's key covers its own script and the flow files that it sources, followed through
 # `source [file join ... NAME.tcl]` lines; a flow file that no step is seen to source counts
 # for every step.
-LAYOUT_STEPS := floorplan pdn scan place cts route final
+LAYOUT_STEPS := floorplan pdn scan place cts route eco final
 sourced = $(sort $(foreach name,$(shell sed -n 's/.*source .*[ /]\([A-Za-z0-9_]*\.tcl\)\].*/\1/p' $(1) 2>/dev/null),$(wildcard flow/$(name))))
 flow_closure = $(if $(filter-out $(1),$(sort $(1) $(call sourced,$(1)))),$(call flow_closure,$(sort $(1) $(call sourced,$(1)))),$(1))
 FLOW_USED := $(sort $(foreach step,$(LAYOUT_STEPS),$(call flow_closure,flow/$(step).tcl)))
@@ -124,12 +124,14 @@ $(eval $(call layout_step,scan,$(BUILD)/pdn/pdn.odb))
 $(eval $(call layout_step,place,$(BUILD)/scan/scan.odb))
 $(eval $(call layout_step,cts,$(BUILD)/place/place.odb))
 $(eval $(call layout_step,route,$(BUILD)/cts/cts.odb))
-$(eval $(call layout_step,final,$(BUILD)/route/route.odb))
+$(eval $(call layout_step,eco,$(BUILD)/route/route.odb))
+$(eval $(call layout_step,final,$(BUILD)/eco/eco.odb))
 
 floorplan: $(BUILD)/scan/scan.odb $(BUILD)/scan/scan.def
 place: $(BUILD)/place/place.odb $(BUILD)/place/place.def $(BUILD)/place/place.v
 cts: $(BUILD)/cts/cts.odb $(BUILD)/cts/cts.def
 route: $(BUILD)/route/route.odb $(BUILD)/route/route.def
+eco: $(BUILD)/eco/eco.odb $(BUILD)/eco/eco.def
 final: $(BUILD)/final/final.odb $(BUILD)/final/final.def $(BUILD)/final/final.v $(BUILD)/final/final.gds
 
 # GDS: the final DEF streamed out with the kit's cell and macro layouts
@@ -149,6 +151,12 @@ floorplan-check: $(PLACED_DEF)
 
 tag-path: $(PLACED_DEF)
 	$(PYTHON) checks/tag_path.py $(PLACED_DEF)
+
+# Threshold flavours of the latest layout, and the starting utilization over its core
+CELL_MIX_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/final.def) $(BUILD)/place/place.def)
+
+cell-mix:
+	$(PYTHON) checks/cell_mix.py $(CELL_MIX_LAYOUT) --netlist $(SYNTH_NETLIST) --lef $(LEF_FILES)
 
 equivalence: $(BUILD)/place/place.v $(SYNTH_NETLIST)
 	$(run_equivalence)

@@ -58,12 +58,20 @@ foreach cell [get_cells -hierarchical -filter "ref_name == {TAG_MASTER}" *] {{
 puts "TAG_MACROS [llength $tags]"
 if {{![llength $tags]}} {{ exit 0 }}
 set clocks [get_pins -of_objects $tags -filter "direction == input && name == clk"]
+# Clock arrivals at the macros' pins after the tree, in the library's time unit (ps), read
+# before the path search, since a later query would free its paths. Ideal clocks arrive at 0.
+set clock_arrival [dict create]
+foreach pin $clocks {{
+    dict set clock_arrival [get_full_name $pin] {"[get_property $pin arrival_max_rise]" if args.propagated else 0}
+}}
 set ends [find_timing_paths -from $clocks -to [all_registers -data_pins] -path_delay max \\
     -group_path_count {args.paths} -endpoint_path_count 1 -sort_by_slack]
 foreach end $ends {{
     set start [[$end path] start_path]
-    # Launch is the first rising edge, so the stage counts from the clock's arrival at the macro.
-    set read [expr {{[$end data_arrival_time] - [$end source_clk_latency]}}]
+    # The stage counts from the clock's arrival at the macro's own clock pin, so that the
+    # tree's insertion delay stays out of it.
+    regsub {{/[^/]*$}} [get_full_name [$start pin]] {{/clk}} clock_name
+    set read [expr {{[$end data_arrival_time] - [dict get $clock_arrival $clock_name] * 1e-12}}]
     puts [format "TAG_PATH %.1f %.1f %s %s" [expr {{($read + [$end margin]) * 1e12}}] [expr {{[$end margin] * 1e12}}] \\
         [get_full_name [$start pin]] [get_full_name [$end pin]]]
 }}

@@ -1,7 +1,7 @@
 # Fill, supply connections, parasitics and reports of the routed mdc
 
 set stage final
-set previous_stage route
+set previous_stage eco
 set corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]

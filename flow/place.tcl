@@ -104,10 +104,13 @@ foreach blockage [$block getBlockages] {
 # Scan chains
 source [file join $flow_dir stitch.tcl]
 
-# Port buffers, the scan enable tree and electrical repair
+# Port buffers, the scan enable tree, electrical and timing repair
+# Setup is repaired here with ideal clocks, so that the placed figure is one
+# that the tree and its repair start from.
 buffer_ports
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

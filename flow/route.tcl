@@ -26,5 +26,10 @@ lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -output_drc [file join $report_dir route_drc.rpt] \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 
+# Antennas
+# The kit's technology LEF carries no antenna rules and the kit has no diode
+# cell, so this check has nothing to find; its report is kept as a record.
+check_antennas -report_file [file join $report_dir antenna.rpt]
+
 report_vt_mix
 write_stage route 1

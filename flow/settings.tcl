@@ -53,13 +53,12 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-# M8 straps sit between the M6 pairs, so that the stacks from M5 to M8 and
-# from M6 to M9 meet no strap of the other net on their way.
+# M7 straps lie under the M9 straps, at the widest that the deck allows.
+set strap_m7 {-width 0.544 -spacing 1.656 -pitch 21.6 -offset 1.5}
 set mesh_m8 {-width 1.2 -spacing 1.0 -pitch 21.6 -offset 1.8}
 set mesh_m9 {-width 1.2 -spacing 1.0 -pitch 21.6 -offset 1.5}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.0 -offset 1.0}
-set cut_pitch_stack 0.08
-set cut_pitch_v8 0.114
+set cut_pitch_upper 0.114
 
 # Routing layers
 set signal_layers M2-M7
