@@ -67,7 +67,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* ICG* DHL* DLL*
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts route eco final signoff model test early equivalence clean \
-	floorplan-check tag-path cell-mix test-bench pytest FORCE
+	floorplan-check tag-path tag-path-final clock-report cell-mix test-bench pytest FORCE
 FORCE:
 
 .DEFAULT_GOAL := all
@@ -143,7 +143,7 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds.py
 PLACED_DEF := $(BUILD)/place/place.def
 
 early: $(PLACED_DEF)
-	signoff run signoff/mdc.toml --early $(PLACED_DEF)
+	signoff run signoff/mdc.toml --early $(PLACED_DEF) --out $(BUILD)/test/early
 
 floorplan-check: $(PLACED_DEF)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
@@ -161,25 +161,39 @@ cell-mix:
 equivalence: $(BUILD)/place/place.v $(SYNTH_NETLIST)
 	$(run_equivalence)
 
-# Sign-off: the whole run on the final layout, then the project's own scripts
-signoff: final
-	signoff run signoff/mdc.toml
+# Sign-off: the whole run on the final layout, then the project's own checks of what the
+# command does not measure. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := tag-path-final clock-report cell-mix scan-shift xcheck idle-power
+
+tag-path-final: final
 	$(PYTHON) checks/tag_path.py --propagated --spef $(BUILD)/final/final.spef $(BUILD)/final/final.def
+
+clock-report: final
+	$(PYTHON) checks/clock_report.py $(BUILD)/final/reports/clock_branches.tsv
+
+signoff: final
+	@failed=""; \
+	signoff run signoff/mdc.toml || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Protocol and pipeline models, outside CI
 model:
 	bash murphi/run.sh
 
 # CI test
-# The quick sign-off groups take mutants once the testbench passes (MUTANTS=1). The checks
-# on the placed design run side by side, each with its own log under $(BUILD)/test.
-MUTANTS ?= 0
-QUICK_CHECKS := lock,design,bench$(if $(filter 1,$(MUTANTS)),$(comma)mutants)
+# The quick sign-off groups: the testbench, its coverage (from the RTL freeze on) and the
+# mutants. The checks on the placed design run side by side, each with its own log under
+# $(BUILD)/test.
+QUICK_CHECKS := lock,design,bench,coverage,mutants
 PLACED_CHECKS := early floorplan-check equivalence
 TEST_DIR := $(BUILD)/test
 
 test-bench:
-	signoff run signoff/mdc.toml --only $(QUICK_CHECKS)
+	signoff run signoff/mdc.toml --only $(QUICK_CHECKS) --out $(BUILD)/test/quick
 
 pytest:
 	$(PYTHON) -m pytest -q tests
