@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. Each row is a fault they showed
 with a concrete case, the fix now in the specification, and the test or run
-that covers it. Runs are the testbench's plusargs entries (``tb/README.rst``).
+that covers it. Runs are the testbench's plusargs entries (see *Testbench*, section Runs).
 Rows SR-1 to SR-5 come from a second reading of the plan against the
 requirements, and rows CR-* from the review of the specification's own
 refinements of the plan.

@@ -4,7 +4,7 @@ Laterite-MDC interface
 This is what the rest of the memory controller sees of the metadata cache: its
 ports, the transfers on them, its registers, and the outcome wherever requests
 meet on one address or resource. The testbench is written from this document
-and the design specification (``doc/spec.rst``). Byte ``i`` of a 64-byte line
+and the *Laterite-MDC design specification*. Byte ``i`` of a 64-byte line
 is bits ``8i+7:8i`` of the line, beat 0 carries bytes 0 to 31 and beat 1 bytes
 32 to 63, and word ``k`` of a line is bytes ``8k`` to ``8k+7``.
 
@@ -302,7 +302,7 @@ write is a line write whose mask selects the eight bytes of one word.
 
 Data commands to one data line are offered in the order their requests were
 taken. The scheduler must keep commands to one line address in the order it
-takes them (see ``doc/integration.rst``).
+takes them (see the *Laterite-MDC integration notes*).
 
 ``sch_wr_drained`` must be 1 only when every write beat the scheduler has taken
 is in DRAM. It must be 0 in the cycle after the scheduler takes a beat, unless
