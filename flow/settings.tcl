@@ -53,9 +53,12 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-# M7 straps lie under the M9 straps, at the widest that the deck allows.
-set strap_m7 {-width 0.544 -spacing 1.656 -pitch 21.6 -offset 1.5}
-set mesh_m8 {-width 1.2 -spacing 1.0 -pitch 21.6 -offset 1.8}
+# M7 straps are the widest that the deck allows, at the pitch of the M5 and M6
+# straps, so that every M6 strap reaches M7 within 2.7 um. At the mesh's pitch
+# the static drop at the L1 tags was 3.8%. M8 carries no signals and runs at
+# half the M9 pitch.
+set strap_m7 {-width 0.544 -spacing 1.656 -pitch 5.4 -offset 1.5}
+set mesh_m8 {-width 1.2 -spacing 1.0 -pitch 10.8 -offset 1.8}
 set mesh_m9 {-width 1.2 -spacing 1.0 -pitch 21.6 -offset 1.5}
 set macro_strap_m5 {-width 0.12 -spacing 0.072 -pitch 2.0 -offset 1.0}
 set cut_pitch_upper 0.114
