@@ -2,10 +2,14 @@
 include = "signoff/mdc.limits.toml"
 design = "design.json"
 
+# The build folder can be moved with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/mdc.v"
-def = "build/final/final.def"
-gds = "build/final/final.gds"
+synth = "$build/synth/mdc.v"
+def = "$build/final/final.def"
+gds = "$build/final/final.gds"
 
 # Modes
 [[mode]]
@@ -63,3 +67,9 @@ reason = "four-phase register handshake: the request enters clk and the acknowle
 scheme = "qualified"
 from = ["u_reg.access_write", "u_reg.access_addr", "u_reg.access_wdata", "u_reg.read_hold"]
 reason = "access fields and read data stay still while the synchronized request or acknowledge that qualifies them is up"
+
+# Ports that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["req_addr[0]", "req_addr[1]", "req_addr[2]", "req_addr[3]", "req_addr[4]", "req_addr[5]"]
+reason = "byte offset within the 64-byte line; every request is a whole line, so the interface ignores these bits"
