@@ -12,7 +12,7 @@ corrects it. Root lines are not cached.
 
 The block is one flat level, ``mdc``, in ASAP7 at 1.0 GHz, with about 50,000
 standard cells and 20 SRAM macros. Ports, registers and the outcome of
-colliding requests are in ``doc/interface.rst``. This document covers how the
+colliding requests are in the *Laterite-MDC interface*. This document covers how the
 block works inside, its floorplan and its clocking.
 
 Address map
@@ -710,4 +710,17 @@ four slots cover one write every two cycles with room for back-pressure.
 
 Macro area is 10,097 um2 (four 16.72 x 84, one 16.72 x 42, nine 16.72 x 21.6
 and six 14.63 x 6). The outline is derived from the synthesized netlist in
-the floorplan script and recorded with the run that measured it.
+the floorplan script. For the frozen RTL (92,727 cells, 13,598.6 um2 of
+standard cells) 1.6:1 at 52% starting utilization gives a core of 270.49 x
+168.48 um (45,571 um2) and a die of 274.81 x 172.80 um (47,486 um2), with a
+2.16 um margin (run *RTL freeze* of the runs table).
+
+The block is 1.8 times the plan's estimate of 50,000 cells, at the smallest
+tracker depth that the plan allows (the run *Tracker depth* gives the count
+at each depth).
+
+RTL freeze
+----------
+
+The RTL is frozen as of the run *RTL freeze*. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit.
