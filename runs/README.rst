@@ -1,0 +1,144 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided
+something. Slacks are the worst of the functional mode at the slow corner for
+setup and at the fast corner for hold, in ps, as the run's own timing reported
+them; the sign-off rows give the sign-off command's figures. Overflow counts
+global-routing edges over their full capacity, with the edges over the
+capacity that the routing adjustment leaves in brackets. DRC is the detailed
+router's count, or the sign-off deck's where the stage says so. Area is the
+router's design area after the stage (standard cells, taps and macros), in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Cells (synthesis)
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - `trk-depth`_
+     - synthesis
+     - 95,135 (depth 8)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `codec-source`_ (depth 6)
+     - placement
+     - 89,102
+     - -135.6
+     - -528
+     - 
+     - 
+     - 
+     - 25,847
+   * - `codec-source`_ (select copies)
+     - placement
+     - 89,128
+     - -117.9
+     - -1,854
+     - 
+     - 
+     - 
+     - 25,880
+   * - `codec-source`_ (codec stage V0)
+     - final
+     - 91,507
+     - +33.4
+     - 0
+     - +2.4
+     - 0 (5,325)
+     - 0
+     - 27,108
+   * - `first-signoff`_
+     - sign-off
+     - 91,487
+     - +47.5
+     - 0
+     - +0.1
+     - 
+     - 932 (deck)
+     - 26,931
+   * - `reset-bypass`_
+     - final
+     - 91,504
+     - +15.0
+     - 0
+     - +6.1
+     - 0 (4,529)
+     - 0
+     - 27,006
+   * - `grid-and-eco`_ (M7 straps, repair at placement)
+     - final
+     - 91,504
+     - -29.9
+     - -358
+     - +3.5
+     - 0 (5,164)
+     - 0
+     - 27,142
+   * - `grid-and-eco`_ (repair on extracted wires)
+     - final
+     - 91,504
+     - +6.0
+     - 0
+     - +13.2
+     - 0 (5,164)
+     - 0
+     - 27,306
+
+   * - `idle-power`_ (pin registers load with a beat)
+     - final
+     - 92,727
+     - +12.8
+     - 0
+     - +11.2
+     - 0 (5,580)
+     - 0
+     - 27,263
+   * - `freeze`_ (second sign-off)
+     - sign-off
+     - 92,707
+     - +2.7
+     - 0
+     - +11.0
+     - 
+     - 0 (deck)
+     - 27,086
+   * - `freeze`_ (M7 at 5.4 um, M8 at 10.8 um)
+     - final
+     - 92,727
+     - +74.0
+     - 0
+     - +12.5
+     - 0 (6,396)
+     - 0
+     - 27,359
+   * - `freeze`_ (third sign-off: SIGNOFF PASS)
+     - sign-off
+     - 92,707
+     - +88.5
+     - 0
+     - +12.1
+     - 
+     - 0 (deck)
+     - 27,182
+
+The sign-off command's figures of the last whole run are in ``signoff.csv``,
+which ``signoff run --record`` writes.
+
+.. _trk-depth: trk_depth.rst
+.. _codec-source: codec_source.rst
+.. _first-signoff: first_signoff.rst
+.. _reset-bypass: reset_bypass.rst
+.. _grid-and-eco: grid_and_eco.rst
+.. _idle-power: idle_power.rst
+.. _freeze: freeze.rst
