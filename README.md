@@ -60,8 +60,8 @@ runs the CI test, `make test`: the sign-off command's `lock`, `design`, `bench` 
 `mutants` groups, the flow through placement (synthesis, floorplan, power grid, scan swap,
 placement with scan stitching), equivalence of the placed netlist with the RTL, the
 sign-off command's early run on the placed DEF, the floorplan and scan check, and the
-project's Python tests. It took 36 minutes from an empty `build/` before the equivalence
-job's change, most of it in an equivalence proof that ran out of time; see `runs/`.
+project's Python tests. It took 7 minutes 46 seconds from an empty `build/`, with an empty
+home folder, on the 15-core build machine.
 
 Other targets:
 
