@@ -87,3 +87,9 @@ on its placement) all passed:
 The outline for the frozen netlist (92,727 cells in the flow's synthesis,
 13,598.6 um2 of standard cells) at 1.6:1 and 52% starting utilization is a
 core of 270.49 x 168.48 um and a die of 274.81 x 172.80 um, 47,486 um2.
+
+``make signoff THREADS=8`` on a clean checkout, with an empty build folder,
+then rebuilt the layout from synthesis and ran the whole sign-off and the
+project's checks in 43 minutes: SIGNOFF PASS, with the record check's 24
+figures within 2% of ``signoff.csv`` and every project check passing with the
+figures above.
