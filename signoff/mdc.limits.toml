@@ -1,7 +1,7 @@
 # Laterite-MDC: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 standard cells
+cells = 100000                 # size ceiling: twice the first estimate of 50,000 standard cells
 
 [limits]
 ir_drop_pct = 3                # static drop on each rail
@@ -97,3 +97,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_hit_gbps"
 min = 32.0
+
+# Outline at RTL freeze: 1.6:1 at 52% starting utilization of the frozen netlist
+# (core 270.49 x 168.48 um, die 274.81 x 172.80 um)
+[[goal]]
+figure = "die_area_um2"
+max = 47500.0
