@@ -14,10 +14,9 @@ foreach lef $env(SYNTH_LEFS) {
 }
 
 # Registers
-# Every RTL register keeps its own flop and polarity, so the sign-off checks that pair
-# registers by name can follow the netlist.
-set_register_policy keep
-set_keep_registers
+# Registers that are constant or equal to another from reset on go or are merged, so
+# that every cell serves the function. The rest keep their RTL names and polarity.
+set_register_policy free
 set_design_rules -same_polarity
 set_reset_inputs {rst_n cfg_rst_n}
 
@@ -43,6 +42,7 @@ synthesize -stages $out/stages
 # Results
 write_netlist $out/mdc.v
 write_register_record $out/registers.tsv
+write_register_record -stored $out/registers_stored.tsv
 report_results > $out/results.rpt
 report_self_check > $out/self_check.rpt
 report_cell_usage -flat > $out/cells.rpt
