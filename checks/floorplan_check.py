@@ -231,6 +231,9 @@ def check_outline(report, design, lef, settings, netlist):
     core = (min(xs), min(ys), max(xs), max(ys))
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = width / height
+    fixed = (float(settings["core_width"]), float(settings["core_height"]))
+    report.item(abs(width - fixed[0]) < 0.01 and abs(height - fixed[1]) < 0.01, "fixed outline",
+                "core %.2f x %.2f um (settings %.2f x %.2f)" % (width, height, fixed[0], fixed[1]))
     target = float(settings["core_aspect"])
     report.item(abs(aspect - target) <= 0.03 * target, "outline",
                 "core %.2f x %.2f um, %.3f:1 (target %.2f:1)" % (width, height, aspect, target))

@@ -15,7 +15,7 @@ proc snap_down {value step} {
     return [expr {int(floor($value / double($step) + 1e-9)) * $step}]
 }
 
-# Outline from the synthesized netlist
+# Starting utilization of the fixed outline
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,11 +27,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set height_step [to_dbu $core_height_step]
+set starting_utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($starting_utilization - $core_utilization) > 0.01} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed core, more than a point from %.0f%%" \
+        [expr {100.0 * $starting_utilization}] [expr {100.0 * $core_utilization}]]
+}
 set width_step [to_dbu $core_width_step]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $core_height_step) * $height_step}]
-set core_width [expr {round($core_area / [to_um $core_height] / $core_width_step) * $width_step}]
+set core_width [to_dbu $core_width]
+set core_height [to_dbu $core_height]
 set margin [to_dbu $core_margin]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

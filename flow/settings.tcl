@@ -8,7 +8,12 @@ set site_name asap7sc7p5t
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*}
 
 # Outline
-# Utilization counts synthesized standard cells plus macros over the core area.
+# The outline is fixed, so that a resynthesis or an ECO never moves it. It was
+# derived once from the netlist at the end of the closure work (13,137.9 um2 of
+# synthesized cells and 10,097.2 um2 of macros at 52%, 1.6:1), and the floorplan
+# fails when the netlist's starting utilization leaves 52% by more than a point.
+set core_width 268.65
+set core_height 166.32
 set core_utilization 0.52
 set core_aspect 1.6
 # The core's height steps by 2.16 um, the least common multiple of the row
