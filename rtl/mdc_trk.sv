@@ -682,6 +682,12 @@ module mdc_trk
 
   assign command_line = e_line[command_pick[IW-1:0]];
 
+  // Every metadata line lies in the top eighth of the address space, so only
+  // its offset in that region is held.
+  logic [26:0] mcmd_offset;
+
+  assign mcmd_line = {3'b111, mcmd_offset};
+
   always_ff @(posedge gclk_trk) begin
     if (m_choose) begin
       mcmd_write <= 1'b0;
@@ -690,35 +696,35 @@ module mdc_trk
       case (m_choose_kind)
         MK_RLINE: begin
           mcmd_write <= 1'b1;
-          mcmd_line <= PARENT_LINE_BASE + {6'd0, r_parent};
+          mcmd_offset <= 27'(PARENT_LINE_BASE + {6'd0, r_parent});
         end
         MK_RROOT: begin
           mcmd_write <= 1'b1;
-          mcmd_line <= ROOT_LINE_BASE + {9'd0, r_parent[23:3]};
+          mcmd_offset <= 27'(ROOT_LINE_BASE + {9'd0, r_parent[23:3]});
           mcmd_mask <= 64'hFF << {r_parent[2:0], 3'b000};
         end
         MK_WB: begin
           mcmd_write <= 1'b1;
-          mcmd_line <= CHECK_LINE_BASE + {3'd0, wb_head_line};
+          mcmd_offset <= 27'(CHECK_LINE_BASE + {3'd0, wb_head_line});
         end
         MK_WB_PARENT: begin
-          mcmd_line <= PARENT_LINE_BASE + {6'd0, wb_head_line[26:3]};
+          mcmd_offset <= 27'(PARENT_LINE_BASE + {6'd0, wb_head_line[26:3]});
           mcmd_tag <= TAG_PARENT;
         end
         MK_WB_ROOT: begin
-          mcmd_line <= ROOT_LINE_BASE + {9'd0, wb_head_line[26:6]};
+          mcmd_offset <= 27'(ROOT_LINE_BASE + {9'd0, wb_head_line[26:6]});
           mcmd_tag <= TAG_ROOT;
         end
         MK_PARENT: begin
-          mcmd_line <= PARENT_LINE_BASE + {6'd0, command_line[26:3]};
+          mcmd_offset <= 27'(PARENT_LINE_BASE + {6'd0, command_line[26:3]});
           mcmd_tag <= {TK_PARENT, 4'(command_pick[IW-1:0])};
         end
         MK_ROOT: begin
-          mcmd_line <= ROOT_LINE_BASE + {9'd0, command_line[26:6]};
+          mcmd_offset <= 27'(ROOT_LINE_BASE + {9'd0, command_line[26:6]});
           mcmd_tag <= {TK_ROOT, 4'(command_pick[IW-1:0])};
         end
         default: begin
-          mcmd_line <= CHECK_LINE_BASE + {3'd0, command_line};
+          mcmd_offset <= 27'(CHECK_LINE_BASE + {3'd0, command_line});
           mcmd_tag <= {TK_CHECK, 4'(command_pick[IW-1:0])};
         end
       endcase
@@ -1682,6 +1688,15 @@ module mdc_trk
       assert (!(l1_alloc && e_valid[pend_entry]));
       assert (!(l1_attach && (e_count[pend_entry] == 3'd4)));
       assert (!(l1_write_store && p_busy[pend_pool]));
+    end
+  end
+
+  // Table reads past the last entry give x, and the equivalence proof takes
+  // such an x as don't-care. These show that no such read is ever used.
+  always_ff @(posedge clk) begin
+    if (reset_seen && !rst_clk) begin
+      assert (int'(j_entry) < DEPTH);
+      assert (!apply_write || (int'(apply_pool) < POOL));
     end
   end
 `endif
