@@ -23,6 +23,12 @@ module mdc_reg_driver
 
   // reset seen at a rising edge of cfg_clk
   bit reset_edge = 0;
+
+  // The port leaves reset at the second rising edge of cfg_clk after cfg_rst_n rises and
+  // samples reg_req first at the third. An acknowledge takes at least three more edges.
+  localparam int FIRST_ACK_EDGE = 6;
+  int release_edges = 0;
+  int request_edge = 0;
   bit ack_seen = 0;
   bit [31:0] held_rdata = '0;
 
@@ -33,8 +39,13 @@ module mdc_reg_driver
     reg_wdata = '0;
   end
 
-  always @(posedge cfg_clk)
+  always @(posedge cfg_clk) begin
     reset_edge <= !cfg_rst_n;
+    if (!cfg_rst_n)
+      release_edges <= 0;
+    else if (release_edges < FIRST_ACK_EDGE)
+      release_edges <= release_edges + 1;
+  end
 
   always @(negedge cfg_clk) begin
     if (monitor_on) begin
@@ -46,6 +57,9 @@ module mdc_reg_driver
           bench_fail("reg_ack unknown");
         if (reg_ack === 1'b1 && !reg_req && !ack_seen)
           bench_fail("reg_ack rose without a request");
+        if (reg_ack === 1'b1 && release_edges < FIRST_ACK_EDGE)
+          bench_fail($sformatf("reg_ack high at rising edge %0d of cfg_clk after cfg_rst_n rose, before edge %0d",
+                               release_edges, FIRST_ACK_EDGE));
         if (reg_ack === 1'b1 && ack_seen && reg_rdata !== held_rdata)
           bench_fail("reg_rdata changed while reg_ack was high");
       end
@@ -56,6 +70,7 @@ module mdc_reg_driver
   bit command_write = 0;
   bit [5:0] command_addr = '0;
   bit [31:0] command_data = '0;
+  bit command_at_release = 0;
   bit [31:0] result_data = '0;
   bit result_done = 0;
   event start;
@@ -64,30 +79,43 @@ module mdc_reg_driver
   initial begin
     forever begin
       @(start);
-      access(command_write, command_addr, command_data, result_data, result_done);
+      access(command_write, command_addr, command_data, command_at_release, result_data,
+             result_done);
       -> finished;
     end
   end
 
-  // One access; done is 0 when a cfg reset abandoned it.
+  // One access; done is 0 when a cfg reset abandoned it. With at_release, started during a
+  // cfg reset, the fields are set at once and reg_req rises in the first cfg_clk cycle after
+  // cfg_rst_n rises.
   task automatic access(input bit write, input bit [5:0] addr, input bit [31:0] wdata,
-                        output bit [31:0] rdata, output bit done);
+                        input bit at_release, output bit [31:0] rdata, output bit done);
     int waited;
     busy = 1;
     done = 0;
     rdata = '0;
-    @(negedge cfg_clk);
-    while (!cfg_rst_n || reg_ack !== 1'b0)
+    if (at_release) begin
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
       @(negedge cfg_clk);
-    reg_write = write;
-    reg_addr = addr;
-    reg_wdata = wdata;
-    @(negedge cfg_clk);
-    if (!cfg_rst_n) begin
-      busy = 0;
-      return;
+      while (!cfg_rst_n)
+        @(negedge cfg_clk);
+    end else begin
+      @(negedge cfg_clk);
+      while (!cfg_rst_n || reg_ack !== 1'b0)
+        @(negedge cfg_clk);
+      reg_write = write;
+      reg_addr = addr;
+      reg_wdata = wdata;
+      @(negedge cfg_clk);
+      if (!cfg_rst_n) begin
+        busy = 0;
+        return;
+      end
     end
     reg_req = 1;
+    request_edge = release_edges;
     request_time = $realtime;
     waited = 0;
     ack_seen = 0;

@@ -321,6 +321,20 @@ module mdc_tb;
       u_reg.command_write = write;
       u_reg.command_addr = addr;
       u_reg.command_data = data;
+      u_reg.command_at_release = 0;
+      -> u_reg.start;
+      @(u_reg.finished);
+      rdata = u_reg.result_data;
+      done = u_reg.result_done;
+    endtask
+
+    // called during a cfg reset: reg_req rises in the first cfg_clk cycle after it ends
+    task access_at_release(bit write, bit [5:0] addr, bit [31:0] data, output bit [31:0] rdata,
+                           output bit done);
+      u_reg.command_write = write;
+      u_reg.command_addr = addr;
+      u_reg.command_data = data;
+      u_reg.command_at_release = 1;
       -> u_reg.start;
       @(u_reg.finished);
       rdata = u_reg.result_data;

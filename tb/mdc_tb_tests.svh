@@ -948,6 +948,36 @@
       end
       check_counters("two reads behind a drop");
 
+      // A read R drops its line and a write W of the same data line, taken three cycles
+      // later, replays apart from it. Four pending fills hold every way of the set, so both
+      // wait in the replay queue until one lands, and R must go first: it returns the data
+      // from before W. Each round takes nine requests, so the eight rounds meet every value
+      // of the three-bit order count.
+      for (int r = 0; r < 8; r++) begin
+        bit [20:0] base;
+        base = 21'(217 + 8 * r);
+        line = make_line(base, 6'(16 + r), 3'd6);
+        set_latency(30, 30);
+        inject(INJ_L1_PARITY, 8*6 + r);
+        read_req(make_line(base, 6'(16 + r), 3'd0));
+        wait_quiet();
+        expect_inject_applied("write replayed apart from a drop");
+        read_req(make_line(base, 6'(16 + r), 3'd1));
+        wait_quiet();
+        set_latency(200, 200);
+        for (int t = 1; t < 5; t++)
+          read_req(make_line(base + 21'(t), 6'(16 + r), 3'd0));
+        wait_requests();
+        cycles(20);
+        read_req(line);
+        void'(write_random(line));
+        read_req(line);
+        wait_quiet();
+        expect_count(PARITY, 1);
+      end
+      set_latency(30, 30);
+      check_counters("write replayed apart from a drop");
+
       // A drop is no access for the replacement state. After A, B, C and D in that order, the
       // last a read of D that drops its line and refetches it, a tree PLRU never picks C, the
       // second most recent line, for the next miss. D fills second so that it pairs with A
@@ -1447,6 +1477,30 @@
       read_register(REG_SCRUB_INTERVAL, value);
       if (value[15:0] != 300 && value[15:0] != 500)
         bench_fail($sformatf("SCRUB_INTERVAL %0d after a write abandoned by cfg reset", value[15:0]));
+
+      // Accesses raised in the first cfg_clk cycle after a cfg reset ends, while the port is
+      // still in reset. They are taken at the third rising edge, and the register driver
+      // fails any reg_ack before the sixth.
+      for (int i = 0; i < 2; i++) begin
+        fork
+          cfg_reset(3);
+          begin
+            wait (cfg_rst_n === 1'b0);
+            if (i == 0)
+              access_at_release(1, REG_SCRUB_INTERVAL, 300, value, done);
+            else
+              access_at_release(0, REG_ID, 0, value, done);
+          end
+        join
+        if (u_reg.request_edge != 1)
+          bench_fail($sformatf("bench: reg_req raised at rising edge %0d after the cfg reset, not 1",
+                               u_reg.request_edge));
+        if (!done)
+          bench_fail("access in the first cycle after a cfg reset not completed");
+        else if (i == 1 && value != ID_VALUE)
+          bench_fail($sformatf("ID read in the first cycle after a cfg reset gave %h", value));
+      end
+      expect_register(REG_SCRUB_INTERVAL, 32'hFFFF, 300, "SCRUB_INTERVAL written after a cfg reset");
       wait_quiet();
       write_register(REG_SCRUB_INTERVAL, 1024);
       check_counters("cfg reset");
@@ -1548,6 +1602,57 @@
       check_metadata("flush with a miss in flight");
       read_req(make_line(21'd520, 6'd40, 3'd3));
       wait_quiet();
+
+      // A dirty line V leaves L1 as a flush starts: the miss whose victim it is comes one cycle
+      // later in each round, from well before the flush command to after it. Either way V's
+      // check line and that of W, dirty in the next set, are written exactly once, and the
+      // metadata in DRAM matches the data.
+      set_latency(20, 20);
+      begin
+        int ahead;
+        int behind;
+        ahead = 0;
+        behind = 0;
+        for (int r = 0; r < 40; r++) begin
+          bit [20:0] base;
+          line_addr_t v;
+          line_addr_t w;
+          line_addr_t x;
+          base = 21'(1100 + 8 * r);
+          v = make_line(base, 6'd52, 3'd1);
+          w = make_line(base, 6'd53, 3'd2);
+          x = make_line(base + 21'd4, 6'd52, 3'd0);
+          void'(write_random(v));
+          wait_quiet();
+          for (int t = 1; t < 4; t++)
+            read_req(make_line(base + 21'(t), 6'd52, 3'd0));
+          void'(write_random(w));
+          wait_quiet();
+          u_dram.clear_log();
+          fork
+            flush();
+            read_req(x, 5 + r);
+          join
+          wait_quiet();
+          if (u_dram.count_meta(1, check_line_of(v)) != 1 || u_dram.count_meta(1, check_line_of(w)) != 1)
+            bench_fail($sformatf("dirty line leaving at a flush, round %0d: %0d writes of V's check line and %0d of W's, not one each",
+                                 r, u_dram.count_meta(1, check_line_of(v)),
+                                 u_dram.count_meta(1, check_line_of(w))));
+          if (u_dram.first_meta(0, check_line_of(x)) < u_dram.first_meta(1, check_line_of(w)))
+            ahead++;
+          else
+            behind++;
+          read_req(v);
+          read_req(w);
+          wait_quiet();
+        end
+        check_metadata("dirty line leaving at a flush");
+        if (ahead == 0 || behind == 0)
+          bench_fail($sformatf("bench: the miss came before the flush walk in %0d rounds and after it in %0d",
+                               ahead, behind));
+        $display("dirty line leaving at a flush: miss before the walk in %0d rounds, after it in %0d",
+                 ahead, behind);
+      end
 
       // requests offered during a flush are held off while it runs
       random_traffic(pool, 300, 2, 6);
