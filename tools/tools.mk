@@ -35,6 +35,9 @@ LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" LEF_FILES="$(LEF_FILES)" 
 $(ROUTER) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
 
+# Views for the top, one session a corner or mode
+include tools/handoff.mk
+
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses paths through links and inputs in its own folder, so it runs in the real
 # folder with its inputs one level below. The scan outputs are taken off both sides, and
