@@ -231,3 +231,87 @@ test:
 clean:
 	rm -rf $(KEYS) $(SYNTH_DIR) $(foreach step,$(LAYOUT_STEPS),$(BUILD)/$(step)) \
 		$(EQUIVALENCE_DIR) $(BUILD)/signoff
+
+# Hand-off views
+# Each revision's views for the top go to $(HANDOFF_DIR)/REVISION: the GDS and netlist as
+# built, a LEF abstract, a Liberty model and SPEF for each corner, the constraints of each mode
+# as one file, and the scan chain order. The base revision is the final layout and the eco
+# revision that of the victim-lock ECO. HANDOFF_BASE_DIR, HANDOFF_BASE_NAME and
+# HANDOFF_BASE_CHAINS (HANDOFF_ECO_... alike) point a revision at other files.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func shift
+HANDOFF_BASE_DIR ?= $(BUILD)/final
+HANDOFF_BASE_NAME ?= final
+HANDOFF_BASE_CHAINS ?= $(BUILD)/place/scan_chains.tsv
+HANDOFF_ECO_DIR ?= $(BUILD)/lock
+HANDOFF_ECO_NAME ?= lock
+HANDOFF_ECO_CHAINS ?= $(BUILD)/place/scan_chains.tsv
+HANDOFF_VIEWS := mdc.gds mdc.lef mdc.v mdc_scan_chains.tsv \
+	$(foreach corner,$(HANDOFF_CORNERS),mdc_$(corner).lib mdc_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),mdc_$(mode).sdc)
+
+# The hand-off scripts sit in flow/handoff/, where the layout steps' keys don't count them,
+# because they only read a finished layout.
+HANDOFF_FLOW := flow/setup.tcl flow/settings.tcl
+
+# Constraints of the timing models
+# A driving cell on the inputs would be counted into every arc of the models, so the models
+# are written from copies of the SDC without it.
+HANDOFF_MODEL_SDC_DIR := $(HANDOFF_DIR)/constraints
+HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
+
+$(HANDOFF_MODEL_SDC_DIR)/%: constraints/%
+	@mkdir -p $(@D)
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
+	! grep -n set_driving_cell $@
+
+# Views of one revision: $(call handoff_revision,REVISION,VARIABLE PREFIX)
+define handoff_revision
+HANDOFF_$(2)_DB := $(HANDOFF_$(2)_DIR)/$(HANDOFF_$(2)_NAME).odb
+
+$(HANDOFF_DIR)/$(1)/mdc.gds: $(HANDOFF_$(2)_DIR)/$(HANDOFF_$(2)_NAME).gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/mdc.v: $(HANDOFF_$(2)_DIR)/$(HANDOFF_$(2)_NAME).v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/mdc_scan_chains.tsv: $(HANDOFF_$(2)_CHAINS)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF_DIR)/$(1)/mdc.lef: $(HANDOFF_$(2)_DIR)/$(HANDOFF_$(2)_NAME).odb flow/handoff/abstract.tcl $(HANDOFF_FLOW)
+	$$(call run_handoff_session,flow/handoff/abstract.tcl,$$(@D),$$<,abstract)
+	test -s $$@
+
+handoff-$(1): $(addprefix $(HANDOFF_DIR)/$(1)/,$(HANDOFF_VIEWS))
+	$(PYTHON) checks/handoff_check.py $(HANDOFF_DIR)/$(1) --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES)
+endef
+
+# Timing views of one revision at one corner, in a session of their own
+define handoff_corner
+$(HANDOFF_DIR)/$(1)/mdc_$(3).lib $(HANDOFF_DIR)/$(1)/mdc_$(3).spef &: $(HANDOFF_$(2)_DB) flow/handoff/corner.tcl $(HANDOFF_FLOW) $(HANDOFF_MODEL_SDC)
+	$$(call run_handoff_session,flow/handoff/corner.tcl,$(HANDOFF_DIR)/$(1),$(HANDOFF_$(2)_DB),$(3),HANDOFF_CORNER=$(3) SDC_FILE=$(HANDOFF_MODEL_SDC_DIR)/mdc_func.sdc)
+	test -s $(HANDOFF_DIR)/$(1)/mdc_$(3).lib
+	test -s $(HANDOFF_DIR)/$(1)/mdc_$(3).spef
+endef
+
+# Constraints of one revision in one mode
+define handoff_mode
+$(HANDOFF_DIR)/$(1)/mdc_$(3).sdc: $(HANDOFF_$(2)_DB) flow/handoff/mode.tcl $(HANDOFF_FLOW) $(SDC_FILES)
+	$$(call run_handoff_session,flow/handoff/mode.tcl,$$(@D),$(HANDOFF_$(2)_DB),$(3),HANDOFF_MODE=$(3) SDC_FILE=constraints/mdc_$(3).sdc)
+	test -s $$@
+endef
+
+handoff_views = $(eval $(call handoff_revision,$(1),$(2)))\
+	$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(1),$(2),$(corner))))\
+	$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(1),$(2),$(mode))))
+
+$(call handoff_views,base,BASE)
+$(call handoff_views,eco,ECO)
+
+.PHONY: handoff handoff-base handoff-eco
+handoff: handoff-base handoff-eco
+

@@ -252,3 +252,173 @@ Chains 0 to 14 hold the ``clk`` flip-flops and chain 15 the ``cfg_clk``
 flip-flops. In shift, ``scan_en`` and ``scan_mode`` are 1 and both clocks run
 at 100 MHz. In functional operation both must be 0, because ``scan_en`` also
 opens every clock gate.
+
+Hand-off
+--------
+
+The top takes the block as a hard macro. ``make handoff`` writes the views of
+each revision of the layout into ``build/handoff/base`` and
+``build/handoff/eco`` (``make handoff-base`` or ``make handoff-eco`` for one of
+them), and then checks every view: it must exist and not be empty, every port
+of the netlist must be a pin of the abstract and of each timing model, every
+output must have a clock-to-output arc that is shorter at the fast corner than
+at the slow one, and each SDC must source nothing. Any failure fails make. The
+views are built, never kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Holds
+     - Made from
+   * - ``mdc.gds``
+     - the layout, with the kit's cell and SRAM layouts merged in
+     - a copy of the final GDS
+   * - ``mdc.lef``
+     - the outline (274.806 x 172.8 um), the pins and the obstructions
+     - the router's abstract writer, on the final database
+   * - ``mdc.v``
+     - the routed netlist, with tap, filler and decap cells and without
+       supply connections
+     - a copy of the final netlist
+   * - ``mdc_slow.lib``, ``mdc_fast.lib``
+     - one cell ``mdc``: setup and hold of every input, clock-to-output of
+       every output, the clock-tree delay of ``clk`` and ``cfg_clk``, pin
+       loads and limits
+     - a router session for each corner, with only that corner's libraries
+       loaded
+   * - ``mdc_slow.spef``, ``mdc_fast.spef``
+     - the parasitics of every net
+     - extraction of the final database in the same session as the model
+   * - ``mdc_func.sdc``, ``mdc_shift.sdc``
+     - the constraints of one mode, as one flat file
+     - the committed SDC, read over the extracted wires and written back
+   * - ``mdc_scan_chains.tsv``
+     - the order of every scan chain
+     - a copy of the file that scan stitching writes after placement
+
+The pins lie where the floorplan puts them: the west and east ports on M4,
+the north and south ports on M5, and ``clk`` and ``rst_n`` on M7. ``VDD`` and
+``VSS`` are pins on the block's M9 straps, which the top's grid must land on.
+The obstructions are the block's own shapes on M1 to M9, grown until
+neighbours merge. The gaps left between them are no routing channels, so the
+top should keep its signals off the block's area.
+
+Each timing model is written in a session of its own, because with both
+corners loaded the timer mixes them and the fast model would carry slow
+clock-to-output delays. The session reads the functional SDC without its
+``set_driving_cell`` line, since the model would otherwise count the block's
+assumed BUFx4 driver into every input arc, and the top adds its real drivers
+anyway. The models are of the functional mode, with ``scan_en`` and
+``scan_mode`` held at 0. These two pins therefore have no arcs, and neither has
+``req_addr[5:0]``, which the block does not read. The scan inputs keep their
+setup and hold arcs, so the top sees them in functional timing too, against
+the 400 ps budget that the functional SDC gives them. Exceptions with ``-to``
+are left out of the models, which concerns only the clock crossings inside the
+block.
+
+The kit's extraction rules have a single model, so the slow (maximum RC) and
+the fast (minimum RC) SPEF carry the same wires: 118,804 nets and 269.1 pF in
+the base revision. The two files are written so that the top reads one at
+each corner, as sign-off does. With rules that had separate models, only the
+model number for each corner in ``flow/handoff/corner.tcl`` would change.
+
+The SDC of a mode is the committed one with the shared constraints and
+sign-off's port-budget helper resolved. It is read after extraction with both
+corners loaded, so that every port delay names, as its ``-reference_pin``,
+the register whose clock arrives nearest the mean at both corners. Read back
+on the final layout at the fast corner, each file gave the committed SDC's
+worst slack within 0.2 ps. The driving cell keeps no library name, so the file serves at either
+corner.
+
+Clock latency and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets in the table under Connections count from the mean clock
+arrival at the block's registers, not from the clock pin. The corner sessions
+report that arrival at the registers beside the ports
+(``reports/port_registers_CORNER.tsv`` of each hand-off folder). For the base
+revision, measured from the block's clock pin with the 5% derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Slow (ps)
+     - Fast (ps)
+   * - ``req_``, ``rsp_``
+     - ``clk``
+     - 562
+     - 225 to 274, mean 251
+     - 148 to 183, mean 164
+   * - ``sch_``
+     - ``clk``
+     - 338
+     - 228 to 277, mean 253
+     - 149 to 186, mean 166
+   * - ``phy_``
+     - ``clk``
+     - 265
+     - 232 to 275, mean 253
+     - 152 to 180, mean 165
+   * - ``scan_`` of chains 0 to 14
+     - ``clk``
+     - 30
+     - 223 to 279, mean 249
+     - 148 to 182, mean 163
+   * - ``reg_``, ``scan_`` of chain 15
+     - ``cfg_clk``
+     - 75
+     - 39 to 48, mean 43
+     - 27 to 34, mean 31
+
+The top's registers that talk to the block must be clocked at that mean
+arrival. Its clock tree must therefore reach the block's ``clk`` pin about
+250 ps (slow) or 165 ps (fast) ahead of them, and ``cfg_clk`` about 43 ps or
+31 ps ahead. The models carry this insertion as the clock-tree delay of each
+clock pin, which a tree builder that reads Liberty balances against. A top
+that clocks the block's pin at the same time as its own registers loses the
+whole insertion from every output budget, and must pad every input for hold:
+``req_valid``, for example, must hold 108 ps after the edge at the block's
+``clk`` pin at the fast corner.
+
+For an output, ``rsp_valid`` changes 428 ps after the edge at ``clk`` at the
+slow corner and 246 ps after it at the fast one (20 ps clock slew, 5 fF load).
+Counted from the mean arrival that is 177 ps and 82 ps, well inside the 600 ps
+that the west budget leaves to the block. In shift every port has 5 ns, and
+the shift SDC gives the budgets of that mode.
+
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+``mdc_scan_chains.tsv`` lists the flops of every chain in shift order, a line
+each, with the chain, the position, the instance, its clock and its place
+(``x_um``, ``y_um``). Position 0 takes ``scan_in[i]`` on its scan input, each
+later flop takes the output of the one before, and the output of the last
+flop drives ``scan_out[i]``, with only buffers and hold delay cells between. The order follows the
+placement: each ``clk`` chain covers a stripe of the core, climbs its west
+half and comes back down the east half, so that both ends lie near the south
+edge, where the scan ports are. In the base revision chains 0 to 6 hold
+1,376 flops, chains 7 to 14 hold 1,375 and chain 15 holds 75.
+
+The kit's scan flops have only an inverting output (``QN``), so a bit is
+inverted at every flop it passes. What leaves ``scan_out[i]`` is the bit that
+entered ``scan_in[i]`` a chain length earlier, inverted once for each flop: a
+chain of odd length (chains 7 to 15 in the base revision) returns it
+inverted, and one of even length (chains 0 to 6) returns it unchanged. ATPG
+that reads the netlist allows for this by itself, but a hand-written shift
+pattern must invert the bit meant for every second flop. The lengths can
+change with any new layout, so take them from the order file of the revision
+in use.
+
+ECO revision
+~~~~~~~~~~~~
+
+``make handoff-eco`` builds the same views from the victim-lock ECO's layout
+(``build/lock/lock.odb``, ``lock.v`` and ``lock.gds``) into
+``build/handoff/eco``. Its models and SPEF come from a fresh extraction of
+``lock.odb``, as for the base revision, and its scan order is the placement's
+unless ``HANDOFF_ECO_CHAINS`` names another file. ``HANDOFF_ECO_DIR`` and
+``HANDOFF_ECO_NAME`` point the revision at another layout.
