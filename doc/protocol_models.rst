@@ -191,9 +191,12 @@ run's states by four and its time past the limit.
 Results
 -------
 
-The runs below are ``murphi/run.sh`` on the work tree with Rumur 2025.02.02,
-8 threads, on the shared 15-core build machine. Times depend on the machine's
-load and were up to three times longer under heavy load.
+The runs below are one ``make model`` run (``murphi/run.sh``) on the work
+tree with Rumur 2025.02.02 and ``MODEL_THREADS=6``, on the shared 15-core
+build machine. It ended with 31 passed and 0 failed, the designs and every
+rule removal included. Times depend on the machine's load, and earlier runs
+took up to three times longer under heavy load. The lock runs are described
+in *Victim-lock revision* below.
 
 .. list-table::
    :header-rows: 1
@@ -205,19 +208,27 @@ load and were up to three times longer under heavy load.
    * - ``protocol``
      - no error
      - 4,551,557
-     - 117
+     - 72
    * - ``pipeline``
      - no error
      - 140,806
-     - 46
+     - 16
    * - ``pipeline_2way``
      - no error
      - 115,471
-     - 60
+     - 19
    * - ``pipeline_scrub``
      - no error
      - 59,347
-     - 16
+     - 14
+   * - ``protocol_lock``
+     - no error
+     - 10,437,508
+     - 214
+   * - ``pipeline_lock``
+     - no error
+     - 205,174
+     - 70
 
 Counterexamples found
 ---------------------
@@ -490,3 +501,183 @@ request waits longer than the test's timeout.
    * - empty head in a fill's cycle 4
      - read A0 (miss), and read A0 + 0x40 swept so that it reaches the head in cycles 2 to 6 of A0's fill
      - one check-line read of A0, both reads correct
+
+Victim-lock revision
+--------------------
+
+In the ECO revision each writeback-buffer entry keeps the L1 way that its line
+left, and a miss into a set with a line being written back allocates any way
+that is neither reserved nor locked (see the specification, section *Victim
+lock (ECO revision)*). Both models carry the revision as a variant, selected
+by the constant ``LOCK``, which ``murphi/run.sh`` sets with sed as it sets the
+sizes. With ``LOCK`` at 0 the models are the base design, and the base runs
+give the same state counts as before the variant was added.
+
+What the lock runs model
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The set stall is gone, so hits, attaches and allocations go on in a set while
+one of its lines is being written back. The writeback-buffer compare still
+replays a request for the line that is in the buffer. An allocation takes a
+way that is neither reserved nor locked, an invalid one first, and replays
+when there is none. A locked way can still be hit, written and dropped for a
+parity error.
+
+In ``protocol_lock`` set 0 has two ways and holds all three check lines. Two
+check lines of one set never share a parent line, so each has a parent of its
+own, and the three parents share the single L2 way. The writeback buffer has
+two lines, so two evictions from one set can wait in it together. The fill
+writes the victim's way into the entry as it moves the victim there, and the
+lock lasts until the entry is freed after the check-line write and the parent
+update.
+
+In ``pipeline_lock`` the ways held by captured writeback-buffer entries are
+read in the head cycle with the other address checks and registered with the
+operation, and victim select in the tag stage skips them as it skips reserved
+ways. The fill writes the way into the entry with the victim's row in cycle 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - L1 ways
+     - Check lines
+     - Requests
+     - Writeback lines
+     - Drops or tag repairs
+   * - ``protocol_lock``
+     - 2
+     - 3 (one set)
+     - 4
+     - 2
+     - 1
+   * - ``pipeline_lock``
+     - 2
+     - 3 (4 data lines)
+     - 3
+     - 1
+     - 1
+
+Both lock runs start with check lines 0 and 1 cached clean in ways 0 and 1
+(constant ``WARM``), which agrees with the all-zero DRAM of the start state.
+From an empty cache the protocol model needs all four requests to reach a miss
+that must pass over a locked way, and it grew to more than 25 million states
+and past the time limit.
+
+The lock runs add these checks to the base ones:
+
+* invariant "no miss takes a way whose line is being written back": while an
+  entry is valid, the way that its line left is reserved by no miss, apart from
+  the fill that evicted the line, up to that fill's cycle 4. The way is taken
+  from a reference copy made at the eviction, not from the entry's own field,
+  so a field that records the wrong way fails too.
+* invariant "one L1 way for each check line" (protocol model).
+* covers: a miss reserves a way beside a locked way, a locked way left invalid
+  by a drop, a request two cycles behind an evicting fill, every way locked or
+  reserved and a hit to a locked way (pipeline model), and two lines of one
+  set in the writeback buffer (protocol model).
+
+What the writer had to decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Victim select is free among the ways that are neither reserved nor locked,
+  after the invalid ones. This stands for every PLRU state, including the
+  PLRU pointing at the locked way, which a test has to steer it to. The base
+  runs keep their own victim order.
+* The lock lasts exactly as long as the entry is valid. The RTL frees an
+  entry (``wb_pop``) only after its parent word is in L2. An update that finds
+  its parent in L2 is answered in the cycle after its word is written, and a
+  writeback that fetched its parent merges the word into the verified line and
+  is freed on the answer to the install, which is retried while the install
+  is refused. The only other exit is an uncorrectable parent line, where the
+  update is dropped and counted in ``PL_UE`` and ``LOST``, so no update is
+  left pending. The way therefore needs no lock of its own past the entry.
+* An entry locks nothing between its allocation in the fill's tag stage and
+  the capture of its way. In the RTL the field still holds the way of the
+  entry's previous line then, which can only hold a way back. The only lookup
+  that falls in that window is that of a request two cycles behind the fill,
+  whose tag stage meets the fill's cycle 4 and is replayed by the set match.
+  The pipeline model writes the way in cycle 3 and the RTL in cycle 4. No
+  lookup can tell them apart, because the head is empty in a fill's cycle 4.
+* The base models hold every request of a busy set, hits included, while the
+  base RTL only keeps a miss from allocating (``lk_wb_set`` in
+  ``lk_alloc_ok``). Holding hits only removes interleavings, but it means the
+  base runs never see a hit in a set with a writeback pending. The lock runs
+  do.
+
+What the lock runs leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sets have two ways, not four. The runs reach one locked way beside a reserved
+or a valid way, and in ``pipeline_lock`` every way locked or reserved. Because
+the writeback buffer has two lines, at most two ways of a set are ever locked
+in the design, so a set with three or four ways held is always one with some
+of them reserved. ``pipeline_lock`` has one writeback line, where a second
+dirty eviction from the set replays until the first has finished. Two
+evictions of one set in the buffer at once are reached in ``protocol_lock``
+only. ``protocol_lock`` has no parent line shared by two check lines, which
+the base run covers. The flush, the resets and everything the base runs leave
+out are left out here too. With no request taken during a flush, and with
+every lock cleared by a clk reset, neither interacts with the lock.
+
+Results and removals
+~~~~~~~~~~~~~~~~~~~~
+
+Both lock runs pass (see Results), so no counterexample was found in the
+revision itself. ``protocol_lock`` is the longest run, at 214 s, of which the
+proof of the liveness property after the search takes about 140 s on one
+thread. Should it pass the time limit on a loaded machine, the cut is three
+requests and one writeback line (451,691 states, 6 s), which loses the two
+evictions of one set in the buffer.
+
+Removing the writeback-buffer compare now fails on its own, where the base
+design's set stall hid it (see Rule removals). Each removal below fails
+within 4 s at the lock runs' sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Run
+     - Rule removed
+     - Fails with
+   * - ``protocol_lock_v2``, ``pipeline_lock_v2``
+     - writeback-buffer line-address compare (VL-1)
+     - one ... owner of each check line
+   * - ``protocol_lock_v12``, ``pipeline_lock_v13``
+     - locked ways skipped by victim select (VL-2)
+     - no miss takes a way whose line is being written back
+   * - ``protocol_lock_v13``, ``pipeline_lock_v14``
+     - the entry's way field, written as way 0 (VL-3, ECO-1)
+     - no miss takes a way whose line is being written back
+
+Cases for the victim lock
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counterexamples of the removals above are directed tests of the
+testbench's lock run. They use the addresses of *Cases for the testbench*.
+Reading A0 and B1 to B3 fills ways 0 to 3 of set 0 in that order. The
+parent lines of A0 and B1 have then left L2 set 0, which has two ways, so a
+later writeback of A0 or B1 fetches its parent, and its parent update waits
+for a DRAM round trip. The ECO bench checks
+the victim way of every allocation by an assertion. At the ports, in every
+case, each read returns the data of the last write to its line with status
+``2'b00``, ``CL_UE`` and ``LOST`` stay 0, and no request waits longer than the
+test's timeout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Case
+     - Sequence and timing
+     - Expected
+   * - VL-1
+     - Read A0 and B1 to B3, write A0, then read B1, B2 and B3 (hits, so the PLRU points at way 0). Read B4, whose fill moves A0 into the writeback buffer and locks way 0. Read A0, with its arrival swept so that its head cycle is 2, 3 and 4 cycles after the head cycle of B4's fill, and then at every cadence slot up to the cycle after A0's parent update is written into L2. In the models the failing read is the first one after the fill's cycle 4.
+     - A0's check-line write appears on ``sch_`` before its next check-line read, with exactly one check-line read of A0 after the write, and A0 returns the written data
+   * - VL-2
+     - As VL-1 up to the hits on B1 to B3. Arm ``INJECT`` for L1 parity bit 0, then read B4 + 0x40, whose fill into way 0 carries the flip and locks way 0 for A0. Read B4 (a hit in way 0 that finds the parity error in word 0, drops the clean line and replays) while A0's parent update is pending, then read B1, B2 and B3 once each.
+     - the refetch of B4 does not take the invalid, locked way 0, so it evicts one of B1 to B3: at least one of the three later reads misses, and the first check-line read among them on ``sch_`` is of the line in the way that B4 took. ``PARITY`` counts one drop. Without the lock none of them misses.
+   * - VL-3
+     - Arm ``INJECT`` for L1 parity bit 0, read A0 + 0x40 (A0's fill into way 0 carries the flip in word 0), read B1 to B3, write B1, then read A0 + 0x40, B2 and B3 (hits, so the PLRU points at way 1). Read B4, whose fill moves B1 into the writeback buffer and locks way 1. Read A0 (a hit in way 0 that finds the error, drops the clean line and replays) while B1's parent update is pending, then read B2, B3 and B4.
+     - the refetch of A0 takes the invalid way 0, which is not locked, so B2, B3 and B4 stay cached and their reads hit with no check-line read on ``sch_``. ``PARITY`` counts one drop. A field that recorded way 0 would lock way 0 and evict one of them.

@@ -13,6 +13,14 @@ const
   REPLAY_DEPTH: 2;
   DROPS: 1;
   SCRUBS: 0;
+  WB_DEPTH: 1;
+
+  -- 1 gives the victim-lock revision: no set stall, and victim select skips
+  -- the ways that lines in the writeback buffer left
+  LOCK: 0;
+
+  -- 1 starts with check lines 0 and 1 cached clean in ways 0 and 1
+  WARM: 0;
 
   -- 0 is the design. Every other value removes one rule (see run.sh).
   VARIANT: 0;
@@ -27,6 +35,7 @@ type
   TrkIndex: 0..TRK_DEPTH-1;
   WaitIndex: 0..WAIT_DEPTH-1;
   ReplayIndex: 0..REPLAY_DEPTH-1;
+  WbIndex: 0..WB_DEPTH-1;
   Stage: 1..5;
 
   LineImage: array [Word] of Version;
@@ -59,6 +68,7 @@ type
     setMatch: boolean;
     setBusy: boolean;
     wbMatch: boolean;
+    locked: array [Way] of boolean;
     row: LineImage;
   end;
 
@@ -73,11 +83,15 @@ type
     waiting: array [WaitIndex] of Seq;
   end;
 
+  -- way is the lock field, written with the capture. left is the way that
+  -- the line left, which only the check reads.
   WbEntry: record
     valid: boolean;
     line: CheckLine;
     captured: boolean;
     image: LineImage;
+    way: Way;
+    left: Way;
   end;
 
   Tables: record
@@ -103,7 +117,7 @@ var
   replays: 0..REPLAY_DEPTH;
   l1: Tables;
   trk: array [TrkIndex] of Entry;
-  wb: WbEntry;
+  wb: array [WbIndex] of WbEntry;
   scrubWay: 0..WAYS;
   drops: 0..DROPS;
   scrubs: 0..SCRUBS;
@@ -166,6 +180,21 @@ begin
   return WAYS;
 end;
 
+function WbHolds(c: CheckLine): boolean;
+begin
+  return exists b: WbIndex do wb[b].valid & wb[b].line = c endexists;
+end;
+
+function WbCount(var buffer: array [WbIndex] of WbEntry): 0..WB_DEPTH;
+var n: 0..WB_DEPTH;
+begin
+  n := 0;
+  for b: WbIndex do
+    if buffer[b].valid then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
 -- an invalid unreserved way, else the LRU way, never a reserved one
 function Victim(var tables: Tables): 0..WAYS;
 begin
@@ -179,9 +208,30 @@ begin
   return WAYS;
 end;
 
+-- In the lock run the victim is any way from pick on that is neither
+-- reserved nor locked, an invalid one first, which stands for every PLRU
+-- state.
+function LockVictim(var tables: Tables; var op: Op; pick: Way): 0..WAYS;
+var w: Way;
+begin
+  for v: Way do
+    if !tables.valid[v] & !tables.reserved[v]
+       & (VARIANT = 13 | !op.locked[v]) then
+      return v;
+    endif;
+  endfor;
+  for i: Way do
+    w := (pick + i) % WAYS;
+    if !tables.reserved[w] & (VARIANT = 13 | !op.locked[w]) then
+      return w;
+    endif;
+  endfor;
+  return WAYS;
+end;
+
 procedure Touch(w: Way);
 begin
-  if WAYS > 1 then
+  if WAYS > 1 & LOCK = 0 then
     l1.lru := (w + 1) % WAYS;
   endif;
 end;
@@ -298,7 +348,7 @@ end;
 function Quiescent(): boolean;
 begin
   return accepted = REQUESTS & offer = 0 & replays = 0 & scrubWay = 0
-    & PipeEmpty() & !wb.valid
+    & PipeEmpty() & (forall b: WbIndex do !wb[b].valid endforall)
     & (forall s: Seq do request[s].state = R_DONE endforall)
     & (forall t: TrkIndex do trk[t].state = T_FREE endforall);
 end;
@@ -323,7 +373,7 @@ begin
   undefine trk;
   for t: TrkIndex do trk[t].state := T_FREE; endfor;
   undefine wb;
-  wb.valid := false;
+  for b: WbIndex do wb[b].valid := false; endfor;
   scrubWay := 0;
   drops := 0;
   scrubs := 0;
@@ -340,6 +390,13 @@ begin
     lastWrite[d] := 0;
     lastCommand[d] := 0;
   endfor;
+  if WARM = 1 then
+    for w: Way do
+      l1.valid[w] := true;
+      l1.tag[w] := w;
+      l1.data[w] := store[w];
+    endfor;
+  endif;
 end;
 
 -- One firing is one clock cycle. The parameters are what the environment
@@ -347,15 +404,15 @@ end;
 -- check line has been verified, a writeback that completes, a parity
 -- error in cycle 4, an uncorrectable tag in the tag stage, a scrub read
 -- becoming due, and which of two data commands queued east in one cycle
--- goes first.
+-- goes first. In the lock run it also picks the victim way.
 
 ruleset arrive: 0..2 * CHECK_LINES + 2; apply: 0..TRK_DEPTH; wbDone: boolean;
-        drop: boolean; tagFault: 0..WAYS; scrub: 0..WAYS;
-        trackerFirst: boolean do
+        drop: boolean; tagFault: 0..WAYS; scrub: 0..WAYS * SCRUBS;
+        trackerFirst: boolean; pick: 0..(WAYS - 1) * LOCK do
 rule "clock"
   (arrive != 0 -> offer = 0 & accepted < REQUESTS)
   & (apply != 0 -> trk[apply - 1].state = T_FETCH)
-  & (wbDone -> wb.valid & wb.captured)
+  & (wbDone -> wb[0].valid & wb[0].captured)
   & (drop -> drops < DROPS
        & ((pipe[4].kind = OP_REQ & pipe[4].hit) | pipe[4].kind = OP_SCRUB)
        & !l1.dirty[pipe[4].way])
@@ -363,11 +420,12 @@ rule "clock"
        & l1.valid[tagFault - 1] & !l1.dirty[tagFault - 1])
   & (scrub != 0 -> scrubs < SCRUBS & scrubWay = 0)
   & (trackerFirst -> VARIANT = 9 & apply != 0 & pipe[5].kind = OP_REQ)
+  & (pick != 0 -> pipe[2].kind = OP_REQ)
 ==>
 var
   pre: Tables;
   preTrk: array [TrkIndex] of Entry;
-  preWb: WbEntry;
+  preWb: array [WbIndex] of WbEntry;
   next: array [Stage] of Op;
   east: Commands;
   trackerEast: Commands;
@@ -467,8 +525,17 @@ begin
     next[4] := op;
   case OP_FILL:
     if op.victim then
-      wb.image := pre.data[op.way];
-      wb.captured := true;
+      for b: WbIndex do
+        if wb[b].valid & !wb[b].captured then
+          wb[b].image := pre.data[op.way];
+          wb[b].captured := true;
+          if VARIANT = 14 then
+            wb[b].way := 0;
+          else
+            wb[b].way := op.way;
+          endif;
+        endif;
+      endfor;
     endif;
     next[4] := op;
   case OP_SCRUB, OP_REPAIR:
@@ -550,7 +617,11 @@ begin
       endif;
     else
       t := FreeEntry();
-      w := Victim(pre);
+      if LOCK = 1 then
+        w := LockVictim(pre, op, pick);
+      else
+        w := Victim(pre);
+      endif;
       if t = TRK_DEPTH | w = WAYS then
         PushReplay(op.seq);
       else
@@ -573,13 +644,16 @@ begin
   case OP_FILL:
     alias e: trk[op.entry] do
     op.victim := pre.valid[e.way] & pre.dirty[e.way];
-    if replayTag | (op.victim & preWb.valid) then
+    if replayTag | (op.victim & WbCount(preWb) = WB_DEPTH) then
       e.state := T_APPLIED;
     else
       if op.victim then
-        wb.valid := true;
-        wb.line := op.tags[e.way];
-        wb.captured := false;
+        alias entry: wb[WbCount(preWb)] do
+        entry.valid := true;
+        entry.line := op.tags[e.way];
+        entry.captured := false;
+        entry.left := e.way;
+        endalias;
       endif;
       op.way := e.way;
       next[3] := op;
@@ -617,8 +691,15 @@ begin
     endfor;
     if op.kind = OP_REQ then
       c := CheckOf(request[op.seq].line);
-      op.setBusy := preWb.valid;
-      op.wbMatch := preWb.valid & preWb.line = c;
+      op.setBusy := LOCK = 0 & preWb[0].valid;
+      op.wbMatch := exists b: WbIndex do
+        preWb[b].valid & preWb[b].line = c
+      endexists;
+      for v: Way do
+        op.locked[v] := LOCK = 1 & exists b: WbIndex do
+          preWb[b].valid & preWb[b].captured & preWb[b].way = v
+        endexists;
+      endfor;
       op.match := EntryOf(c);
       op.open := op.match != TRK_DEPTH & preTrk[op.match].state = T_FETCH;
     endif;
@@ -662,12 +743,17 @@ begin
     endfor;
   endif;
 
-  -- writeback: check line to DRAM and parent word into L2
+  -- writeback of the oldest line: check line to DRAM and parent word into L2
   if wbDone then
-    store[wb.line] := wb.image;
-    parentWord[wb.line] := wb.image;
-    undefine wb;
-    wb.valid := false;
+    store[wb[0].line] := wb[0].image;
+    parentWord[wb[0].line] := wb[0].image;
+    for b: WbIndex do
+      if b + 1 < WB_DEPTH then
+        wb[b] := wb[b + 1];
+      endif;
+    endfor;
+    undefine wb[WB_DEPTH - 1];
+    wb[WB_DEPTH - 1].valid := false;
   endif;
 
   -- request taken at the pins
@@ -730,6 +816,7 @@ begin
       undefine next[k].setMatch;
       undefine next[k].setBusy;
       undefine next[k].wbMatch;
+      undefine next[k].locked;
     endif;
   endfor;
   pipe := next;
@@ -749,13 +836,13 @@ invariant "one copy and one owner of each check line"
     (forall v: Way do forall u: Way do
        (v != u & l1.valid[v] & l1.valid[u]) -> l1.tag[v] != l1.tag[u]
      endforall endforall)
-    & ((CachedWay(c) != WAYS & wb.valid & wb.line = c)
+    & ((CachedWay(c) != WAYS & WbHolds(c))
        -> exists k: Stage do
             (k = 3 | k = 4) & pipe[k].kind = OP_FILL & pipe[k].victim
           endexists)
     & (CachedWay(c) != WAYS -> EntryOf(c) = TRK_DEPTH
        | trk[EntryOf(c)].state = T_FREE)
-    & ((wb.valid & wb.line = c) -> EntryOf(c) = TRK_DEPTH)
+    & (WbHolds(c) -> EntryOf(c) = TRK_DEPTH)
   endforall;
 
 invariant "cached check line holds the latest check words"
@@ -764,7 +851,21 @@ invariant "cached check line holds the latest check words"
   endforall;
 
 invariant "writeback buffer holds the latest check words"
-  (wb.valid & wb.captured) -> wb.image = latest[wb.line];
+  forall b: WbIndex do
+    (wb[b].valid & wb[b].captured) -> wb[b].image = latest[wb[b].line]
+  endforall;
+
+-- The way a line left stays reserved by its fill up to the fill's cycle 4
+-- and is locked after that, so no later miss reserves it.
+invariant "no miss takes a way whose line is being written back"
+  LOCK = 0
+  | forall b: WbIndex do
+      (wb[b].valid & l1.reserved[wb[b].left])
+        -> exists k: Stage do
+             (k = 3 | k = 4) & pipe[k].kind = OP_FILL & pipe[k].victim
+             & pipe[k].way = wb[b].left
+           endexists
+    endforall;
 
 invariant "applied fill holds the latest check words"
   forall t: TrkIndex do
@@ -798,10 +899,35 @@ cover "scrub read in cycle 4" SCRUBS = 0 | pipe[4].kind = OP_SCRUB;
 cover "two requests waiting on one entry"
   exists t: TrkIndex do trk[t].state != T_FREE & trk[t].count = 2 endexists;
 cover "miss meets a pending writeback in the tag stage"
-  WAYS > 1 | pipe[2].kind = OP_REQ & wb.valid
-  & wb.line = CheckOf(request[pipe[2].seq].line);
+  WAYS > 1 | pipe[2].kind = OP_REQ & WbHolds(CheckOf(request[pipe[2].seq].line));
 cover "victim select skips a reserved LRU way"
   WAYS = 1 | (l1.reserved[l1.lru] & exists v: Way do !l1.reserved[v] endexists
               & pipe[2].kind = OP_REQ);
 cover "two requests replayed by one drop"
   replays = 1 & pipe[1].kind = OP_REQ & pipe[1].seq < replay[0];
+
+-- lock run
+cover "hit to a locked way"
+  LOCK = 0 | (pipe[3].kind = OP_REQ & pipe[3].hit
+              & exists b: WbIndex do
+                  wb[b].valid & wb[b].captured & wb[b].way = pipe[3].way
+                endexists);
+cover "locked way invalid after a drop"
+  LOCK = 0 | exists b: WbIndex do
+               wb[b].valid & wb[b].captured & !l1.valid[wb[b].way]
+             endexists;
+cover "a miss reserves a way beside a locked way"
+  LOCK = 0 | exists b: WbIndex do
+               wb[b].valid & wb[b].captured
+               & exists v: Way do v != wb[b].way & l1.reserved[v] endexists
+             endexists;
+cover "every way locked or reserved"
+  LOCK = 0 | forall v: Way do
+               l1.reserved[v] | exists b: WbIndex do
+                 wb[b].valid & wb[b].captured & wb[b].way = v
+               endexists
+             endforall;
+cover "request two cycles behind an evicting fill"
+  LOCK = 0 | (pipe[2].kind = OP_REQ & pipe[4].kind = OP_FILL & pipe[4].victim);
+cover "two lines of the set in the writeback buffer"
+  LOCK = 0 | WB_DEPTH = 1 | forall b: WbIndex do wb[b].valid endforall;

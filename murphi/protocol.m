@@ -12,6 +12,15 @@ const
   L2_WAYS: 1;
   DROPS: 1;
   QUEUE_DEPTH: 3;
+  L1_WAYS: 1;
+  PARENTS: 2;
+
+  -- 1 gives the victim-lock revision: no set stall, and victim select skips
+  -- the ways that lines in the writeback buffer left
+  LOCK: 0;
+
+  -- 1 starts with check lines 0 and 1 cached clean in ways 0 and 1
+  WARM: 0;
 
   -- 0 is the design. Every other value removes one rule (see run.sh).
   VARIANT: 0;
@@ -21,9 +30,10 @@ type
   Version: 0..REQUESTS;
   DataLine: 0..3;
   CheckLine: 0..2;
-  ParentLine: 0..1;
+  ParentLine: 0..PARENTS-1;
   Word: 0..1;
   L1Set: 0..1;
+  L1Way: 0..L1_WAYS-1;
   TrkIndex: 0..TRK_DEPTH-1;
   WaitIndex: 0..WAIT_DEPTH-1;
   WbIndex: 0..WB_DEPTH-1;
@@ -56,6 +66,7 @@ type
   Entry: record
     state: TrkState;
     line: CheckLine;
+    way: L1Way;
     returned: boolean;
     fetched: LineImage;
     parent: ParentState;
@@ -67,7 +78,9 @@ type
     waiting: array [WaitIndex] of Seq;
   end;
 
-  -- a parent update finds its way, then read-modify-writes the parity row
+  -- A parent update finds its way, then read-modify-writes the parity row.
+  -- lock is the field that holds the L1 way the line left. left is the same
+  -- way, which only the check reads.
   UpdateState: enum { U_IDLE, U_WRITE, U_DONE };
   WbEntry: record
     valid: boolean;
@@ -76,6 +89,8 @@ type
     written: boolean;
     update: UpdateState;
     way: L2Way;
+    lock: L1Way;
+    left: L1Way;
   end;
 
   L2Line: record
@@ -115,7 +130,7 @@ type
 var
   request: array [Seq] of Request;
   accepted: Version;
-  l1: array [L1Set] of L1Line;
+  l1: array [L1Set] of array [L1Way] of L1Line;
   trk: array [TrkIndex] of Entry;
   wb: array [WbIndex] of WbEntry;
   l2: array [L2Way] of L2Line;
@@ -140,9 +155,11 @@ var
 
 -- address map of the model
 -- D0, D1 are words 0, 1 of C0; D2 is C1; D3 is C2.
--- C0 and C1 share L1 set 0 (one way), C2 is alone in set 1.
--- C0 and C2 are words 0 and 1 of parent P0, C1 is word 0 of P1, and
--- P0 and P1 share the single L2 set.
+-- With one L1 way, C0 and C1 share L1 set 0, C2 is alone in set 1, C0 and
+-- C2 are words 0 and 1 of parent P0, and C1 is word 0 of P1.
+-- With two L1 ways all three check lines share set 0, so each has a parent
+-- of its own (Pk is the parent of Ck, word 0).
+-- The parents share the single L2 set.
 
 function CheckOf(d: DataLine): CheckLine;
 begin
@@ -156,17 +173,18 @@ end;
 
 function SetOf(c: CheckLine): L1Set;
 begin
-  if c = 2 then return 1; else return 0; endif;
+  if c = 2 & L1_WAYS = 1 then return 1; else return 0; endif;
 end;
 
 function ParentOf(c: CheckLine): ParentLine;
 begin
-  if c = 1 then return 1; else return 0; endif;
+  if L1_WAYS > 1 then return c;
+  elsif c = 1 then return 1; else return 0; endif;
 end;
 
 function ParentWordOf(c: CheckLine): Word;
 begin
-  if c = 2 then return 1; else return 0; endif;
+  if c = 2 & L1_WAYS = 1 then return 1; else return 0; endif;
 end;
 
 function Used(d: DataLine; c: CheckLine; w: Word): boolean;
@@ -246,9 +264,17 @@ end;
 
 -- lookups
 
+function CachedWay(c: CheckLine): 0..L1_WAYS;
+begin
+  for v: L1Way do
+    if l1[SetOf(c)][v].valid & l1[SetOf(c)][v].line = c then return v; endif;
+  endfor;
+  return L1_WAYS;
+end;
+
 function L1Hit(c: CheckLine): boolean;
 begin
-  return l1[SetOf(c)].valid & l1[SetOf(c)].line = c;
+  return CachedWay(c) != L1_WAYS;
 end;
 
 function FindL2(p: ParentLine): 0..L2_WAYS;
@@ -291,6 +317,28 @@ end;
 function SetBusy(s: L1Set): boolean;
 begin
   return exists b: WbIndex do wb[b].valid & SetOf(wb[b].line) = s endexists;
+end;
+
+function Locked(s: L1Set; v: L1Way): boolean;
+begin
+  return LOCK = 1 & VARIANT != 12 & exists b: WbIndex do
+    wb[b].valid & SetOf(wb[b].line) = s & wb[b].lock = v
+  endexists;
+end;
+
+-- Victim select takes a way that is neither reserved nor locked, an
+-- invalid one first. Any such way may be taken, which stands for every
+-- PLRU state.
+function Free(s: L1Set; v: L1Way): boolean;
+begin
+  return !l1[s][v].reserved & !Locked(s, v);
+end;
+
+function VictimAllowed(s: L1Set; v: L1Way): boolean;
+begin
+  return Free(s, v)
+    & (!l1[s][v].valid
+       | !exists u: L1Way do Free(s, u) & !l1[s][u].valid endexists);
 end;
 
 function UpdatePending(p: ParentLine): boolean;
@@ -400,7 +448,12 @@ begin
   for s: Seq do request[s].state := R_IDLE; endfor;
   accepted := 0;
   undefine l1;
-  for i: L1Set do l1[i].valid := false; l1[i].reserved := false; endfor;
+  for i: L1Set do
+    for v: L1Way do
+      l1[i][v].valid := false;
+      l1[i][v].reserved := false;
+    endfor;
+  endfor;
   undefine trk;
   for t: TrkIndex do trk[t].state := T_FREE; endfor;
   undefine wb;
@@ -434,6 +487,14 @@ begin
       dramRoot[p][w][v] := 0;
     endfor; endfor;
   endfor;
+  if WARM = 1 then
+    for v: L1Way do
+      l1[0][v].valid := true;
+      l1[0][v].line := v;
+      l1[0][v].dirty := false;
+      l1[0][v].image := dramLine[v];
+    endfor;
+  endif;
 end;
 
 -- request channel
@@ -465,8 +526,8 @@ endruleset;
 
 -- Requests pass the tag stage in acceptance order, and a replayed request
 -- goes back ahead of every younger one, so only the oldest queued request
--- is offered.
-ruleset s: Seq do
+-- is offered. v is the victim way, if the request allocates.
+ruleset s: Seq; v: L1Way do
   rule "tag stage"
     request[s].state = R_QUEUED
     & (forall o: Seq do o < s -> request[o].state != R_QUEUED endforall)
@@ -478,7 +539,7 @@ ruleset s: Seq do
     set := SetOf(c);
     t := EntryOf(c);
 
-    if VARIANT != 1 & VARIANT != 3 & SetBusy(set) then
+    if LOCK = 0 & VARIANT != 1 & VARIANT != 3 & SetBusy(set) then
       -- set stall: eviction or parent update in flight
     elsif VARIANT != 2 & VARIANT != 3 & WbHolds(c) then
       -- pending writeback of this check line
@@ -488,9 +549,9 @@ ruleset s: Seq do
       endif;
       if r.write then
         SendData(s);
-        l1[set].dirty := true;
+        l1[set][CachedWay(c)].dirty := true;
       endif;
-      Complete(s, l1[set].image);
+      Complete(s, l1[set][CachedWay(c)].image);
 
     elsif t != TRK_DEPTH then
       if VARIANT != 5 & trk[t].state = T_APPLIED then
@@ -504,17 +565,18 @@ ruleset s: Seq do
       endif;
 
     else
-      if FreeEntry() != TRK_DEPTH & !l1[set].reserved then
+      if FreeEntry() != TRK_DEPTH & VictimAllowed(set, v) then
         t := FreeEntry();
         trk[t].state := T_FETCH;
         trk[t].line := c;
+        trk[t].way := v;
         trk[t].returned := false;
         trk[t].parent := PW_NONE;
         trk[t].dirty := false;
         trk[t].count := 0;
-        l1[set].reserved := true;
+        l1[set][v].reserved := true;
         if VARIANT = 10 then
-          trk[t].victimDirty := l1[set].valid & l1[set].dirty;
+          trk[t].victimDirty := l1[set][v].valid & l1[set][v].dirty;
         endif;
         SendLineRead(c);
         Attach(t, s);
@@ -578,7 +640,8 @@ ruleset t: TrkIndex do
   begin
     alias e: trk[t] do
     set := SetOf(e.line);
-    if !l1[set].reserved then
+    alias way: l1[set][e.way] do
+    if !way.reserved then
       error "fill into a way that is not reserved";
     endif;
     for i: WaitIndex do
@@ -589,7 +652,7 @@ ruleset t: TrkIndex do
     if VARIANT = 10 then
       victimDirty := e.victimDirty;
     else
-      victimDirty := l1[set].valid & l1[set].dirty;
+      victimDirty := way.valid & way.dirty;
     endif;
     b := FreeWb();
     if victimDirty & b = WB_DEPTH then
@@ -597,19 +660,28 @@ ruleset t: TrkIndex do
     else
       if victimDirty then
         wb[b].valid := true;
-        wb[b].line := l1[set].line;
-        wb[b].image := l1[set].image;
+        wb[b].line := way.line;
+        wb[b].image := way.image;
         wb[b].written := false;
         wb[b].update := U_IDLE;
+        if LOCK = 1 then
+          if VARIANT = 13 then
+            wb[b].lock := 0;
+          else
+            wb[b].lock := e.way;
+          endif;
+          wb[b].left := e.way;
+        endif;
       endif;
-      l1[set].valid := true;
-      l1[set].line := e.line;
-      l1[set].dirty := e.dirty;
-      l1[set].image := e.image;
-      l1[set].reserved := false;
+      way.valid := true;
+      way.line := e.line;
+      way.dirty := e.dirty;
+      way.image := e.image;
+      way.reserved := false;
       undefine e;
       e.state := T_FREE;
     endif;
+    endalias;
     endalias;
   endrule;
 endruleset;
@@ -730,16 +802,16 @@ endrule;
 
 -- parity drops of clean lines
 
-ruleset set: L1Set do
+ruleset set: L1Set; v: L1Way do
   rule "L1 parity drop"
-    drops < DROPS & l1[set].valid & !l1[set].dirty
+    drops < DROPS & l1[set][v].valid & !l1[set][v].dirty
   ==>
   begin
     drops := drops + 1;
-    l1[set].valid := false;
-    undefine l1[set].line;
-    undefine l1[set].image;
-    undefine l1[set].dirty;
+    l1[set][v].valid := false;
+    undefine l1[set][v].line;
+    undefine l1[set][v].image;
+    undefine l1[set][v].dirty;
   endrule;
 endruleset;
 
@@ -864,9 +936,21 @@ invariant "one L1 copy and one owner of each check line"
   endforall;
 
 invariant "cached check line holds the latest check words"
-  forall set: L1Set do
-    l1[set].valid -> l1[set].image = latest[l1[set].line]
-  endforall;
+  forall set: L1Set do forall v: L1Way do
+    l1[set][v].valid -> l1[set][v].image = latest[l1[set][v].line]
+  endforall endforall;
+
+invariant "one L1 way for each check line"
+  forall set: L1Set do forall v: L1Way do forall u: L1Way do
+    (v != u & l1[set][v].valid & l1[set][u].valid)
+      -> l1[set][v].line != l1[set][u].line
+  endforall endforall endforall;
+
+invariant "no miss takes a way whose line is being written back"
+  LOCK = 0
+  | forall b: WbIndex do
+      wb[b].valid -> !l1[SetOf(wb[b].line)][wb[b].left].reserved
+    endforall;
 
 invariant "writeback buffer holds the latest check words"
   forall b: WbIndex do
@@ -893,12 +977,13 @@ invariant "quiet state is consistent"
   Quiescent() ->
   forall d: DataLine do
     (L1Hit(CheckOf(d))
-       -> l1[SetOf(CheckOf(d))].image[WordOf(d)] = dramData[d])
+       -> l1[SetOf(CheckOf(d))][CachedWay(CheckOf(d))].image[WordOf(d)]
+            = dramData[d])
     & (!L1Hit(CheckOf(d))
        -> dramLine[CheckOf(d)][WordOf(d)] = dramData[d])
   endforall
   & forall c: CheckLine do
-    (!L1Hit(c) | !l1[SetOf(c)].dirty) ->
+    (!L1Hit(c) | !l1[SetOf(c)][CachedWay(c)].dirty) ->
       (FindL2(ParentOf(c)) != L2_WAYS
          -> l2[FindL2(ParentOf(c))].image[ParentWordOf(c)] = dramLine[c])
       & (FindL2(ParentOf(c)) = L2_WAYS
@@ -926,8 +1011,24 @@ cover "two misses outstanding"
 cover "two requests waiting on one entry"
   exists t: TrkIndex do trk[t].state != T_FREE & trk[t].count = 2 endexists;
 cover "dirty line reserved as a victim"
-  exists set: L1Set do l1[set].reserved & l1[set].valid & l1[set].dirty endexists;
+  exists set: L1Set do exists v: L1Way do
+    l1[set][v].reserved & l1[set][v].valid & l1[set][v].dirty
+  endexists endexists;
 cover "miss replayed on a pending writeback"
   exists s: Seq do
     request[s].state = R_QUEUED & WbHolds(CheckOf(request[s].line))
   endexists;
+
+-- lock run
+cover "locked way invalid after a drop"
+  LOCK = 0 | exists b: WbIndex do
+    wb[b].valid & !l1[SetOf(wb[b].line)][wb[b].lock].valid
+  endexists;
+cover "a miss reserves a way beside a locked way"
+  LOCK = 0 | exists b: WbIndex do
+    wb[b].valid & exists v: L1Way do
+      v != wb[b].lock & l1[SetOf(wb[b].line)][v].reserved
+    endexists
+  endexists;
+cover "two lines of one set in the writeback buffer"
+  LOCK = 0 | WB_DEPTH = 1 | forall b: WbIndex do wb[b].valid endforall;

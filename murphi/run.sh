@@ -52,20 +52,26 @@ design() {
 # A model without a rule must fail with one of the given messages, which
 # shows that the checks can fail and that the rule is needed. With several
 # threads the first counterexample found can differ from run to run.
-removal() {
-  local name=$1_v$2
-  if ! build "$name" "$1" "$2" "$threads"; then
+# name model variant message [sed edits]
+expect_failure() {
+  local name=$1 model=$2 variant=$3 message=$4
+  shift 4
+  if ! build "$name" "$model" "$variant" "$threads" "$@"; then
     echo "FAIL: $name does not build"
     failures=$((failures + 1))
     return
   fi
   check "$name"
-  if grep -q "error trace" "$out/$name.log" && grep -Eq "$3" "$out/$name.log"; then
+  if grep -q "error trace" "$out/$name.log" && grep -Eq "$message" "$out/$name.log"; then
     passes=$((passes + 1))
   else
-    echo "FAIL: $name was expected to fail with \"$3\""
+    echo "FAIL: $name was expected to fail with \"$message\""
     failures=$((failures + 1))
   fi
+}
+
+removal() {
+  expect_failure "$1_v$2" "$@"
 }
 
 design protocol protocol
@@ -94,6 +100,24 @@ removal pipeline 9 "data other than the last write before it"
 removal pipeline 10 "out of acceptance order"
 removal pipeline 11 "one owner of each check line"
 removal pipeline 12 "holds the latest check words|check word that does not match|quiet state is consistent"
+
+# victim-lock revision
+protocol_lock=(-e 's/^  LOCK: 0;/  LOCK: 1;/' -e 's/^  WARM: 0;/  WARM: 1;/'
+  -e 's/^  L1_WAYS: 1;/  L1_WAYS: 2;/' -e 's/^  PARENTS: 2;/  PARENTS: 3;/'
+  -e 's/^  WB_DEPTH: 1;/  WB_DEPTH: 2;/')
+pipeline_lock=(-e 's/^  LOCK: 0;/  LOCK: 1;/' -e 's/^  WARM: 0;/  WARM: 1;/'
+  -e 's/^  WAYS: 1;/  WAYS: 2;/' -e 's/^  CHECK_LINES: 2;/  CHECK_LINES: 3;/'
+  -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/')
+taken="no miss takes a way whose line is being written back"
+
+design protocol_lock protocol "${protocol_lock[@]}"
+design pipeline_lock pipeline "${pipeline_lock[@]}"
+expect_failure protocol_lock_v2 protocol 2 "one owner of each check line|other than the last write|quiet state is consistent" "${protocol_lock[@]}"
+expect_failure protocol_lock_v12 protocol 12 "$taken" "${protocol_lock[@]}"
+expect_failure protocol_lock_v13 protocol 13 "$taken" "${protocol_lock[@]}"
+expect_failure pipeline_lock_v2 pipeline 2 "one owner of each check line|other than the last write|quiet state is consistent" "${pipeline_lock[@]}"
+expect_failure pipeline_lock_v13 pipeline 13 "$taken" "${pipeline_lock[@]}"
+expect_failure pipeline_lock_v14 pipeline 14 "$taken" "${pipeline_lock[@]}"
 
 echo "$passes passed, $failures failed"
 [ $failures -eq 0 ]
