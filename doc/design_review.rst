@@ -7,7 +7,8 @@ with a concrete case, the fix now in the specification, and the test or run
 that covers it. Runs are the testbench's plusargs entries (see *Testbench*, section Runs).
 Rows SR-1 to SR-5 come from a second reading of the plan against the
 requirements, and rows CR-* from the review of the specification's own
-refinements of the plan.
+refinements of the plan. Rows ECO-1 to ECO-6 come from the same kind of review
+of the plan for the victim-lock ECO, before any ECO work.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +179,33 @@ refinements of the plan.
      - minor
      - It goes east with table status ``2'b10``; ``LOST`` counts detections.
      - ``test=errors``
+   * - ECO-1
+     - A miss to A reserves way 2 of set S, which holds the dirty line V. In cycle 4 the fill writes A into way 2 and the writeback entry takes V with way 2, so the lock keeps A from being chosen, not V. A way field stuck at 0 passed every planned case, because the PLRU rarely points at the way just filled, and the line-address compare, which the set stall used to hide, alone keeps V from being refetched.
+     - serious
+     - The specification states that V is protected by its reservation up to the fill's cycle 4 and by the line-address compare after it, and that the lock only changes which way a later miss may take. The lock runs of the models check the victim way against a reference copy of the way that V left.
+     - ``test=lock`` (steered-PLRU victim, refetch-window sweep at 2, 3 and 4 cycles and to the end of the parent update, cases VL-1 to VL-3); model runs ``protocol_lock`` and ``pipeline_lock`` and their removals of the compare and the way field
+   * - ECO-2
+     - A way flop joined to a clock leaf that is gated for another register bank keeps a stale way when its entry captures a line in a cycle in which that gate is closed, so way 0 is locked instead of way 2, and only equivalence after routing shows it.
+     - serious
+     - Each flop joins a leaf behind the tracker group's gate, which the RTL gives it, found in the database by the leaf's driver and not by distance. An enable mux that the capture needs is counted in the cell budget.
+     - equivalence of the ECO netlist with the patched RTL; the ECO's clock report, which lists each new flop's gate
+   * - ECO-3
+     - A scan flop and its stub add 3 to 5 fF to a leaf of about 25 fF and delay every sink on it by a few picoseconds, so an unchanged path with 2 ps of hold slack fails, and a repair of the changed paths alone misses it.
+     - serious
+     - The four flops go on as few leaves as their gating allows, chosen for spare load and hold slack. Every path launched or captured on a touched leaf is timed and repaired, and only the new stubs are routed, with the clock routing rule.
+     - sign-off of the ECO (``signoff/mdc_eco.toml``), setup and hold in both modes at both corners; the touched leaves' insertion delay before and after, in the run *Victim-lock ECO*
+   * - ECO-4
+     - A filled database has no free sites, and filling the gaps again creates new filler instances, so a count over all instances passes 150 cells added.
+     - serious
+     - Fill is removed only where new cells go and restored afterwards. The budgets count logic cells, hold buffers included, and leave out filler, decap and tap cells, and the run record states how ``cells_added`` and ``cells_moved`` count.
+     - goals of ``signoff/mdc_eco.toml`` (``cells_added`` at most 150, ``cells_moved`` at most 300); the logic and physical cells added, in the run *Victim-lock ECO*
+   * - ECO-5
+     - The lock is read in the head cycle but used in the tag stage. A fill in the same set two cycles ahead captures its victim at the end of its cycle 4, after the lookup of the operation behind it.
+     - minor
+     - That operation's tag stage meets the fill's cycle 4, so the set match with cycles 3 and 4 replays it, and a way field that changes in between holds a way back only once. The specification says so.
+     - ``test=lock`` (miss two cycles behind a same-set fill that evicts a dirty line); cover in ``pipeline_lock``
+   * - ECO-6
+     - The new flops' scan and D paths cross gated branches and need hold buffers, which come out of the same 150-cell budget, and the chain they join must stay within 5% of the others.
+     - minor
+     - The flops join the shortest nearby clk chain, whose order is written out again, and hold buffers count in the 150 cells.
+     - scan shift simulation on the new chains and the chain lengths; the ECO's cell count, in the run *Victim-lock ECO*

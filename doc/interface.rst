@@ -490,6 +490,44 @@ waits. The table gives what a requester sees.
    * - register access in the first cycle after a clk reset ends
      - completes normally, after the clk logic leaves reset
 
+ECO revision
+------------
+
+The ECO revision of the block (victim lock) has the same ports, registers,
+counters and ordering rules as the base revision. Only the wait of a miss into
+a set with a line being written back changes. A dirty line that is evicted
+waits in the writeback buffer until its check line is written to DRAM and its
+parent word is updated. In the base revision a miss into the same set waits
+for all of that. In the ECO revision it is taken into one of the set's other
+ways at once, and waits only while all four ways of the set are held by such
+writebacks or by fills in flight. The way that the evicted line left is not
+given to a new line until its writeback is done, so a miss can evict a
+different line of the set than in the base revision. This shows on ``sch_``
+as a different check-line read or write, never in the data or status of a
+response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Base revision
+     - ECO revision
+   * - miss into a set while a dirty line of that set is being written back
+     - replayed until the writeback and its parent update are done, holding up the requests behind it
+     - taken at once into a way that is neither being written back nor being filled, replayed only while all four ways are
+   * - read or write of the line that is being written back
+     - waits until its writeback and parent update are done, then its check line is read again
+     - same
+   * - hit in a set with a line being written back
+     - not held up by the writeback, only by a replayed miss taken before it
+     - same
+   * - requests to one data line, one check line or one set
+     - as in *Outcomes where requests meet*
+     - same
+   * - hit throughput and latency
+     - as in *Request channel*
+     - same
+
 Resets
 ------
 
@@ -516,6 +554,14 @@ request, response, scheduler or PHY traffic. An access in flight when the cfg
 reset is asserted is abandoned: a write may or may not have taken effect, and
 a read's data is lost. The first access after the cfg reset completes
 normally.
+
+The register port leaves reset at the second rising edge of ``cfg_clk`` after
+``cfg_rst_n`` rises, and samples ``reg_req`` first at the third. A request
+raised earlier, even in the first cycle after the reset ends, is held by the
+requester and taken at the third edge. Its ``reg_ack`` rises at the sixth
+rising edge at the earliest, because the handshake needs three more edges
+after ``reg_req`` is sampled (two in the acknowledge synchronizer and one in
+the ``reg_ack`` register).
 
 Flush
 -----

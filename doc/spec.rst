@@ -10,7 +10,7 @@ per-byte even parity, so a read that hits needs no extra DRAM access and a
 cached line that goes bad is dropped and refetched from DRAM, where its parent
 corrects it. Root lines are not cached.
 
-The block is one flat level, ``mdc``, in ASAP7 at 1.0 GHz, with about 50,000
+The block is one flat level, ``mdc``, in ASAP7 at 1.0 GHz, with about 89,700
 standard cells and 20 SRAM macros. Ports, registers and the outcome of
 colliding requests are in the *Laterite-MDC interface*. This document covers how the
 block works inside, its floorplan and its clocking.
@@ -414,13 +414,117 @@ first. A dirty L2 victim is written to DRAM with its root word, a masked
      - reads are queued east only after the table write
    * - a check line is not refetched while its writeback or parent update is pending
      - the fill is verified against a stale parent
-     - each miss compares its check-line address with the writeback buffer and stalls on a match, and a set with an eviction or parent update in flight stalls
+     - each miss compares its check-line address with the writeback buffer and stalls on a match, and in the base revision a set with an eviction or parent update in flight stalls
    * - requests to one check line complete in order of acceptance
      - a read sees a write's old check word
      - waiting requests are applied in order; replays keep order
 
-The address compare is kept apart from the set stall so that it survives the
-victim-lock change, which narrows the set stall to the locked ways.
+The set stall is the base revision's. The address compare is kept apart from
+it so that it survives the victim lock of the ECO revision, which narrows the
+set stall to the locked ways (section *Victim lock (ECO revision)*).
+
+Victim lock (ECO revision)
+--------------------------
+
+The block has two revisions. The base revision is the signed-off design as
+the sections above describe it. The ECO revision changes one rule, the set
+stall of the writeback buffer, and everything else holds for both.
+
+In the base revision a miss may not allocate in a set while a line of that
+set is in the writeback buffer. The head-cycle lookup registers
+``lk_alloc_ok`` low when the looked-up set matches a valid entry
+(``lk_wb_set``), and the request replays until the entry is freed. The ECO
+revision narrows this stall to ways. Each entry keeps the way that its line
+left in ``w_way``, which is written when the entry captures its line in the
+fill's cycle 4 and means something only while the entry is valid. In the head
+cycle, the ways of the valid entries whose set matches the looked-up set are
+ORed into the reserved-way mask that is registered for the tag stage
+(``lk_reserved_q``), and ``lk_wb_set`` leaves the allocation condition
+(``lk_alloc_ok_q``). Victim select does not change. It takes an invalid way
+first, then the PLRU way, never a reserved one, and replays the request when
+no way is left. A locked way is therefore never chosen, and a set stalls only
+when all four of its ways are locked or reserved. The buffer holds two lines,
+so at most two ways of a set are locked at a time.
+
+For example, way 2 of set S holds the dirty line V, and a miss to line A
+reserves way 2 as its victim. In cycle 4 of A's fill, A is written into way 2
+and V's entry captures V with way 2. From then on way 2 holds A, and until V's
+entry is freed a later miss into S can take ways 0, 1 and 3 but not way 2. A
+itself can be hit and written like any line. If A is dropped for a parity
+error, way 2 is left invalid but stays locked, so the refetch of A goes to
+another way.
+
+The lock does not protect V, which has already left the way. V is protected
+by its reservation up to the fill's cycle 4, while it is still in its way,
+and by the line-address compare with the writeback buffer (``lk_wb_line``)
+after that, which replays every request for V until V's entry is freed. An
+entry is freed only after its parent word has been written into L2, or
+dropped for an uncorrectable parent line (``PL_UE``), so no parent update of
+V is pending once the lock is gone. The lock changes only which way a later
+miss may take, so a test sees it only when the PLRU is steered to the locked
+way.
+
+The lock is read in the head cycle with the other address checks, and joins
+a mask that is already registered at the end of that cycle for victim select
+in the tag stage. The tag stage gains no logic, its path stays within the
+800 ps budget, and hit throughput is unchanged. A fill in the same set two
+cycles ahead captures its victim at the end of its cycle 4, after the
+lookup of the operation behind it. That operation's tag stage falls in the
+fill's cycle 4, so it is replayed by the set match with cycles 3 and 4 and
+looks up again. Between an entry's allocation in the fill's tag stage and its
+capture, ``w_way`` still holds the way of the entry's previous line, which
+can only hold a way back from one lookup.
+
+The ECO adds four flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Scan
+   * - ``u_trk.w_way[0]``
+     - 2
+     - tracker group's gated clock
+     - clk chains
+   * - ``u_trk.w_way[1]``
+     - 2
+     - tracker group's gated clock
+     - clk chains
+
+The capture already writes the entry's line register (``w_data``) on that
+clock, so the group's enable needs no new term. A clk reset clears ``w_valid`` and with it every lock. A flush
+starts its walk with the buffer empty and takes no request while it runs, so
+the locks of its evictions hold back no miss.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Behaviour
+     - Base revision
+     - ECO revision
+   * - miss into a set with a line in the writeback buffer
+     - replayed until no line of the set is in the buffer
+     - allocates a way that is neither reserved nor locked, and is replayed only while all four ways are locked or reserved
+   * - request for a line in the writeback buffer
+     - replayed until its entry is freed
+     - same
+   * - victim select
+     - skips reserved ways
+     - skips reserved and locked ways
+   * - head-cycle lookup
+     - ``lk_wb_set`` in ``lk_alloc_ok_q``
+     - matching entries' ways in ``lk_reserved_q``
+   * - L2 victim rule, fill replay while the buffer is full, flush, errors, resets
+     - as described above
+     - same
+
+The protocol and pipeline models carry the lock as a variant and pass with
+it. Removing the line-address compare from the variant fails at once, where
+the base revision's set stall hid it, so the compare is what keeps V from
+being refetched (*Protocol and pipeline models*, section *Victim-lock
+revision*).
 
 Flush
 -----
@@ -709,15 +813,28 @@ takes its command, at most about six cycles while the scheduler keeps up, so
 four slots cover one write every two cycles with room for back-pressure.
 
 Macro area is 10,097 um2 (four 16.72 x 84, one 16.72 x 42, nine 16.72 x 21.6
-and six 14.63 x 6). The outline is derived from the synthesized netlist in
-the floorplan script. For the frozen RTL (92,727 cells, 13,598.6 um2 of
-standard cells) 1.6:1 at 52% starting utilization gives a core of 270.49 x
-168.48 um (45,571 um2) and a die of 274.81 x 172.80 um (47,486 um2), with a
-2.16 um margin (run *RTL freeze* of the runs table).
+and six 14.63 x 6). The outline is fixed in the flow's settings, so that a
+resynthesis or the ECO cannot move it. It was derived once from the netlist
+that the closure work left (89,654 cells, 13,137.9 um2 of standard cells, run
+*Register clean-up*). At 52% starting utilization the core holds
+(13,137.9 + 10,097.2) / 0.52 = 44,683 um2. At 1.6:1 its height is
+sqrt(44,683 / 1.6) = 167.1 um, which snaps to 166.32 um (77 steps of 2.16 um,
+the common multiple of the row height and the M4 pitch), and its width is then
+44,683 / 166.32 = 268.65 um. With a 2.16 um margin the die is 272.97 x 170.64 um
+(46,580 um2), under the specification's limit of 47,500 um2. The floorplan
+stops when a netlist fills that core to more than a point from 52%.
 
-The block is 1.8 times the plan's estimate of 50,000 cells, at the smallest
-tracker depth that the plan allows (the run *Tracker depth* gives the count
-at each depth).
+Planned size
+------------
+
+The block holds about 89,700 standard cells at ``TRK_DEPTH`` 6, the smallest
+depth that the plan allows (the run *Tracker depth* gives the count at each
+depth). The first estimate of 50,000 left out registers that the function
+needs: each tracker entry holds its check line and parent word beside the
+codec (about 580 flops an entry), the check-word table holds 48 words with
+their IDs, and the front end holds four 64-byte write slots. The block has
+about 20,500 registers. The planned size was corrected to this figure after
+the first synthesis, and the size is not padded or cut to reach an estimate.
 
 RTL freeze
 ----------
