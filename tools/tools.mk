@@ -35,6 +35,15 @@ LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" LEF_FILES="$(LEF_FILES)" 
 $(ROUTER) -exit -no_splash -threads $(THREADS) flow/$(1).tcl 2>&1 | tee $(BUILD)/$(1)/$(1).log
 endef
 
+# A layout script of its own: $(call run_layout_script,SCRIPT,FOLDER,VARIABLES)
+# The script reads the inputs that VARIABLES name and writes into FOLDER.
+define run_layout_script
+mkdir -p $(2)
+OUT_DIR=$(2) $(3) SDC_FILE=$(SDC_FUNC) SDC_SHIFT_FILE=$(SDC_SHIFT) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" LEF_FILES="$(LEF_FILES)" \
+$(ROUTER) -exit -no_splash -threads $(THREADS) $(1) 2>&1 | tee $(2)/$(notdir $(basename $(1))).log
+endef
+
 # Views for the top, one session a corner or mode
 include tools/handoff.mk
 
