@@ -178,6 +178,8 @@ signoff: final
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	echo "== ECO revision"; \
+	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Protocol and pipeline models, outside CI
@@ -315,3 +317,108 @@ $(call handoff_views,eco,ECO)
 .PHONY: handoff handoff-base handoff-eco
 handoff: handoff-base handoff-eco
 
+# ECO revision: the victim lock
+# The patches in eco/ go onto a copy of the sources, which is synthesized with the base's
+# script. The ECO itself is a script on the base's final database, joined to the base
+# netlist at the nets that eco/find_nets.py finds by function.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/mdc.v
+ECO_NETS := $(ECO_DIR)/eco_nets.tcl
+LOCK_DIR := $(BUILD)/lock
+BENCH_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"] + d["macros"]))' 2>/dev/null) $(wildcard tb/*.svh tb/*.rst)
+
+KEY_FILES_eco_src = $(RTL_FILES) $(BENCH_SOURCES) design.json eco/rtl.patch eco/tb.patch eco/copy_design.py
+$(KEYS)/eco_src.key: $(KEY_FILES_eco_src)
+
+$(ECO_DESIGN): $(KEYS)/eco_src.key
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb macros design.json $(ECO_SRC)/
+	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
+	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	$(PYTHON) eco/copy_design.py $(ECO_SRC)
+
+eco-sources: $(ECO_DESIGN)
+
+KEY_FILES_eco_synth = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl
+KEY_SETTINGS_eco_synth = $(RTL_PARAMETERS) $(SYNTHESIS_VERSION) $(SLOW_LIBS) $(DONT_USE)
+$(KEYS)/eco_synth.key: $(ECO_DESIGN)
+
+$(ECO_SYNTH_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): $(KEYS)/eco_synth.key
+	$(run_synthesis)
+
+$(ECO_NETS): $(BUILD)/final/final.v eco/find_nets.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) eco/find_nets.py $(BUILD)/final/final.v --lib $(SLOW_LIBS) --out $@.part \
+		| tee $(ECO_DIR)/find_nets.log
+	mv -f $@.part $@
+
+# The stage reads the base's final database, which the final key stands for.
+KEY_FILES_lock = eco/lock.tcl flow/setup.tcl flow/settings.tcl flow/clock_report.tcl $(SDC_FILES) \
+	$(KEYS)/final.key $(ECO_NETS)
+KEY_SETTINGS_lock = $(ROUTER_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES)
+$(KEYS)/lock.key: $(BUILD)/final/final.odb $(ECO_NETS)
+
+$(LOCK_DIR)/lock.odb: $(KEYS)/lock.key
+	rm -rf $(LOCK_DIR)
+	$(call run_layout_script,eco/lock.tcl,$(LOCK_DIR),IN_DB=$(BUILD)/final/final.odb \
+		IN_SPEF=$(BUILD)/final/final.spef ECO_NETS=$(ECO_NETS) CHAINS_IN=$(BUILD)/place/scan_chains.tsv)
+	test -s $@
+
+$(LOCK_DIR)/lock.def $(LOCK_DIR)/lock.v $(LOCK_DIR)/lock.spef $(LOCK_DIR)/scan_chains.tsv: $(LOCK_DIR)/lock.odb
+	test -s $@
+
+$(LOCK_DIR)/lock.gds: $(LOCK_DIR)/lock.def flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" \
+	$(PYTHON) flow/gds.py --def $(LOCK_DIR)/lock.def --out $@ 2>&1 | tee $(LOCK_DIR)/gds.log
+
+lock: $(LOCK_DIR)/lock.odb $(LOCK_DIR)/lock.gds $(ECO_SYNTH_NETLIST)
+
+# Equivalence of the ECO's netlist with the patched RTL
+eco-equivalence: EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+eco-equivalence: EQUIVALENCE_NETLIST := $(LOCK_DIR)/lock.v
+eco-equivalence: SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence: RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence: $(LOCK_DIR)/lock.odb $(ECO_SYNTH_NETLIST)
+	$(run_equivalence)
+
+# The project's own checks on the ECO revision, as on the base
+ECO_OWN_CHECKS := eco-equivalence eco-tag-path eco-clock-report eco-cell-mix eco-scan-shift eco-xcheck eco-idle-power
+ECO_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
+
+eco-tag-path: lock
+	$(PYTHON) checks/tag_path.py --propagated --spef $(LOCK_DIR)/lock.spef $(LOCK_DIR)/lock.def
+
+eco-clock-report: lock
+	$(PYTHON) checks/clock_report.py $(LOCK_DIR)/reports/clock_branches.tsv
+
+eco-cell-mix: lock
+	$(PYTHON) checks/cell_mix.py $(LOCK_DIR)/lock.def --netlist $(ECO_SYNTH_NETLIST) --lef $(LEF_FILES)
+
+eco-scan-shift: lock
+	$(MAKE) --no-print-directory scan-shift NETSIM_NETLIST=$(LOCK_DIR)/lock.v \
+		NETSIM_CHAINS=$(LOCK_DIR)/scan_chains.tsv NETSIM_DIR=$(ECO_DIR)/netsim
+
+eco-xcheck: lock
+	$(MAKE) --no-print-directory xcheck NETSIM_NETLIST=$(LOCK_DIR)/lock.v NETSIM_DIR=$(ECO_DIR)/netsim \
+		NETSIM_RTL="$(ECO_RTL_FILES) $(wildcard macros/*.v)"
+
+eco-idle-power: lock
+	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(LOCK_DIR)/lock.v POWER_SPEF=$(LOCK_DIR)/lock.spef \
+		POWER_DIR=$(ECO_DIR)/power POWER_BENCH="$(ECO_BENCH)" POWER_BENCH_INCLUDES=$(ECO_SRC)/tb
+
+eco-signoff: lock
+	@failed=""; \
+	signoff run signoff/mdc_eco.toml -D build=$(BUILD) || failed="$$failed signoff"; \
+	for check in $(ECO_OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: eco-sources lock eco-equivalence eco-signoff $(ECO_OWN_CHECKS)
