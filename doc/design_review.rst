@@ -192,7 +192,7 @@ of the plan for the victim-lock ECO, before any ECO work.
    * - ECO-3
      - A scan flop and its stub add 3 to 5 fF to a leaf of about 25 fF and delay every sink on it by a few picoseconds, so an unchanged path with 2 ps of hold slack fails, and a repair of the changed paths alone misses it.
      - serious
-     - The four flops go on as few leaves as their gating allows, chosen for spare load and hold slack. Every path launched or captured on a touched leaf is timed and repaired, and only the new stubs are routed, with the clock routing rule.
+     - The four flops go on as few leaves as their gating allows, chosen for spare load and hold slack. Every path launched or captured on a touched leaf is timed and repaired. The touched leaf net is routed again as a whole, with its clock routing rule, since the router reroutes a net whose pins change and cannot keep part of its wires.
      - sign-off of the ECO (``signoff/mdc_eco.toml``), setup and hold in both modes at both corners; the touched leaves' insertion delay before and after, in the run *Victim-lock ECO*
    * - ECO-4
      - A filled database has no free sites, and filling the gaps again creates new filler instances, so a count over all instances passes 150 cells added.

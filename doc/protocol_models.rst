@@ -659,8 +659,8 @@ testbench's lock run. They use the addresses of *Cases for the testbench*.
 Reading A0 and B1 to B3 fills ways 0 to 3 of set 0 in that order. The
 parent lines of A0 and B1 have then left L2 set 0, which has two ways, so a
 later writeback of A0 or B1 fetches its parent, and its parent update waits
-for a DRAM round trip. The ECO bench checks
-the victim way of every allocation by an assertion. At the ports, in every
+for a DRAM round trip. The bench reaches nothing inside the block, so it
+checks the victim choice by the commands and data at the ports. In every
 case, each read returns the data of the last write to its line with status
 ``2'b00``, ``CL_UE`` and ``LOST`` stay 0, and no request waits longer than the
 test's timeout.

@@ -435,8 +435,9 @@ set is in the writeback buffer. The head-cycle lookup registers
 ``lk_alloc_ok`` low when the looked-up set matches a valid entry
 (``lk_wb_set``), and the request replays until the entry is freed. The ECO
 revision narrows this stall to ways. Each entry keeps the way that its line
-left in ``w_way``, which is written when the entry captures its line in the
-fill's cycle 4 and means something only while the entry is valid. In the head
+left in ``w_way``, which is written with the entry's line address
+(``w_line``) when the entry is allocated, in the fill's cycle 3, and means
+something only while the entry is valid. In the head
 cycle, the ways of the valid entries whose set matches the looked-up set are
 ORed into the reserved-way mask that is registered for the tag stage
 (``lk_reserved_q``), and ``lk_wb_set`` leaves the allocation condition
@@ -471,9 +472,8 @@ in the tag stage. The tag stage gains no logic, its path stays within the
 cycles ahead captures its victim at the end of its cycle 4, after the
 lookup of the operation behind it. That operation's tag stage falls in the
 fill's cycle 4, so it is replayed by the set match with cycles 3 and 4 and
-looks up again. Between an entry's allocation in the fill's tag stage and its
-capture, ``w_way`` still holds the way of the entry's previous line, which
-can only hold a way back from one lookup.
+looks up again. ``w_way`` is written in the same cycle as ``w_valid`` rises,
+so a valid entry never shows the way of its previous line.
 
 The ECO adds four flip-flops:
 
