@@ -247,8 +247,10 @@ cycle after a read is taken and a read never waits in the queue behind the
 two-cycle cadence. ``req_valid`` and ``phy_rd_valid`` are also the load
 enables of their channels' address, ID and data registers, so that an idle bus
 costs no power behind its pins.
-These are the only gates between a pin and its register.
-Each costs about 30 ps of the 550 ps or more left after the port budget.
+These are the only gates between a pin and its register. A pin that enables
+up to 290 registers reaches them through a buffer tree, so these ports keep the
+least slack of all: +60.7 ps at ``phy_rd_valid`` and +64.8 ps at
+``sch_wr_ready`` at the slow corner (run *Worst paths by class*).
 
 Pipeline
 --------

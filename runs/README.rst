@@ -131,9 +131,28 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 27,182
+   * - `register-cleanup`_ (free register policy, fixed outline)
+     - final
+     - 89,654
+     - +48.9
+     - 0
+     - +11.9
+     - 0 (4,453)
+     - 0
+     - 26,923
+   * - `register-cleanup`_ (closure sign-off: SIGNOFF PASS)
+     - sign-off
+     - 89,634
+     - +61.8
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,748
 
 The sign-off command's figures of the last whole run are in ``signoff.csv``,
-which ``signoff run --record`` writes.
+which ``signoff run --record`` writes. The worst paths of the closure sign-off,
+by class, are in `worst-paths`_.
 
 .. _trk-depth: trk_depth.rst
 .. _codec-source: codec_source.rst
@@ -142,3 +161,5 @@ which ``signoff run --record`` writes.
 .. _grid-and-eco: grid_and_eco.rst
 .. _idle-power: idle_power.rst
 .. _freeze: freeze.rst
+.. _register-cleanup: register_cleanup.rst
+.. _worst-paths: worst_paths.rst

@@ -8,16 +8,16 @@ mdc,bench_load_gbps,32
 mdc,bench_load_start_ns,7972
 mdc,bench_miss_gbps,3.07
 mdc,bench_seq_gbps,32
-mdc,cell_area_um2,17084.3
-mdc,core_area_um2,45571.5
-mdc,die_area_um2,47486.5
-mdc,excepted_endpoints,1132
+mdc,cell_area_um2,16650.4
+mdc,core_area_um2,44681.9
+mdc,die_area_um2,46579.6
+mdc,excepted_endpoints,1072
 mdc,exceptions,10
-mdc,hold_slack_ns,0.012098
+mdc,hold_slack_ns,0.011341
 mdc,max_delays_ns,1
 mdc,period_ns,1
-mdc,power_mw,127.528
-mdc,setup_slack_ns,0.088497
-mdc,synth_cells,92707
-mdc,timed_endpoints,87127
-mdc,wire_length_um,1.36852e+06
+mdc,power_mw,125.385
+mdc,setup_slack_ns,0.061799
+mdc,synth_cells,89634
+mdc,timed_endpoints,86099
+mdc,wire_length_um,1.35781e+06
