@@ -248,7 +248,7 @@ HANDOFF_BASE_NAME ?= final
 HANDOFF_BASE_CHAINS ?= $(BUILD)/place/scan_chains.tsv
 HANDOFF_ECO_DIR ?= $(BUILD)/lock
 HANDOFF_ECO_NAME ?= lock
-HANDOFF_ECO_CHAINS ?= $(BUILD)/place/scan_chains.tsv
+HANDOFF_ECO_CHAINS ?= $(BUILD)/lock/scan_chains.tsv
 HANDOFF_VIEWS := mdc.gds mdc.lef mdc.v mdc_scan_chains.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),mdc_$(corner).lib mdc_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),mdc_$(mode).sdc)

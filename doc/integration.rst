@@ -419,6 +419,7 @@ ECO revision
 ``make handoff-eco`` builds the same views from the victim-lock ECO's layout
 (``build/lock/lock.odb``, ``lock.v`` and ``lock.gds``) into
 ``build/handoff/eco``. Its models and SPEF come from a fresh extraction of
-``lock.odb``, as for the base revision, and its scan order is the placement's
-unless ``HANDOFF_ECO_CHAINS`` names another file. ``HANDOFF_ECO_DIR`` and
+``lock.odb``, as for the base revision, and its scan order is the one that the
+ECO stage writes (``build/lock/scan_chains.tsv``) unless ``HANDOFF_ECO_CHAINS``
+names another file. ``HANDOFF_ECO_DIR`` and
 ``HANDOFF_ECO_NAME`` point the revision at another layout.
