@@ -42,6 +42,37 @@ def netlist_ports(path):
     return ports
 
 
+INSTANCE = re.compile(r"^\s*([A-Za-z]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\].]*)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def tied_outputs(path, ports):
+    """Output bits that a tie cell drives, through buffers and inverters only."""
+    with open(path) as netlist:
+        text = netlist.read()
+    drivers = {}
+    for master, _, body in INSTANCE.findall(text):
+        pins = {pin: net.strip() for pin, net in CONNECTION.findall(body)}
+        if master.startswith("TIE"):
+            for net in pins.values():
+                drivers[net] = None
+        elif re.match(r"(BUF|INV|HB)", master) and "Y" in pins and "A" in pins:
+            drivers[pins["Y"]] = pins["A"]
+    tied = set()
+    for port, direction in ports.items():
+        if direction != "output":
+            continue
+        net = port
+        for _ in range(50):
+            if net not in drivers:
+                break
+            if drivers[net] is None:
+                tied.add(port)
+                break
+            net = drivers[net]
+    return tied
+
+
 def liberty_pins(path):
     """{pin name: text of its group}, each group cut off at the next pin."""
     with open(path) as liberty:
@@ -106,7 +137,7 @@ def check_lef(report, path, ports):
     report.result(re.search(r"^\s*OBS\s*$", text, re.M) is not None, "mdc.lef: obstructions")
 
 
-def check_liberty(report, name, path, ports):
+def check_liberty(report, name, path, ports, tied=frozenset()):
     try:
         pins = liberty_pins(path)
     except ValueError as error:
@@ -119,9 +150,10 @@ def check_liberty(report, name, path, ports):
     for port, direction in ports.items():
         if direction == "output" and port in pins:
             delays[port] = clock_to_output(pins[port])
-    untimed = sorted(port for port, delay in delays.items() if delay is None)
-    report.result(not untimed, "%s: %d of %d outputs have a clock-to-output arc%s" % (
-        name, len(delays) - len(untimed), len(delays), missing_list(untimed)))
+    untimed = sorted(port for port, delay in delays.items() if delay is None and port not in tied)
+    constant = sum(1 for port, delay in delays.items() if delay is None and port in tied)
+    report.result(not untimed, "%s: %d of %d outputs have a clock-to-output arc, %d are tied constant%s" % (
+        name, len(delays) - len(untimed) - constant, len(delays), constant, missing_list(untimed)))
     return {port: delay for port, delay in delays.items() if delay is not None}
 
 
@@ -201,10 +233,12 @@ def main():
         return os.path.join(args.folder, name)
 
     ports = {}
+    tied = set()
     if "mdc.v" in present:
         try:
             ports = netlist_ports(view("mdc.v"))
-            report.result(True, "mdc.v: %d port bits" % len(ports))
+            tied = tied_outputs(view("mdc.v"), ports)
+            report.result(True, "mdc.v: %d port bits, %d outputs tied constant" % (len(ports), len(tied)))
         except ValueError as error:
             report.result(False, "mdc.v: %s" % error)
     if "mdc.gds" in present:
@@ -220,7 +254,7 @@ def main():
     for corner in args.corners:
         name = "mdc_%s.lib" % corner
         if ports and name in present:
-            delays[corner] = check_liberty(report, name, view(name), ports)
+            delays[corner] = check_liberty(report, name, view(name), ports, tied)
         name = "mdc_%s.spef" % corner
         if name in present:
             wires[corner] = check_spef(report, name, view(name))

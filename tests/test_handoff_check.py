@@ -30,7 +30,7 @@ def test_bad_views_fail_each_check():
                  "FAIL mdc.gds: GDSII header",
                  "FAIL mdc.lef: 7 of 8 ports are pins (missing scan_out[1])",
                  "FAIL mdc_scan_chains.tsv: 1 chains for 2 scan inputs",
-                 "FAIL mdc_fast.lib: 2 of 3 outputs have a clock-to-output arc (missing scan_out[0])",
+                 "FAIL mdc_fast.lib: 2 of 3 outputs have a clock-to-output arc, 0 are tied constant (missing scan_out[0])",
                  "FAIL mdc_fast.spef: SPEF of mdc",
                  "(not lower on rsp_valid)",
                  "FAIL mdc_func.sdc: self-contained (uses source)",
