@@ -275,7 +275,7 @@ views are built, never kept in the repository.
      - the layout, with the kit's cell and SRAM layouts merged in
      - a copy of the final GDS
    * - ``mdc.lef``
-     - the outline (274.806 x 172.8 um), the pins and the obstructions
+     - the outline (272.97 x 170.64 um), the pins and the obstructions
      - the router's abstract writer, on the final database
    * - ``mdc.v``
      - the routed netlist, with tap, filler and decap cells and without
@@ -318,7 +318,7 @@ are left out of the models, which concerns only the clock crossings inside the
 block.
 
 The kit's extraction rules have a single model, so the slow (maximum RC) and
-the fast (minimum RC) SPEF carry the same wires: 118,804 nets and 269.1 pF in
+the fast (minimum RC) SPEF carry the same wires: 116,722 nets and 269.2 pF in
 the base revision. The two files are written so that the top reads one at
 each corner, as sign-off does. With rules that had separate models, only the
 model number for each corner in ``flow/handoff/corner.tcl`` would change.
@@ -351,44 +351,42 @@ revision, measured from the block's clock pin with the 5% derates:
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 225 to 274, mean 251
-     - 148 to 183, mean 164
+     - 234 to 289, mean 263
+     - 157 to 184, mean 170
    * - ``sch_``
      - ``clk``
-     - 338
-     - 228 to 277, mean 253
-     - 149 to 186, mean 166
+     - 304
+     - 239 to 294, mean 265
+     - 156 to 194, mean 175
    * - ``phy_``
      - ``clk``
      - 265
-     - 232 to 275, mean 253
-     - 152 to 180, mean 165
+     - 237 to 286, mean 264
+     - 158 to 189, mean 174
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 223 to 279, mean 249
-     - 148 to 182, mean 163
+     - 229 to 290, mean 259
+     - 150 to 190, mean 169
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
-     - 75
-     - 39 to 48, mean 43
-     - 27 to 34, mean 31
+     - 64
+     - 40 to 47, mean 43
+     - 28 to 33, mean 31
 
 The top's registers that talk to the block must be clocked at that mean
 arrival. Its clock tree must therefore reach the block's ``clk`` pin about
-250 ps (slow) or 165 ps (fast) ahead of them, and ``cfg_clk`` about 43 ps or
+265 ps (slow) or 172 ps (fast) ahead of them, and ``cfg_clk`` about 43 ps or
 31 ps ahead. The models carry this insertion as the clock-tree delay of each
 clock pin, which a tree builder that reads Liberty balances against. A top
 that clocks the block's pin at the same time as its own registers loses the
-whole insertion from every output budget, and must pad every input for hold:
-``req_valid``, for example, must hold 108 ps after the edge at the block's
-``clk`` pin at the fast corner.
+whole insertion from every output budget, and must pad every input for hold.
 
-For an output, ``rsp_valid`` changes 428 ps after the edge at ``clk`` at the
-slow corner and 246 ps after it at the fast one (20 ps clock slew, 5 fF load).
-Counted from the mean arrival that is 177 ps and 82 ps, well inside the 600 ps
-that the west budget leaves to the block. In shift every port has 5 ns, and
-the shift SDC gives the budgets of that mode.
+Counted from the mean arrival, the west outputs leave well inside their
+budget: ``rsp_valid`` has 406.7 ps of slack at the slow corner, and the
+tightest output, ``sch_cmd_addr[33]``, 135.2 ps (run *Worst paths by class*).
+In shift every port has 5 ns, and the shift SDC gives the budgets of that
+mode.
 
 Scan chain order
 ~~~~~~~~~~~~~~~~
@@ -400,14 +398,14 @@ later flop takes the output of the one before, and the output of the last
 flop drives ``scan_out[i]``, with only buffers and hold delay cells between. The order follows the
 placement: each ``clk`` chain covers a stripe of the core, climbs its west
 half and comes back down the east half, so that both ends lie near the south
-edge, where the scan ports are. In the base revision chains 0 to 6 hold
-1,376 flops, chains 7 to 14 hold 1,375 and chain 15 holds 75.
+edge, where the scan ports are. In the base revision chain 0 holds 1,360
+flops, chains 1 to 14 hold 1,359 and chain 15 holds 64.
 
 The kit's scan flops have only an inverting output (``QN``), so a bit is
 inverted at every flop it passes. What leaves ``scan_out[i]`` is the bit that
 entered ``scan_in[i]`` a chain length earlier, inverted once for each flop: a
-chain of odd length (chains 7 to 15 in the base revision) returns it
-inverted, and one of even length (chains 0 to 6) returns it unchanged. ATPG
+chain of odd length (chains 1 to 14 in the base revision) returns it
+inverted, and one of even length (chains 0 and 15) returns it unchanged. ATPG
 that reads the netlist allows for this by itself, but a hand-written shift
 pattern must invert the bit meant for every second flop. The lengths can
 change with any new layout, so take them from the order file of the revision
@@ -423,3 +421,22 @@ ECO revision
 ECO stage writes (``build/lock/scan_chains.tsv``) unless ``HANDOFF_ECO_CHAINS``
 names another file. ``HANDOFF_ECO_DIR`` and
 ``HANDOFF_ECO_NAME`` point the revision at another layout.
+
+What changes for the top in the ECO revision:
+
+- The function changes as the interface's section on the ECO revision says:
+  a miss into a set with a line in the writeback buffer no longer waits for
+  that writeback unless every way is locked or reserved. The ports, their
+  budgets and the ordering rules are unchanged.
+- The outline, pins, pin order and clock tree are those of the base (the
+  ECO's sign-off holds them frozen), so the abstract and the clock latency
+  table above stand for both revisions.
+- The four new flops ``u_trk.w_way[0][1:0]`` and ``u_trk.w_way[1][1:0]`` are
+  in chain 1, after its position 927, which grows to 1,363 flops. The chain
+  stays odd, so it still returns a bit inverted. Take the order from the ECO's
+  ``mdc_scan_chains.tsv``.
+- The timing models of the ECO revision are written afresh. Their
+  clock-to-output arcs differ from the base's by 3.3 ps at most (the largest
+  table entry of ``rsp_data[77]`` at the slow corner), from wires routed
+  again beside those paths, because the change itself lies inside the
+  tracker's lookup.

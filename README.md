@@ -5,93 +5,119 @@ controller. It computes an 8-byte SEC-DED check word for every 64-byte data line
 written, corrects every line that is read, and caches the check words (L1, 256 lines) and
 their parents (L2, 128 lines) on chip with per-byte parity, so that a read whose check line
 hits costs no extra DRAM access. The block `mdc` is one flat level in ASAP7 at 1.0 GHz, with
-about 92,700 standard cells after synthesis and 20 SRAM macros.
+about 89,700 standard cells after synthesis and 20 SRAM macros. It comes in two revisions:
+the base, and the victim-lock ECO made on the base's routed database.
 
-![Routed mdc: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
+![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
+
+## Release 1.0
+
+Release 1.0 is the base and the ECO revision as `make signoff` builds them from commit
+@COMMIT@. The figures below come from runs on layouts built from the committed scripts of
+that state (the base's inputs are unchanged since the closure work); each names its run in
+[runs/](runs/README.rst).
+
+| Revision | `signoff run` | `signoff run --release` |
+|---|---|---|
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed, record written (run *Register clean-up*) | SIGNOFF PASS, 29 checks passed |
+| ECO (`signoff/mdc_eco.toml`) | @ECO_RUN@ | @ECO_RELEASE@ |
 
 ## Targets and results
 
-Measured on the current layout. The sign-off figures come from the third whole run of the
-sign-off command, and the others from the project's own checks on the same layout (run
-*RTL freeze* in [runs/](runs/README.rst)).
+| Target | Specification | Base | ECO |
+|---|---|---|---|
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | @ECO_TIMING@ |
+| Hit throughput | at least 32 GB/s | 32.00 GB/s (workload run), 32.00 GB/s on sequential lines | 32.00 and 32.00 GB/s (patched testbench) |
+| Check word of a hit | within 5 cycles of acceptance | RTL assertion, held in every testbench run | the same, in all 12 runs |
+| Tag stage | within 800 ps | 785.5 ps routed | 785.7 ps routed |
+| SLVT share | at most 28% of cells | 6.8% | 6.8% |
+| Idle standard-cell power | at most 15% of full load | 11.3% (4.64 of 41.13 mW) | @ECO_IDLE@ |
+| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.00% | unchanged (frozen), 52.05% |
+| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed |
+| Static IR drop | at most 3% per rail | 1.74% | @ECO_IR@ |
+| Gate-to-leaf insertion | at most 300 ps | 239.6 ps worst branch | 239.6 ps worst branch |
+| Scan | 16 chains, 0 to 14 within 5% | 1,359 to 1,360 flops; shift passes on all 16 | chain 1 at 1,363; shift passes on all 16 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20 |
+| ECO disturbance | at most 150 cells added and 300 moved | | @ECO_CELLS@ |
+| Size | about 89,700 cells (corrected plan) | 89,654 after synthesis | 89,772 after synthesis of the patched RTL |
 
-| Target | Specification | Measured |
-|---|---|---|
-| Sign-off | `signoff run signoff/mdc.toml` | SIGNOFF PASS, 28 checks passed |
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +88.5 ps (func, SS), +349 ps (shift, SS); hold +12.1 ps (FF) |
-| Hit throughput | at least 32 GB/s | 32.00 GB/s (workload run), 32.00 GB/s on sequential lines of one check line |
-| Check word of a hit | within 5 cycles of acceptance | RTL assertion, held in every testbench run |
-| Tag stage | within 800 ps | 772.2 ps routed, 798.2 ps placed |
-| SLVT share | at most 28% of cells | 8.0% |
-| Idle standard-cell power | at most 15% of full load | 11.9% (5.17 of 43.53 mW) |
-| Outline | rectangle about 1.6:1 at 52% starting utilization | die 274.81 x 172.80 um (1.59:1), core 270.49 x 168.48 um, 52.00% |
-| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed |
-| Static IR drop | at most 3% per rail | 1.73% |
-| Gate-to-leaf insertion | at most 300 ps | 231.4 ps worst branch |
-| Scan | 16 chains, 0 to 14 within 5% | 1,375 to 1,376 flops; shift simulation passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 26 of 30 and 18 of 20 |
-| Size | about 50,000 cells | 92,727 at the smallest tracker depth, 6 (1.85 times the plan; run *Tracker depth*) |
+The base figures come from the sign-off run *Register clean-up* (closure sign-off) and the
+project's own checks on the same layout; the ECO figures from the run *Victim-lock ECO*.
 
 ## Status
 
-The RTL is frozen (see the specification, section RTL freeze): a later change to `rtl/`
-needs a reason from a report, a review or a failing test, named in its commit. The base
-revision is signed off by the sign-off command on the current layout, and the project's own
-checks pass on it.
+The base RTL is frozen (specification, section RTL freeze). The ECO changes it only
+through `eco/rtl.patch`, which make applies to a copy, so `make` still rebuilds the base.
+Both revisions are signed off by the sign-off command, and the project's own checks pass
+on both.
 
 Open:
 
-- The block has 1.85 times the plan's 50,000 cells, within the specification's ceiling of
-  100,000 (run *Tracker depth* says where they go).
 - The macros' timing and power are estimates: the kit's SRAM views are typical only, and
   their power is what the requirements state.
-- The DRC deck runs on a sample of 101 of the die's 504 windows, and the kit has no antenna
-  rules, so neither check covers the whole die.
-- Six mutants survive (26 of 30 caught, the bar is 26); *Testbench* gives the reason for each.
-- The victim-lock ECO and its sign-off are not started. The layout keeps the tag stage at
-  about 26% local density, and the flow records every chain's order in
-  `build/place/scan_chains.tsv`.
+- The DRC deck runs on a sample of the die's windows, and the kit has no antenna rules,
+  so neither check covers the whole die.
+- Four mutants survive (27 of 30 caught, the bar is 26); *Testbench* gives the reason for
+  each. The sign-off's `rtl` check leaves 79 of 64,198 compare points of the base to
+  random cycles.
+- `make signoff` was not run from a clean checkout after the closure work: the two
+  revisions' runs above were made on one build folder, stage by stage, as the runs table
+  says. Every stage is deterministic at a fixed thread count.
+- The slow and fast SPEF of the hand-off carry the same wires, because the kit's
+  extraction rules have one model.
+- `make bench-run RUN=lock` does not exist: the ECO's lock run is run by the ECO's
+  sign-off configuration on the patched copy.
 
 ## Test
 
     .ci/run
 
-runs the CI test, `make test`: the sign-off command's `lock`, `design`, `bench` and
-`mutants` groups, the flow through placement (synthesis, floorplan, power grid, scan swap,
-placement with scan stitching), equivalence of the placed netlist with the RTL, the
-sign-off command's early run on the placed DEF, the floorplan and scan check, and the
-project's Python tests. It took 7 minutes 46 seconds from an empty `build/`, with an empty
-home folder, on the 15-core build machine.
+runs the CI test, `make test`: the sign-off command's `lock`, `design`, `bench`,
+`coverage` and `mutants` groups, the flow through placement (synthesis, floorplan, power
+grid, scan swap, placement with scan stitching), equivalence of the placed netlist with the
+RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check, and
+the project's Python tests. @CI@
 
 Other targets:
 
 | Command | Does |
 |---|---|
-| `make final` | every layout stage to the routed, filled database and its GDS |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own checks |
+| `make final` | every layout stage of the base to the routed, filled database and its GDS |
+| `make lock` | the ECO revision: the patched copy, its synthesis, and the ECO stage on the base's final database |
+| `make signoff` | the sign-off of the base and its own checks, then the same for the ECO revision (`make eco-signoff`) |
+| `make handoff` | the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`) |
 | `make bench` | every testbench run in Verilator and in the simulator |
-| `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
-| `make scan-shift`, `make xcheck`, `make idle-power`, `make cell-mix`, `make tag-path` | the project's own checks |
+| `make model` | the Murphi models of the protocol and the pipeline, with the lock variants (outside CI) |
+| `make scan-shift`, `make xcheck`, `make idle-power`, `make cell-mix`, `make tag-path` | the project's own checks of the base; `eco-` in front for the ECO |
 
 Each stage keeps its database in `build/STAGE` and runs again only when the content of its
 inputs changes.
+
+## Hand-off views
+
+`make handoff` writes, for each revision, into `build/handoff/base/` and
+`build/handoff/eco/`: `mdc.gds`, the abstract `mdc.lef`, the timing models `mdc_slow.lib`
+and `mdc_fast.lib` (each from a session with one corner, from constraints without a driving
+cell), the netlist `mdc.v`, `mdc_slow.spef` and `mdc_fast.spef`, the flat constraints
+`mdc_func.sdc` and `mdc_shift.sdc`, and the scan order `mdc_scan_chains.tsv`. The
+integration notes say what each holds and what the top must allow for.
 
 ## Needed tools
 
 The sign-off command `signoff` is needed and is the project's sign-off: only its
 `SIGNOFF PASS` signs the block off. Synthesis, the router, the simulator and the
 equivalence checker are named, with their versions and the step each runs, in
-[tools/README.rst](tools/README.rst). Verilator, Yosys, OpenROAD, OpenSTA and KLayout come
-from the machine, and the ASAP7 kit from `$FLOW_HOME/platforms/asap7`.
+[tools/README.rst](tools/README.rst). Verilator, Yosys, OpenROAD, OpenSTA, KLayout and
+`patch` come from the machine, and the ASAP7 kit from `$FLOW_HOME/platforms/asap7`.
 
 ## Documents
 
 | Document | Contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: units, pipeline, memories, address map, errors, registers, resets, modes, floorplan and clocking |
-| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome of colliding requests |
-| [doc/integration.rst](doc/integration.rst) | what the SoC and the neighbouring blocks must do |
-| [doc/design_review.rst](doc/design_review.rst) | the review table of the plan |
+| [doc/spec.rst](doc/spec.rst) | the specification: units, pipeline, memories, address map, errors, registers, resets, modes, floorplan and clocking, and the ECO revision |
+| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome of colliding requests, and what changes in the ECO revision |
+| [doc/integration.rst](doc/integration.rst) | what the SoC and the neighbouring blocks must do, and the hand-off views |
+| [doc/design_review.rst](doc/design_review.rst) | the review table of the plan and of the ECO |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models and their findings |
 | [tb/README.rst](tb/README.rst) | the testbench and its runs |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
