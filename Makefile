@@ -347,8 +347,8 @@ KEY_FILES_eco_synth = $(ECO_RTL_FILES) $(SDC_FILES) tools/synth.tcl
 KEY_SETTINGS_eco_synth = $(RTL_PARAMETERS) $(SYNTHESIS_VERSION) $(SLOW_LIBS) $(DONT_USE)
 $(KEYS)/eco_synth.key: $(ECO_DESIGN)
 
-$(ECO_SYNTH_NETLIST): SYNTH_DIR := $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_SYNTH_NETLIST): private SYNTH_DIR := $(ECO_SYNTH_DIR)
+$(ECO_SYNTH_NETLIST): private RTL_FILES := $(ECO_RTL_FILES)
 $(ECO_SYNTH_NETLIST): $(KEYS)/eco_synth.key
 	$(run_synthesis)
 
@@ -380,10 +380,10 @@ $(LOCK_DIR)/lock.gds: $(LOCK_DIR)/lock.def flow/gds.py
 lock: $(LOCK_DIR)/lock.odb $(LOCK_DIR)/lock.gds $(ECO_SYNTH_NETLIST)
 
 # Equivalence of the ECO's netlist with the patched RTL
-eco-equivalence: EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
-eco-equivalence: EQUIVALENCE_NETLIST := $(LOCK_DIR)/lock.v
-eco-equivalence: SYNTH_DIR := $(ECO_SYNTH_DIR)
-eco-equivalence: RTL_FILES := $(ECO_RTL_FILES)
+eco-equivalence: private EQUIVALENCE_DIR := $(ECO_DIR)/equivalence
+eco-equivalence: private EQUIVALENCE_NETLIST := $(LOCK_DIR)/lock.v
+eco-equivalence: private SYNTH_DIR := $(ECO_SYNTH_DIR)
+eco-equivalence: private RTL_FILES := $(ECO_RTL_FILES)
 eco-equivalence: $(LOCK_DIR)/lock.odb $(ECO_SYNTH_NETLIST)
 	$(run_equivalence)
 
