@@ -149,9 +149,28 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,748
+   * - `victim-lock-eco`_ (ECO stage on the closure base)
+     - final
+     - 89,772
+     - +2.8
+     - 0
+     - +11.9
+     - 
+     - 0
+     - 26,936
+   * - `victim-lock-eco`_ (ECO sign-off: SIGNOFF PASS)
+     - sign-off
+     - 89,752
+     - +23.1
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,760
 
-The sign-off command's figures of the last whole run are in ``signoff.csv``,
-which ``signoff run --record`` writes. The worst paths of the closure sign-off,
+The sign-off command's figures of the last whole run of each revision are in
+``signoff.csv`` (rows ``mdc`` and ``mdc-eco``), which ``signoff run --record``
+writes. The worst paths of the closure sign-off,
 by class, are in `worst-paths`_.
 
 .. _trk-depth: trk_depth.rst
@@ -163,3 +182,4 @@ by class, are in `worst-paths`_.
 .. _freeze: freeze.rst
 .. _register-cleanup: register_cleanup.rst
 .. _worst-paths: worst_paths.rst
+.. _victim-lock-eco: victim_lock_eco.rst

@@ -21,3 +21,25 @@ mdc,setup_slack_ns,0.061799
 mdc,synth_cells,89634
 mdc,timed_endpoints,86099
 mdc,wire_length_um,1.35781e+06
+mdc-eco,bench_cycles,37655
+mdc-eco,bench_hit_gbps,32
+mdc-eco,bench_idle_end_ns,7972
+mdc-eco,bench_idle_start_ns,4472
+mdc-eco,bench_load_end_ns,10971
+mdc-eco,bench_load_gbps,32
+mdc-eco,bench_load_start_ns,7972
+mdc-eco,bench_miss_gbps,3.07
+mdc-eco,bench_seq_gbps,32
+mdc-eco,cell_area_um2,16663.4
+mdc-eco,core_area_um2,44681.9
+mdc-eco,die_area_um2,46579.6
+mdc-eco,excepted_endpoints,1072
+mdc-eco,exceptions,10
+mdc-eco,hold_slack_ns,0.01134
+mdc-eco,max_delays_ns,1
+mdc-eco,period_ns,1
+mdc-eco,power_mw,125.395
+mdc-eco,setup_slack_ns,0.023135
+mdc-eco,synth_cells,89752
+mdc-eco,timed_endpoints,86115
+mdc-eco,wire_length_um,1.3595e+06

@@ -12,33 +12,34 @@ the base, and the victim-lock ECO made on the base's routed database.
 
 ## Release 1.0
 
-Release 1.0 is the base and the ECO revision as `make signoff` builds them from commit
-@COMMIT@. The figures below come from runs on layouts built from the committed scripts of
-that state (the base's inputs are unchanged since the closure work); each names its run in
+Release 1.0 is the base and the ECO revision as `make signoff` builds them from the commit
+that carries this README. The figures below come from runs on layouts that the scripts of
+commit 68850f0 build, byte for byte the same from a clean checkout (the flow was rerun
+there and gave the same `final.def` and `lock.def`); each figure names its run in
 [runs/](runs/README.rst).
 
 | Revision | `signoff run` | `signoff run --release` |
 |---|---|---|
 | base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed, record written (run *Register clean-up*) | SIGNOFF PASS, 29 checks passed |
-| ECO (`signoff/mdc_eco.toml`) | @ECO_RUN@ | @ECO_RELEASE@ |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, record written (run *Victim-lock ECO*) | not run (see Status) |
 
 ## Targets and results
 
 | Target | Specification | Base | ECO |
 |---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | @ECO_TIMING@ |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +23.1 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) |
 | Hit throughput | at least 32 GB/s | 32.00 GB/s (workload run), 32.00 GB/s on sequential lines | 32.00 and 32.00 GB/s (patched testbench) |
 | Check word of a hit | within 5 cycles of acceptance | RTL assertion, held in every testbench run | the same, in all 12 runs |
 | Tag stage | within 800 ps | 785.5 ps routed | 785.7 ps routed |
 | SLVT share | at most 28% of cells | 6.8% | 6.8% |
-| Idle standard-cell power | at most 15% of full load | 11.3% (4.64 of 41.13 mW) | @ECO_IDLE@ |
+| Idle standard-cell power | at most 15% of full load | 11.3% (4.64 of 41.13 mW) | 11.3% (4.64 of 41.14 mW) |
 | Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.00% | unchanged (frozen), 52.05% |
 | Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed |
-| Static IR drop | at most 3% per rail | 1.74% | @ECO_IR@ |
+| Static IR drop | at most 3% per rail | 1.74% | 1.74% |
 | Gate-to-leaf insertion | at most 300 ps | 239.6 ps worst branch | 239.6 ps worst branch |
 | Scan | 16 chains, 0 to 14 within 5% | 1,359 to 1,360 flops; shift passes on all 16 | chain 1 at 1,363; shift passes on all 16 |
 | Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20 |
-| ECO disturbance | at most 150 cells added and 300 moved | | @ECO_CELLS@ |
+| ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 3 resized, 0 moved; 201 nets routed again |
 | Size | about 89,700 cells (corrected plan) | 89,654 after synthesis | 89,772 after synthesis of the patched RTL |
 
 The base figures come from the sign-off run *Register clean-up* (closure sign-off) and the
@@ -60,9 +61,10 @@ Open:
 - Four mutants survive (27 of 30 caught, the bar is 26); *Testbench* gives the reason for
   each. The sign-off's `rtl` check leaves 79 of 64,198 compare points of the base to
   random cycles.
-- `make signoff` was not run from a clean checkout after the closure work: the two
-  revisions' runs above were made on one build folder, stage by stage, as the runs table
-  says. Every stage is deterministic at a fixed thread count.
+- The ECO revision's release run (`signoff run signoff/mdc_eco.toml --release`) was not
+  made: the time went to `make signoff` from a clean checkout, whose outcome the runs
+  table gives. Release 1.0 is therefore signed off as a base release and an ECO sign-off,
+  not yet as an ECO release.
 - The slow and fast SPEF of the hand-off carry the same wires, because the kit's
   extraction rules have one model.
 - `make bench-run RUN=lock` does not exist: the ECO's lock run is run by the ECO's
@@ -76,7 +78,8 @@ runs the CI test, `make test`: the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` groups, the flow through placement (synthesis, floorplan, power
 grid, scan swap, placement with scan stitching), equivalence of the placed netlist with the
 RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check, and
-the project's Python tests. @CI@
+the project's Python tests. It took 12 minutes 49 seconds from an empty `build/`, with an
+empty home folder, on the 15-core build machine while sign-off runs shared it.
 
 Other targets:
 
