@@ -149,6 +149,15 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,748
+   * - `register-cleanup`_ (``make signoff`` from a clean checkout, base)
+     - sign-off
+     - 89,634
+     - +61.8
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,748
    * - `victim-lock-eco`_ (ECO stage on the closure base)
      - final
      - 89,772

@@ -112,3 +112,13 @@ On the routed layout of this netlist (the sign-off run *Closure sign-off* of the
      - pass, 6 of 6 items: ports, outputs, registers, clocks, resets and macros proved, with ``scan_en`` at 0
    * - ``rtl`` (final netlist against the RTL)
      - pass, 7 of 7 items; 79 of 64,198 compare points (``u_codec.syndrome`` bits among them) are not proved and rest on 20,000 random cycles, as the check's note says
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a fresh clone of commit 463126a, from an empty ``build/``,
+rebuilt the base layout byte for byte (``final.def`` has the MD5 of the layout
+above) and gave SIGNOFF PASS, 28 checks passed, with the record check's 24
+figures equal to ``signoff.csv`` and both goals met. Its own checks passed the
+same: tag stage 785.5 ps, gate-to-leaf 239.6 ps at most, SLVT 6.8%, starting
+utilization 52.00%, scan shift on all 16 chains and the four-state reset check.
