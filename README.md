@@ -78,8 +78,9 @@ runs the CI test, `make test`: the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` groups, the flow through placement (synthesis, floorplan, power
 grid, scan swap, placement with scan stitching), equivalence of the placed netlist with the
 RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check, and
-the project's Python tests. It took 12 minutes 49 seconds from an empty `build/`, with an
-empty home folder, on the 15-core build machine while sign-off runs shared it.
+the project's Python tests. It took 20 minutes 59 seconds from an empty `build/`, with an
+empty home folder, on the 15-core build machine while a sign-off run shared it (12
+minutes 49 seconds in an earlier run beside two).
 
 Other targets:
 
