@@ -177,6 +177,9 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 0 (deck)
      - 26,760
 
+``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
+ECO revision (29 checks passed, record 24 of 24, goals 4 of 4).
+
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc`` and ``mdc-eco``), which ``signoff run --record``
 writes. The worst paths of the closure sign-off,
