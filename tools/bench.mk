@@ -5,6 +5,9 @@
 #   make bench-sim          every run in Poppy
 #   make bench-run RUN=random-2 [BENCH_SIM=sim]   one run
 #
+# A patched copy of the sources runs with BENCH_RTL, BENCH_FILES, BENCH_SOURCES, BENCH_INC,
+# BENCH_RUNS and BENCH_DIR given on the command line (see the Makefile's eco-bench).
+#
 # A run passes when its last line is BENCH PASS and no line holds BENCH FAIL. Logs go to
 # $(BENCH_DIR)/<simulator>/<run>.log.
 
@@ -15,6 +18,7 @@ BENCH_DIR := $(BUILD)/tb
 BENCH_TOP := mdc_tb
 BENCH_FILES := tb/mdc_tb_pkg.sv tb/mdc_dram.sv tb/mdc_reg_driver.sv tb/mdc_scoreboard.sv tb/mdc_tb.sv
 BENCH_SOURCES := $(BENCH_FILES) tb/mdc_tb_tests.svh
+BENCH_INC := tb
 BENCH_PERIOD_NS := 1
 
 # RTL and the project's macro models; the clock-gate cell comes from the kit at run time
@@ -43,7 +47,7 @@ $(BENCH_VERILATOR_BIN): $(BENCH_SOURCES) $(BENCH_RTL) $(BENCH_MACROS) | bench-ce
 	rm -rf $(BENCH_DIR)/verilator/obj
 	mkdir -p $(BENCH_DIR)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-TIMESCALEMOD \
-		--timescale 1ns/1ps --top-module $(BENCH_TOP) -Itb \
+		--timescale 1ns/1ps --top-module $(BENCH_TOP) -I$(BENCH_INC) \
 		$(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) -v $(BENCH_CELLS) \
 		--Mdir $(BENCH_DIR)/verilator/obj -o $(abspath $@) -j $(THREADS) \
 		> $(BENCH_DIR)/verilator/build.log 2>&1 || { tail -30 $(BENCH_DIR)/verilator/build.log; exit 1; }
@@ -76,7 +80,7 @@ bench-sim: | bench-cells
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/sim/$$run.log; \
 		case $$run in random-*) args="+test=random +seed=$${run#random-}";; *) args="+test=$$run";; esac; \
-		$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps -Itb --cache $(BENCH_DIR)/sim/cache \
+		$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps -I$(BENCH_INC) --cache $(BENCH_DIR)/sim/cache \
 			--threads 4 --build-threads $(THREADS) \
 			$(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) -v $(BENCH_CELLS) \
 			$$args +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
@@ -93,7 +97,7 @@ bench-run: $(if $(filter sim,$(BENCH_SIM)),,$(BENCH_VERILATOR_BIN))
 	@mkdir -p $(BENCH_DIR)/$(or $(BENCH_SIM),verilator)
 	@log=$(BENCH_DIR)/$(or $(BENCH_SIM),verilator)/$(RUN).log; \
 	if [ "$(BENCH_SIM)" = sim ]; then \
-		$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps -Itb --cache $(BENCH_DIR)/sim/cache \
+		$(POPPY) sim --top $(BENCH_TOP) --timescale 1ns/1ps -I$(BENCH_INC) --cache $(BENCH_DIR)/sim/cache \
 			--threads 4 --build-threads $(THREADS) \
 			$(BENCH_RTL) $(BENCH_MACROS) $(BENCH_FILES) -v $(BENCH_CELLS) \
 			$(call bench_args,$(RUN)) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
