@@ -321,7 +321,8 @@ handoff: handoff-base handoff-eco
 # The patches in eco/ go onto a copy of the sources, which is synthesized with the base's
 # script. The ECO itself is a script on the base's final database, joined to the base
 # netlist at the nets that eco/find_nets.py finds by function.
-ECO_DIR := $(BUILD)/eco
+# Its folder is not $(BUILD)/eco, which the base's layout step of that name empties whenever it runs.
+ECO_DIR := $(BUILD)/eco_lock
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
@@ -394,8 +395,20 @@ ECO_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(
 eco-tag-path: lock
 	$(PYTHON) checks/tag_path.py --propagated --spef $(LOCK_DIR)/lock.spef $(LOCK_DIR)/lock.def
 
-eco-clock-report: lock
-	$(PYTHON) checks/clock_report.py $(LOCK_DIR)/reports/clock_branches.tsv
+# The four new registers are clocked by gclk_trk in the patched RTL, which is the output
+# of u_clk.u_gate_trk: each must hang on a leaf below that gate's cell.
+ECO_NEW_FLOPS := u_trk.w_way*
+ECO_NEW_FLOPS_GATE := u_clk.u_gate_trk.u_cell
+
+$(ECO_DIR)/clock/reports/clock_sinks.tsv: $(LOCK_DIR)/lock.odb checks/clock_sinks.tcl flow/setup.tcl flow/settings.tcl
+	$(call run_layout_script,checks/clock_sinks.tcl,$(ECO_DIR)/clock,IN_DB=$(LOCK_DIR)/lock.odb \
+		IN_SPEF=$(LOCK_DIR)/lock.spef) > /dev/null
+	test -s $@
+
+eco-clock-report: lock $(ECO_DIR)/clock/reports/clock_sinks.tsv
+	$(PYTHON) checks/clock_report.py $(LOCK_DIR)/reports/clock_branches.tsv \
+		--sinks $(ECO_DIR)/clock/reports/clock_sinks.tsv --expect '$(ECO_NEW_FLOPS)=$(ECO_NEW_FLOPS_GATE)' \
+		--leaves $(LOCK_DIR)/reports/leaf_insertion.tsv
 
 eco-cell-mix: lock
 	$(PYTHON) checks/cell_mix.py $(LOCK_DIR)/lock.def --netlist $(ECO_SYNTH_NETLIST) --lef $(LEF_FILES)
@@ -412,6 +425,17 @@ eco-idle-power: lock
 	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(LOCK_DIR)/lock.v POWER_SPEF=$(LOCK_DIR)/lock.spef \
 		POWER_DIR=$(ECO_DIR)/power POWER_BENCH="$(ECO_BENCH)" POWER_BENCH_INCLUDES=$(ECO_SRC)/tb
 
+# The patched testbench on the patched RTL: every base run and the lock run
+ECO_BENCH_VARS = BENCH_DIR=$(ECO_DIR)/tb BENCH_INC=$(ECO_SRC)/tb BENCH_FILES="$(ECO_BENCH)" \
+	BENCH_SOURCES="$(ECO_BENCH) $(ECO_SRC)/tb/mdc_tb_tests.svh" \
+	BENCH_RTL="$(ECO_RTL_FILES)" BENCH_RUNS="$(BENCH_RUNS) lock"
+
+eco-bench: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory bench-verilator $(ECO_BENCH_VARS)
+
+eco-bench-run: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory bench-run $(ECO_BENCH_VARS) RUN=$(RUN)
+
 eco-signoff: lock
 	@failed=""; \
 	signoff run signoff/mdc_eco.toml -D build=$(BUILD) || failed="$$failed signoff"; \
@@ -421,4 +445,4 @@ eco-signoff: lock
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: eco-sources lock eco-equivalence eco-signoff $(ECO_OWN_CHECKS)
+.PHONY: eco-sources lock eco-equivalence eco-bench eco-bench-run eco-signoff $(ECO_OWN_CHECKS)

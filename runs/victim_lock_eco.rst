@@ -5,7 +5,7 @@ The victim lock (specification, section *Victim lock (ECO revision)*) was put
 into the signed-off base of the closure work as a script on its final database,
 ``eco/lock.tcl``, run by ``make lock``. The RTL change is ``eco/rtl.patch`` and
 the testbench's is ``eco/tb.patch``, which make applies to a copy of the
-sources in ``build/eco/src``. The protocol and pipeline models ran with the
+sources in ``build/eco_lock/src``. The protocol and pipeline models ran with the
 lock before the patch was written (``make model``: 31 passed).
 
 Finding the base nets

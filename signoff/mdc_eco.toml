@@ -1,14 +1,14 @@
 # Laterite-MDC sign-off configuration, victim-lock ECO revision
 include = ["signoff/mdc.limits.toml", "signoff/mdc_common.toml"]
 name = "mdc-eco"
-design = "$build/eco/src/design.json"
+design = "$build/eco_lock/src/design.json"
 
 # The build folder can be moved with -D build=FOLDER
 [vars]
 build = "build"
 
 [files]
-synth = "$build/eco/synth/mdc.v"
+synth = "$build/eco_lock/synth/mdc.v"
 def = "$build/lock/lock.def"
 gds = "$build/lock/lock.gds"
 

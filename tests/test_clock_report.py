@@ -37,3 +37,43 @@ def test_missing_table_fails():
     result = run_report(os.path.join(CASES, "no_such_table.tsv"))
     assert result.returncode == 1
     assert "could not run" in result.stdout
+
+
+SMALL = os.path.join(CASES, "clock_branches_small.tsv")
+NEW_FLOPS = "u_trk.w_way*=u_clk.u_gate_trk.u_cell"
+
+
+def test_new_flops_on_their_gate_pass():
+    result = run_report(SMALL, "--sinks", os.path.join(CASES, "clock_sinks_good.tsv"), "--expect", NEW_FLOPS,
+                        "--leaves", os.path.join(CASES, "leaf_insertion_small.tsv"))
+    assert result.returncode == 0, result.stdout
+    assert ("PASS 2 clock pins of u_trk.w_way*: 2 on branch u_clk.u_gate_trk.u_cell, on 1 leaf net(s) "
+            "clknet_leaf_135_gclk_trk") in result.stdout
+    assert "u_trk.w_way[0][0]$_DFFE_PP_/CLK" in result.stdout
+    assert "touched leaf: 1 sinks kept, insertion change +4.0 to +4.0 ps; 2 new" in result.stdout
+
+
+def test_new_flop_behind_another_gate_fails():
+    result = run_report(SMALL, "--sinks", os.path.join(CASES, "clock_sinks_bad.tsv"), "--expect", NEW_FLOPS)
+    assert result.returncode == 1
+    assert "FAIL 2 clock pins of u_trk.w_way*: 1 on branch u_clk.u_gate_trk.u_cell" in result.stdout
+
+
+def test_pattern_without_pins_fails():
+    result = run_report(SMALL, "--sinks", os.path.join(CASES, "clock_sinks_good.tsv"), "--expect",
+                        "u_trk.no_such_reg*=u_clk.u_gate_trk.u_cell")
+    assert result.returncode == 1
+    assert "FAIL u_trk.no_such_reg*: no clock pin matches" in result.stdout
+
+
+def test_expect_without_sinks_fails():
+    result = run_report(SMALL, "--expect", NEW_FLOPS)
+    assert result.returncode == 1
+    assert "could not run" in result.stdout
+
+
+def test_sink_table_that_disagrees_with_branches_fails():
+    result = run_report(os.path.join(CASES, "clock_branches_good.tsv"), "--sinks",
+                        os.path.join(CASES, "clock_sinks_good.tsv"))
+    assert result.returncode == 1
+    assert "FAIL clk: 2 sinks in the sink table, 1529 in the branch table" in result.stdout
