@@ -171,9 +171,12 @@ tag-path-final: final
 clock-report: final
 	$(PYTHON) checks/clock_report.py $(BUILD)/final/reports/clock_branches.tsv
 
+# SIGNOFF_FLAGS=--release holds both revisions to the release bars.
+SIGNOFF_FLAGS ?=
+
 signoff: final
 	@failed=""; \
-	signoff run signoff/mdc.toml || failed="$$failed signoff"; \
+	signoff run signoff/mdc.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -438,7 +441,7 @@ eco-bench-run: $(ECO_DESIGN)
 
 eco-signoff: lock
 	@failed=""; \
-	signoff run signoff/mdc_eco.toml -D build=$(BUILD) || failed="$$failed signoff"; \
+	signoff run signoff/mdc_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
