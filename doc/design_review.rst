@@ -188,7 +188,7 @@ of the plan for the victim-lock ECO, before any ECO work.
      - A way flop joined to a clock leaf that is gated for another register bank keeps a stale way when its entry captures a line in a cycle in which that gate is closed, so way 0 is locked instead of way 2, and only equivalence after routing shows it.
      - serious
      - Each flop joins a leaf behind the tracker group's gate, which the RTL gives it, found in the database by the leaf's driver and not by distance. An enable mux that the capture needs is counted in the cell budget.
-     - equivalence of the ECO netlist with the patched RTL; the ECO's clock report, which lists each new flop's gate
+     - equivalence of the ECO netlist with the patched RTL; the ECO's clock report (``make eco-clock-report``), which lists each new flop's branch, leaf net and leaf driver, and fails unless all four hang on ``u_clk.u_gate_trk.u_cell``, the gate of ``gclk_trk``
    * - ECO-3
      - A scan flop and its stub add 3 to 5 fF to a leaf of about 25 fF and delay every sink on it by a few picoseconds, so an unchanged path with 2 ps of hold slack fails, and a repair of the changed paths alone misses it.
      - serious

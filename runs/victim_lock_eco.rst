@@ -128,6 +128,30 @@ added, moved or resized. The leaf's insertion delay at the slow corner, from
      - 
      - 301.9 to 302.0
 
+``make eco-clock-report`` reads the routed ECO database afresh
+(``checks/clock_sinks.tcl``), lists every clock pin with its branch, leaf net
+and leaf driver, and fails unless each ``u_trk.w_way*`` register hangs on the
+branch of ``u_clk.u_gate_trk.u_cell``, whose output is ``gclk_trk``, the clock
+that the patched RTL gives the new registers. On the layout that both the
+signed-off build and a clean checkout give (``lock.def`` the same byte for
+byte), it printed:
+
+::
+
+    u_clk.u_gate_trk.u_cell        8855     188.4     205.4     219.5    31.1     299.9
+    PASS u_clk.u_gate_trk.u_cell gate-to-leaf insertion 219.5 ps (limit 300 ps)
+    u_trk.w_way[0][0]$_DFFE_PP_/CLK   u_clk.u_gate_trk.u_cell   clknet_leaf_135__021779_   clkbuf_leaf_135__021779_   197.1
+    u_trk.w_way[0][1]$_DFFE_PP_/CLK   u_clk.u_gate_trk.u_cell   clknet_leaf_135__021779_   clkbuf_leaf_135__021779_   197.1
+    u_trk.w_way[1][0]$_DFFE_PP_/CLK   u_clk.u_gate_trk.u_cell   clknet_leaf_135__021779_   clkbuf_leaf_135__021779_   197.1
+    u_trk.w_way[1][1]$_DFFE_PP_/CLK   u_clk.u_gate_trk.u_cell   clknet_leaf_135__021779_   clkbuf_leaf_135__021779_   197.1
+    PASS 4 clock pins of u_trk.w_way*: 4 on branch u_clk.u_gate_trk.u_cell, on 1 leaf net(s) clknet_leaf_135__021779_
+    touched leaf: 20 sinks kept, insertion change +3.8 to +5.3 ps; 4 new
+
+Insertion in that table counts from the gate's output (197.1 ps); the table
+above counts from the clock port. The check also fails when its sink table
+and the branch table disagree on a branch's sink count, and its tests show it
+failing on a table with one new register behind the request gate.
+
 The leaf net was routed again as a whole, with its clock routing rule, since
 the router reroutes a net whose pins change. Every path launched or captured
 on the leaf was retimed and repaired with the rest.
