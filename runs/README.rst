@@ -176,9 +176,29 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,760
+   * - `release-1-0`_ (base, ``--release``, clean checkout of 6b7db56)
+     - sign-off
+     - 89,634
+     - +61.8
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,748
+   * - `release-1-0`_ (ECO, ``--release``, clean checkout of 6b7db56)
+     - sign-off
+     - 89,752
+     - +23.1
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,760
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
-ECO revision (29 checks passed, record 24 of 24, goals 4 of 4).
+ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6b7db56 gave SIGNOFF PASS at the
+release bars for both revisions, with every own check passed (`release-1-0`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc`` and ``mdc-eco``), which ``signoff run --record``
@@ -195,3 +215,4 @@ by class, are in `worst-paths`_.
 .. _register-cleanup: register_cleanup.rst
 .. _worst-paths: worst_paths.rst
 .. _victim-lock-eco: victim_lock_eco.rst
+.. _release-1-0: release_1_0.rst

@@ -219,9 +219,9 @@ front end's (blue), west of the L1 tag macros.
 What was not checked
 --------------------
 
-- The release run (``signoff run signoff/mdc_eco.toml --release``) was not made:
-  the session's time went to a run of ``make signoff`` from a clean checkout
-  instead. The base's release run passed.
+- The release run (``signoff run signoff/mdc_eco.toml --release``) was made
+  later, on this build and again from a clean checkout of commit 6b7db56: SIGNOFF
+  PASS, 30 passed, both times (run *Release 1.0*).
 - The flow of a clean checkout (``make final lock``) rebuilt ``final.def`` and
   ``lock.def`` byte for byte (the same MD5 as the layouts signed off here).
 - The setup slack of the ECO revision is 38.7 ps below the base's: the whole-line

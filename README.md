@@ -12,16 +12,16 @@ the base, and the victim-lock ECO made on the base's routed database.
 
 ## Release 1.0
 
-Release 1.0 is the base and the ECO revision as `make signoff` builds them from the commit
-that carries this README. The figures below come from runs on layouts that the scripts of
-commit 68850f0 build, byte for byte the same from a clean checkout (the flow was rerun
-there and gave the same `final.def` and `lock.def`); each figure names its run in
-[runs/](runs/README.rst).
+Release 1.0 is the base and the ECO revision as `make signoff` builds them from commit
+6b7db56. From a clean checkout of that commit and an empty `build/`, the flow rebuilt
+`final.def` and `lock.def` byte for byte as signed off before, and `make signoff
+SIGNOFF_FLAGS=--release` held both revisions to the release bars and ran every project
+check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names its run.
 
 | Revision | `signoff run` | `signoff run --release` |
 |---|---|---|
-| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed, record written (run *Register clean-up*); again from a clean checkout with `make signoff`, record 24 of 24 | SIGNOFF PASS, 29 checks passed |
-| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, record written (run *Victim-lock ECO*); again from a clean checkout with `make signoff`, record 24 of 24 | not run (see Status) |
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed, record written (run *Register clean-up*) | SIGNOFF PASS, 29 checks passed, record 24 of 24 (run *Release 1.0*, clean checkout of 6b7db56) |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, record written (run *Victim-lock ECO*) | SIGNOFF PASS, 30 checks passed, record 24 of 24 (run *Release 1.0*, clean checkout of 6b7db56; also on the signed-off build at 54bce69) |
 
 ## Targets and results
 
@@ -49,8 +49,8 @@ project's own checks on the same layout; the ECO figures from the run *Victim-lo
 
 The base RTL is frozen (specification, section RTL freeze). The ECO changes it only
 through `eco/rtl.patch`, which make applies to a copy, so `make` still rebuilds the base.
-Both revisions are signed off by the sign-off command, and the project's own checks pass
-on both.
+Both revisions are signed off by the sign-off command, at the release bars too, and the
+project's own checks pass on both.
 
 Open:
 
@@ -59,17 +59,12 @@ Open:
 - The DRC deck runs on a sample of the die's windows, and the kit has no antenna rules,
   so neither check covers the whole die.
 - Four mutants survive (27 of 30 caught, the bar is 26); *Testbench* gives the reason for
-  each. The sign-off's `rtl` check leaves 79 of 64,198 compare points of the base to
-  random cycles.
-- The ECO revision's release run (`signoff run signoff/mdc_eco.toml --release`) was not
-  made: the time went to `make signoff` from a clean checkout, whose sign-off runs
-  passed for both revisions; the ECO's own checks in that run had not ended when this
-  landed (they passed on the build that the runs table names). Release 1.0 is therefore signed off as a
-  base release and an ECO sign-off, not yet as an ECO release.
+  each. The sign-off's `rtl` check leaves 79 of 64,198 compare points of the base (77 of
+  64,207 of the ECO) to random cycles.
 - The slow and fast SPEF of the hand-off carry the same wires, because the kit's
   extraction rules have one model.
-- `make bench-run RUN=lock` does not exist: the ECO's lock run is run by the ECO's
-  sign-off configuration on the patched copy.
+- The ECO stage repeats the net-shape procedure of the base's repair stage
+  (`flow/eco.tcl`); sharing it would change every base layout step's inputs.
 
 ## Test
 
@@ -79,9 +74,9 @@ runs the CI test, `make test`: the sign-off command's `lock`, `design`, `bench`,
 `coverage` and `mutants` groups, the flow through placement (synthesis, floorplan, power
 grid, scan swap, placement with scan stitching), equivalence of the placed netlist with the
 RTL, the sign-off command's early run on the placed DEF, the floorplan and scan check, and
-the project's Python tests. It took 20 minutes 59 seconds from an empty `build/`, with an
-empty home folder, on the 15-core build machine while a sign-off run shared it (12
-minutes 49 seconds in an earlier run beside two).
+the project's Python tests. It took 12 minutes 48 seconds at commit 6b7db56 from an empty
+`build/`, with an empty home folder, on the 15-core build machine while a release sign-off
+run shared it.
 
 Other targets:
 
@@ -89,7 +84,8 @@ Other targets:
 |---|---|
 | `make final` | every layout stage of the base to the routed, filled database and its GDS |
 | `make lock` | the ECO revision: the patched copy, its synthesis, and the ECO stage on the base's final database |
-| `make signoff` | the sign-off of the base and its own checks, then the same for the ECO revision (`make eco-signoff`) |
+| `make signoff` | the sign-off of the base and its own checks, then the same for the ECO revision (`make eco-signoff`); `SIGNOFF_FLAGS=--release` holds both to the release bars |
+| `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 12 runs, or one |
 | `make handoff` | the hand-off views of both revisions (`make handoff-base`, `make handoff-eco`) |
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make model` | the Murphi models of the protocol and the pipeline, with the lock variants (outside CI) |
