@@ -98,8 +98,7 @@ load_ff = 5.0
 figure = "bench_hit_gbps"
 min = 32.0
 
-# Outline at RTL freeze: 1.6:1 at 52% starting utilization of the frozen netlist
-# (core 270.49 x 168.48 um, die 274.81 x 172.80 um)
+# Outline fixed at RTL freeze: 1.6:1 at 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
 max = 47500.0
