@@ -14,6 +14,7 @@ POWER_THREADS ?= 3
 POWER_DIR ?= $(BUILD)/power
 POWER_RUN_DIR := $(POWER_DIR)/workload
 POWER_NETLIST ?= $(BUILD)/final/final.v
+POWER_PERIOD_NS ?= 1
 POWER_SPEF ?= $(if $(filter $(BUILD)/final/final.v,$(POWER_NETLIST)),$(BUILD)/final/final.spef)
 
 # Kit cell models
@@ -30,7 +31,7 @@ POWER_BENCH_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.l
 
 power_sim = timeout 3600 $(SIMULATOR) sim --top mdc_tb --timescale 1ns/1ps -nospecify \
 	$(addprefix -I,$(POWER_BENCH_INCLUDES)) --threads $(POWER_THREADS) --build-threads $(POWER_THREADS) \
-	--cache $(POWER_DIR)/cache $(POWER_NETLIST) $(POWER_BENCH) $(POWER_LIBRARY) +test=workload +period_ns=1
+	--cache $(POWER_DIR)/cache $(POWER_NETLIST) $(POWER_BENCH) $(POWER_LIBRARY) +test=workload +period_ns=$(POWER_PERIOD_NS)
 
 # $(call power_window,WINDOW,BEGIN_PS,END_PS): power report of one window
 define power_window
