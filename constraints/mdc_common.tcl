@@ -21,8 +21,8 @@ set_load 5 [all_outputs]
 # clk and cfg_clk are asynchronous. Every path between them goes through the register
 # port's handshake synchronizers or is held data that a synchronized handshake qualifies,
 # so it gets a bound of one clk period instead of a timed check.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 # Hold has no meaning between asynchronous clocks, because the synchronizers take the crossing.
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

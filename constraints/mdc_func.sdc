@@ -1,7 +1,11 @@
 # Laterite-MDC functional mode (ps, fF)
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+# A speed grade sets its own clk period before it sources this file.
+if {![info exists clk_period]} {
+    set clk_period 1000
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -20,7 +24,7 @@ source [file join [file dirname [info script]] mdc_common.tcl]
 # Reset inputs
 # rst_n and cfg_rst_n are asynchronous and reach only the reset synchronizers in this mode,
 # so they are bounded like a crossing rather than timed against a clock.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # Removal is the synchronizers' job, since the resets assert at any time.
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]
 

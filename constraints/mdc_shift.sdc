@@ -1,6 +1,11 @@
 # Laterite-MDC scan shift mode (ps, fF)
 
 # Clocks
+# The crossings keep the functional clk period as their bound. A speed grade sets its own
+# before it sources this file.
+if {![info exists clk_period]} {
+    set clk_period 1000
+}
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name cfg_clk -period 10000 [get_ports cfg_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
