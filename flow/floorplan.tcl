@@ -277,6 +277,33 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
     -exclude top:[to_um $x_l2_start]-[to_um $die_width] \
     -exclude right:[to_um $l2_tags_bottom]-[to_um $die_height]
 
+# A speed grade takes the place of a released layout in the SoC, so every
+# signal pin goes where that layout's pin table (PIN_TABLE) puts it.
+set pin_table [env_or PIN_TABLE ""]
+if {$pin_table ne ""} {
+    set handle [open $pin_table]
+    set placed 0
+    foreach line [split [read $handle] "\n"] {
+        if {$line eq "" || [string match "#*" $line]} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x y width height status
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "floorplan: port $name of $pin_table is not a port of this netlist"
+        }
+        set options [list -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]]
+        if {$status eq "PLACED"} {
+            lappend options -placed_status
+        }
+        place_pin {*}$options
+        incr placed
+    }
+    close $handle
+    if {$placed != [llength [$block getBTerms]]} {
+        error "floorplan: $pin_table places $placed pins of [llength [$block getBTerms]] ports"
+    }
+}
+
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x 0 -halo_width_y 0

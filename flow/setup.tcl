@@ -3,6 +3,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 
+# A speed grade's own settings follow the base's and override them.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    foreach settings $::env(FLOW_SETTINGS) {
+        source $settings
+    }
+}
+
 proc env_or {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
         return $::env($name)
