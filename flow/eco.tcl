@@ -42,6 +42,10 @@ proc net_shapes {} {
 set before [net_shapes]
 
 # Repair
+source [file join [file dirname [info script]] tag_stage.tcl]
+if {$tag_stage_budget ne ""} {
+    speed_up_tag_stage $tag_stage_budget $tag_stage_margin_routed 4
+}
 global_route -start_incremental
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin

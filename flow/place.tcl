@@ -111,6 +111,10 @@ buffer_ports
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source [file join $flow_dir tag_stage.tcl]
+if {$tag_stage_budget ne ""} {
+    speed_up_tag_stage $tag_stage_budget $tag_stage_margin 4
+}
 detailed_placement
 check_placement
 

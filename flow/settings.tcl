@@ -91,6 +91,13 @@ set clock_ports {clk cfg_clk}
 
 # Placement
 set place_density 0.55
+
+# Tag stage
+# The base meets its tag stage with the cells that the cycle's repairs choose,
+# so it sets no budget of its own here.
+set tag_stage_budget ""
+set tag_stage_margin 0
+set tag_stage_margin_routed 0
 set tag_stage_density 50
 set gate_bank_pattern {u_clk?u_gate*}
 
