@@ -6,6 +6,15 @@ design = "design.json"
 [vars]
 build = "build"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdc_shift.sdc"]
+
 [files]
 synth = "$build/synth/mdc.v"
 def = "$build/final/final.def"

@@ -1,13 +1,4 @@
-# Laterite-MDC sign-off settings that both revisions share
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/mdc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mdc_shift.sdc"]
+# Laterite-MDC sign-off settings that every revision and grade shares
 
 # Power at full load, over the workload run's sustained phase
 [power]

@@ -7,6 +7,15 @@ design = "$build/eco_lock/src/design.json"
 [vars]
 build = "build"
 
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/mdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mdc_shift.sdc"]
+
 [files]
 synth = "$build/eco_lock/synth/mdc.v"
 def = "$build/lock/lock.def"
