@@ -43,7 +43,15 @@ RTL_PARAMETERS := $(if $(TRK_DEPTH),TRK_DEPTH=$(TRK_DEPTH))
 
 SDC_FUNC := constraints/mdc_func.sdc
 SDC_SHIFT := constraints/mdc_shift.sdc
-SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) constraints/mdc_common.tcl
+# A speed grade's constraints source the base's, which SDC_SOURCED then names.
+SDC_SOURCED ?=
+SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) constraints/mdc_common.tcl
+
+# Layout settings of a speed grade, read after flow/settings.tcl by every layout step, and
+# the pin table that its floorplan keeps
+FLOW_SETTINGS ?=
+PIN_TABLE ?=
+export FLOW_SETTINGS PIN_TABLE
 
 # Kit views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -106,9 +114,9 @@ FLOW_ORPHANS := $(filter-out $(FLOW_USED),$(wildcard flow/*.tcl))
 flow_files = $(call flow_closure,flow/$(1).tcl) $(FLOW_ORPHANS)
 
 define layout_step
-KEY_FILES_$(1) := $(2) $(call flow_files,$(1)) $(SDC_FILES)
+KEY_FILES_$(1) := $(2) $(call flow_files,$(1)) $(SDC_FILES) $(FLOW_SETTINGS)
 KEY_SETTINGS_$(1) = $$(ROUTER_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES)
-$(KEYS)/$(1).key: $(2) $(call flow_files,$(1)) $(SDC_FILES)
+$(KEYS)/$(1).key: $(2) $(call flow_files,$(1)) $(SDC_FILES) $(FLOW_SETTINGS)
 
 $(BUILD)/$(1)/$(1).odb: $(KEYS)/$(1).key
 	$$(call run_layout_step,$(1),$(2))
@@ -120,6 +128,8 @@ endef
 
 $(eval $(call layout_step,floorplan,$(SYNTH_NETLIST)))
 $(eval $(call layout_step,pdn,$(BUILD)/floorplan/floorplan.odb))
+KEY_FILES_floorplan += $(PIN_TABLE)
+$(KEYS)/floorplan.key: $(PIN_TABLE)
 $(eval $(call layout_step,scan,$(BUILD)/pdn/pdn.odb))
 $(eval $(call layout_step,place,$(BUILD)/scan/scan.odb))
 $(eval $(call layout_step,cts,$(BUILD)/place/place.odb))
@@ -140,17 +150,21 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds.py
 	$(PYTHON) flow/gds.py --def $(BUILD)/final/final.def --out $@ 2>&1 | tee $(BUILD)/final/gds.log
 
 # Checks on the placed design
+# A speed grade names its own sign-off configuration, whose build folder is the top one.
 PLACED_DEF := $(BUILD)/place/place.def
+SIGNOFF_CONFIG ?= signoff/mdc.toml
+SIGNOFF_BUILD ?= $(BUILD)
+TAG_BUDGET_PS ?= 800
 
 early: $(PLACED_DEF)
-	signoff run signoff/mdc.toml --early $(PLACED_DEF) --out $(BUILD)/test/early
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --early $(PLACED_DEF) --out $(BUILD)/test/early
 
 floorplan-check: $(PLACED_DEF)
 	$(PYTHON) checks/floorplan_check.py --def $(PLACED_DEF) --netlist $(SYNTH_NETLIST) \
 		--chains $(BUILD)/place/scan_chains.tsv
 
 tag-path: $(PLACED_DEF)
-	$(PYTHON) checks/tag_path.py $(PLACED_DEF)
+	$(PYTHON) checks/tag_path.py --sdc $(SDC_FUNC) --budget-ps $(TAG_BUDGET_PS) $(PLACED_DEF)
 
 # Threshold flavours of the latest layout, and the starting utilization over its core
 CELL_MIX_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/final.def) $(BUILD)/place/place.def)
@@ -161,12 +175,31 @@ cell-mix:
 equivalence: $(BUILD)/place/place.v $(SYNTH_NETLIST)
 	$(run_equivalence)
 
+# The same proof on the final netlist
+equivalence-final: private EQUIVALENCE_DIR := $(BUILD)/equivalence_final
+equivalence-final: private EQUIVALENCE_NETLIST := $(BUILD)/final/final.v
+equivalence-final: $(BUILD)/final/final.v $(SYNTH_NETLIST)
+	$(run_equivalence)
+
+# Worst setup paths by class, at placement and on the final layout (runs/path_classes.tcl)
+path-classes-place: $(BUILD)/place/place.odb
+	$(call run_layout_script,runs/path_classes.tcl,$(BUILD)/path_classes,IN_DB=$< REPORT=$(BUILD)/path_classes/place.txt)
+	cat $(BUILD)/path_classes/place.txt
+
+path-classes-final: $(BUILD)/final/final.odb
+	$(call run_layout_script,runs/path_classes.tcl,$(BUILD)/path_classes,IN_DB=$< IN_SPEF=$(BUILD)/final/final.spef \
+		CLOCK_TREE_BUILT=1 REPORT=$(BUILD)/path_classes/final.txt)
+	cat $(BUILD)/path_classes/final.txt
+
+.PHONY: path-classes-place path-classes-final
+
 # Sign-off: the whole run on the final layout, then the project's own checks of what the
 # command does not measure. Every check runs, and the target fails if any of them failed.
 OWN_CHECKS := tag-path-final clock-report cell-mix scan-shift xcheck idle-power
 
 tag-path-final: final
-	$(PYTHON) checks/tag_path.py --propagated --spef $(BUILD)/final/final.spef $(BUILD)/final/final.def
+	$(PYTHON) checks/tag_path.py --sdc $(SDC_FUNC) --budget-ps $(TAG_BUDGET_PS) \
+		--propagated --spef $(BUILD)/final/final.spef $(BUILD)/final/final.def
 
 clock-report: final
 	$(PYTHON) checks/clock_report.py $(BUILD)/final/reports/clock_branches.tsv
@@ -183,6 +216,8 @@ signoff: final
 	done; \
 	echo "== ECO revision"; \
 	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
+	echo "== speed grade 1067"; \
+	$(MAKE) --no-print-directory grade-signoff || failed="$$failed grade-signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # Protocol and pipeline models, outside CI
@@ -192,46 +227,72 @@ model:
 # CI test
 # The quick sign-off groups: the testbench, its coverage (from the RTL freeze on) and the
 # mutants. The checks on the placed design run side by side, each with its own log under
-# $(BUILD)/test.
+# $(BUILD)/test. The speed grade runs beside the base: its lock, design and bench groups, its
+# flow through placement, and the early sign-off run, floorplan check and equivalence on that
+# placement. Each of the two places with half of the threads.
 QUICK_CHECKS := lock,design,bench,coverage,mutants
+GRADE_QUICK_CHECKS := lock,design,bench
 PLACED_CHECKS := early floorplan-check equivalence
 TEST_DIR := $(BUILD)/test
+TEST_THREADS ?= 7
 
 test-bench:
-	signoff run signoff/mdc.toml --only $(QUICK_CHECKS) --out $(BUILD)/test/quick
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --only $(QUICK_CHECKS) --out $(BUILD)/test/quick
 
 pytest:
 	$(PYTHON) -m pytest -q tests
 
-test:
-	@mkdir -p $(TEST_DIR)
-	@passed=0; failed=0; steps="pytest"; \
+# One chain of CI steps: $(call test_chain,STEP PREFIX,EXTRA CHECKS,LOG FOLDER)
+# The bench and the placement run first, in turn; the checks on the placement, and the extra
+# ones, then run side by side. A check whose placement failed is counted as failed.
+define test_chain
+	@mkdir -p $(3)
+	@passed=0; failed=0; steps="$(2)"; \
 	for step in test-bench place; do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
-			echo "PASS $$step"; passed=$$((passed + 1)); \
-			if [[ $$step == place ]]; then steps="$(PLACED_CHECKS) pytest"; fi; \
+		echo "== $(1)$$step"; \
+		if $(MAKE) --no-print-directory $(1)$$step; then \
+			echo "PASS $(1)$$step"; passed=$$((passed + 1)); \
+			if [[ $$step == place ]]; then steps="$(addprefix $(1),$(PLACED_CHECKS)) $(2)"; fi; \
 		else \
-			echo "FAIL $$step"; failed=$$((failed + 1)); \
+			echo "FAIL $(1)$$step"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
-	if [[ $$steps == pytest ]]; then \
-		for step in $(PLACED_CHECKS); do echo "FAIL $$step (no placed design)"; failed=$$((failed + 1)); done; \
+	if [[ "$$steps" == "$(2)" ]]; then \
+		for step in $(addprefix $(1),$(PLACED_CHECKS)); do echo "FAIL $$step (no placed design)"; failed=$$((failed + 1)); done; \
 	fi; \
 	pids=""; \
 	for step in $$steps; do \
-		$(MAKE) --no-print-directory $$step > $(TEST_DIR)/$$step.log 2>&1 & pids="$$pids $$!"; \
+		$(MAKE) --no-print-directory $$step > $(3)/$$step.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	set -- $$steps; \
 	for pid in $$pids; do \
 		step=$$1; shift; \
 		echo "== $$step"; \
 		if wait $$pid; then result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
-		tail -n 40 $(TEST_DIR)/$$step.log; \
+		tail -n 40 $(3)/$$step.log; \
 		echo "$$result $$step"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+test-base:
+	$(call test_chain,,pytest,$(TEST_DIR))
+
+test-grade:
+	$(call test_chain,grade-,,$(TEST_DIR)/g1067)
+
+test:
+	@mkdir -p $(TEST_DIR)
+	@$(MAKE) --no-print-directory test-base THREADS=$(TEST_THREADS) > $(TEST_DIR)/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory test-grade THREADS=$(TEST_THREADS) > $(TEST_DIR)/grade.log 2>&1 & grade=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed base"; \
+	wait $$grade || failed="$$failed grade"; \
+	echo "==== base"; cat $(TEST_DIR)/base.log; \
+	echo "==== speed grade 1067"; cat $(TEST_DIR)/grade.log; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
+	echo "PASS: base and speed grade 1067"
 
 clean:
 	rm -rf $(KEYS) $(SYNTH_DIR) $(foreach step,$(LAYOUT_STEPS),$(BUILD)/$(step)) \
@@ -252,6 +313,13 @@ HANDOFF_BASE_CHAINS ?= $(BUILD)/place/scan_chains.tsv
 HANDOFF_ECO_DIR ?= $(BUILD)/lock
 HANDOFF_ECO_NAME ?= lock
 HANDOFF_ECO_CHAINS ?= $(BUILD)/lock/scan_chains.tsv
+HANDOFF_G1067_DIR ?= $(BUILD)/g1067/final
+HANDOFF_G1067_NAME ?= final
+HANDOFF_G1067_CHAINS ?= $(BUILD)/g1067/place/scan_chains.tsv
+# Each revision's constraints: the speed grade has its own, which source the base's.
+HANDOFF_BASE_SDC := mdc
+HANDOFF_ECO_SDC := mdc
+HANDOFF_G1067_SDC := mdc_1067
 HANDOFF_VIEWS := mdc.gds mdc.lef mdc.v mdc_scan_chains.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),mdc_$(corner).lib mdc_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),mdc_$(mode).sdc)
@@ -264,7 +332,8 @@ HANDOFF_FLOW := flow/setup.tcl flow/settings.tcl
 # A driving cell on the inputs would be counted into every arc of the models, so the models
 # are written from copies of the SDC without it.
 HANDOFF_MODEL_SDC_DIR := $(HANDOFF_DIR)/constraints
-HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_MODEL_SDC_DIR)/,$(notdir $(SDC_FILES)))
+HANDOFF_MODEL_SDC := $(addprefix $(HANDOFF_MODEL_SDC_DIR)/,$(notdir $(SDC_FILES) \
+	constraints/mdc_1067_func.sdc constraints/mdc_1067_shift.sdc))
 
 $(HANDOFF_MODEL_SDC_DIR)/%: constraints/%
 	@mkdir -p $(@D)
@@ -298,15 +367,15 @@ endef
 # Timing views of one revision at one corner, in a session of their own
 define handoff_corner
 $(HANDOFF_DIR)/$(1)/mdc_$(3).lib $(HANDOFF_DIR)/$(1)/mdc_$(3).spef &: $(HANDOFF_$(2)_DB) flow/handoff/corner.tcl $(HANDOFF_FLOW) $(HANDOFF_MODEL_SDC)
-	$$(call run_handoff_session,flow/handoff/corner.tcl,$(HANDOFF_DIR)/$(1),$(HANDOFF_$(2)_DB),$(3),HANDOFF_CORNER=$(3) SDC_FILE=$(HANDOFF_MODEL_SDC_DIR)/mdc_func.sdc)
+	$$(call run_handoff_session,flow/handoff/corner.tcl,$(HANDOFF_DIR)/$(1),$(HANDOFF_$(2)_DB),$(3),HANDOFF_CORNER=$(3) SDC_FILE=$(HANDOFF_MODEL_SDC_DIR)/$(HANDOFF_$(2)_SDC)_func.sdc)
 	test -s $(HANDOFF_DIR)/$(1)/mdc_$(3).lib
 	test -s $(HANDOFF_DIR)/$(1)/mdc_$(3).spef
 endef
 
 # Constraints of one revision in one mode
 define handoff_mode
-$(HANDOFF_DIR)/$(1)/mdc_$(3).sdc: $(HANDOFF_$(2)_DB) flow/handoff/mode.tcl $(HANDOFF_FLOW) $(SDC_FILES)
-	$$(call run_handoff_session,flow/handoff/mode.tcl,$$(@D),$(HANDOFF_$(2)_DB),$(3),HANDOFF_MODE=$(3) SDC_FILE=constraints/mdc_$(3).sdc)
+$(HANDOFF_DIR)/$(1)/mdc_$(3).sdc: $(HANDOFF_$(2)_DB) flow/handoff/mode.tcl $(HANDOFF_FLOW) $(SDC_FILES) constraints/$(HANDOFF_$(2)_SDC)_$(3).sdc
+	$$(call run_handoff_session,flow/handoff/mode.tcl,$$(@D),$(HANDOFF_$(2)_DB),$(3),HANDOFF_MODE=$(3) SDC_FILE=constraints/$(HANDOFF_$(2)_SDC)_$(3).sdc)
 	test -s $$@
 endef
 
@@ -316,9 +385,13 @@ handoff_views = $(eval $(call handoff_revision,$(1),$(2)))\
 
 $(call handoff_views,base,BASE)
 $(call handoff_views,eco,ECO)
+$(call handoff_views,g1067,G1067)
 
-.PHONY: handoff handoff-base handoff-eco
-handoff: handoff-base handoff-eco
+# The speed grade's layout comes from its own make (handoff-grade, with the grade's rules
+# below), which runs first; its views then follow from the finished layout.
+.PHONY: handoff handoff-base handoff-eco handoff-g1067 handoff-grade
+handoff: handoff-base handoff-eco handoff-grade
+
 
 # ECO revision: the victim lock
 # The patches in eco/ go onto a copy of the sources, which is synthesized with the base's
@@ -449,3 +522,74 @@ eco-signoff: lock
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 .PHONY: eco-sources lock eco-equivalence eco-bench eco-bench-run eco-signoff $(ECO_OWN_CHECKS)
+
+# Speed grade 1067
+# The grade is the ECO revision's function implemented again from synthesis with clk at
+# 937.5 ps, in the base's outline and with its pins. Its sources are the base's with the
+# ECO's patches and then the grade's own, its design description gives clk the new period,
+# and its whole build sits in $(GRADE_DIR), where a make of its own runs the base's steps
+# and checks on them.
+GRADE_DIR := $(BUILD)/g1067
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_DESIGN := $(GRADE_SRC)/design.json
+GRADE_RTL_FILES := $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_RTL_PATCHES := eco/rtl.patch $(sort $(wildcard grade/rtl_*.patch))
+GRADE_PERIOD_NS := 0.9375
+GRADE_SDC_FUNC := constraints/mdc_1067_func.sdc
+GRADE_SDC_SHIFT := constraints/mdc_1067_shift.sdc
+
+# Pins of release 1.0, which the grade keeps
+# flow/pin_table.py writes the table from the base's final layout: make pin-table.
+GRADE_PIN_TABLE := constraints/mdc_pins.tsv
+
+pin-table: $(BUILD)/final/final.def
+	$(PYTHON) flow/pin_table.py $< --out $(GRADE_PIN_TABLE) --source "release 1.0's final layout"
+
+KEY_FILES_grade_src = $(RTL_FILES) $(BENCH_SOURCES) design.json $(GRADE_RTL_PATCHES) eco/tb.patch \
+	eco/copy_design.py
+KEY_SETTINGS_grade_src = $(GRADE_PERIOD_NS) $(GRADE_SDC_FUNC)
+$(KEYS)/grade_src.key: $(KEY_FILES_grade_src)
+
+$(GRADE_DESIGN): $(KEYS)/grade_src.key
+	rm -rf $(GRADE_SRC) && mkdir -p $(GRADE_SRC)
+	cp -r rtl tb macros design.json $(GRADE_SRC)/
+	for patch in $(GRADE_RTL_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch; done
+	patch -s -p1 -d $(GRADE_SRC) < eco/tb.patch
+	$(PYTHON) eco/copy_design.py $(GRADE_SRC) --period clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_FUNC)
+
+grade-sources: $(GRADE_DESIGN)
+
+GRADE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" QUICK_CHECKS=$(GRADE_QUICK_CHECKS) \
+	SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_SOURCED="$(SDC_FUNC) $(SDC_SHIFT)" \
+	FLOW_SETTINGS="$(wildcard grade/settings.tcl)" PIN_TABLE=$(GRADE_PIN_TABLE) SIGNOFF_CONFIG=signoff/mdc_1067.toml SIGNOFF_BUILD=$(BUILD) \
+	TAG_BUDGET_PS=750 NETSIM_RTL="$(GRADE_RTL_FILES) $(wildcard macros/*.v)" \
+	POWER_BENCH="$(GRADE_BENCH)" POWER_BENCH_INCLUDES=$(GRADE_SRC)/tb POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
+	BENCH_DIR=$(GRADE_DIR)/tb BENCH_INC=$(GRADE_SRC)/tb BENCH_FILES="$(GRADE_BENCH)" \
+	BENCH_SOURCES="$(GRADE_BENCH) $(GRADE_SRC)/tb/mdc_tb_tests.svh" BENCH_RTL="$(GRADE_RTL_FILES)" \
+	BENCH_RUNS="$(BENCH_RUNS) lock" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+# Any step or check of the base, on the grade: make grade-synth, grade-place, grade-final,
+# grade-tag-path-final and so on.
+grade-%: $(GRADE_DESIGN) FORCE
+	@$(GRADE_MAKE) $*
+
+# Sign-off of the grade, then the project's own checks on it
+GRADE_OWN_CHECKS := equivalence-final tag-path-final clock-report cell-mix scan-shift xcheck idle-power
+
+grade-signoff: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) final
+	@failed=""; \
+	signoff run signoff/mdc_1067.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(GRADE_OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(GRADE_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Hand-off views of the grade: its make builds the layout, then the views follow.
+handoff-grade: $(GRADE_DESIGN)
+	@$(GRADE_MAKE) final
+	$(MAKE) --no-print-directory handoff-g1067
+
+.PHONY: grade-sources grade-signoff pin-table test test-base test-grade
