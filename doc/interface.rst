@@ -27,7 +27,7 @@ logic between the pin and its register.
      - in
      - 1
      -
-     - block clock, 1.0 GHz in ``func``, 100 MHz in ``shift``
+     - block clock, 1.0 GHz in ``func`` (1066.7 MHz in the speed grade 1067), 100 MHz in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -527,6 +527,25 @@ response.
    * - hit throughput and latency
      - as in *Request channel*
      - same
+
+Speed grade 1067
+----------------
+
+The speed grade 1067 has the ECO revision's behaviour, as the section above
+gives it, and differs from it only in the clock: ``clk`` runs at 1066.7 MHz
+(937.5 ps) in ``func``, for an LPDDR5X-8533 channel on x32. The ports, their
+widths, pin positions and pin order, the registers and their reset values,
+the counters, the ordering rules and the outcomes where requests meet are
+those of release 1.0. Latency, counted in cycles, is unchanged, so a hit's
+check word and response leave in the same cycle after acceptance as before,
+each cycle now 937.5 ps long; hit throughput is 34.13 GB/s at one request
+every two cycles. The budgets that the neighbours get stay in picoseconds
+(400 ps west, 450 ps scheduler, 500 ps PHY, 5 ns register port). ``cfg_clk``
+and scan shift stay at 100 MHz. The PHY's round trip of 80 ns, 80 cycles at 1.0 GHz, is
+85.3 cycles at the new clock; the 48 entries of the check-word table keep
+full read rate on hits up to 86 cycles, so the grade keeps it for the same
+80 ns. The 128-cycle bound on returns after a reset is counted in cycles and
+is unchanged.
 
 Resets
 ------

@@ -11,7 +11,8 @@ cached line that goes bad is dropped and refetched from DRAM, where its parent
 corrects it. Root lines are not cached.
 
 The block is one flat level, ``mdc``, in ASAP7 at 1.0 GHz, with about 89,700
-standard cells and 20 SRAM macros. Ports, registers and the outcome of
+standard cells and 20 SRAM macros; its speed grade 1067 runs at 1066.7 MHz
+(section *Speed grade 1067*). Ports, registers and the outcome of
 colliding requests are in the *Laterite-MDC interface*. This document covers how the
 block works inside, its floorplan and its clocking.
 
@@ -843,3 +844,125 @@ RTL freeze
 
 The RTL is frozen as of the run *RTL freeze*. A later change to ``rtl/`` needs a
 reason from a report, a review or a failing test, named in its commit.
+
+Speed grade 1067
+----------------
+
+The speed grade 1067 is the next stepping of the block. It serves an
+LPDDR5X-8533 channel on x32, which moves 34.13 GB/s: at one 64-byte request
+every two cycles, ``clk`` must run at 1066.7 MHz, a period of 937.5 ps. The
+grade has the ECO revision's function, victim lock included, and is
+implemented again from synthesis at the new clock. It takes release 1.0's
+place in the SoC, so its outline, ports, pin positions and pin order are the
+base's, and its sign-off holds them frozen against the base's final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 0.9375 ns in ``func``, 10 ns in ``shift``
+     - port ``clk``
+   * - ``cfg_clk``
+     - 10 ns, asynchronous to ``clk``
+     - port ``cfg_clk``
+
+Every other target stands as for release 1.0: the slow corner (SS, 0.63 V,
+100 C) with 5% OCV for setup and the fast corner for hold, 30 ps of setup and
+8 ps of hold uncertainty, scan shift at 100 MHz, an SLVT share of at most 28%,
+idle power at most 15% of full load, IR drop at most 3% a rail, signals on M1
+to M7, the check word of a hit within five cycles, and 16 scan chains.
+
+Budgets at 937.5 ps
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in picoseconds, because what the neighbours take of the
+cycle (a PHY's clock-to-output above all) does not shrink with this block's
+clock. What is left inside the block shrinks by the 62.5 ps that the cycle
+loses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget
+     - At 1.0 GHz
+     - At 937.5 ps
+     - How it follows
+   * - west ports, ``req_`` and ``rsp_``, in and out
+     - 400 ps outside
+     - 400 ps outside, 507.5 ps inside
+     - the requirements' figure; inside is the cycle less the budget and the setup uncertainty
+   * - scheduler ports, ``sch_``
+     - 450 ps outside
+     - 450 ps outside, 457.5 ps inside
+     - the same
+   * - PHY return, ``phy_``
+     - 500 ps outside
+     - 500 ps outside, 407.5 ps inside
+     - the same; ``phy_rd_valid`` fans out to the 256 return-data enables in that time
+   * - register port, ``reg_``
+     - 5 ns on ``cfg_clk``
+     - unchanged
+     - ``cfg_clk`` does not change
+   * - tag stage, from the clock at the tag macro to the register's setup
+     - 800 ps
+     - 750 ps
+     - 80% of the cycle, as at 1.0 GHz
+   * - reset release and the two clock crossings (``set_max_delay``)
+     - 1,000 ps
+     - 937.5 ps
+     - one ``clk`` period
+   * - gate-to-leaf insertion of each clock gate
+     - 300 ps
+     - 300 ps
+     - the requirements' figure; the gate enables still cross the block in one cycle after it
+   * - check word of a hit
+     - 5 cycles, 5 ns
+     - 5 cycles, 4.69 ns
+     - counted in cycles, so the RTL's assertion holds it unchanged
+   * - check-word table
+     - 48 entries for 86 cycles of round trip
+     - 48 entries; the 80 ns round trip is 85.3 cycles and needs 47.7
+     - section *Sizes*
+   * - hit throughput
+     - 32.00 GB/s
+     - 34.13 GB/s on hits, sequential lines and the sustained load
+     - one 64-byte request every two cycles
+   * - macro power at full load
+     - as the requirements state
+     - scaled by 16/15
+     - dynamic power follows the clock
+
+The starting utilization stays within one point of 52% in release 1.0's core
+(268.65 x 166.32 um with 10,097.2 um2 of macros), so the synthesized standard
+cells may take at most 13,584 um2. Area beyond that would need a new outline
+from the SoC's floorplan; the utilization is not loosened.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+- **Constraints.** The functional and shift constraints take ``clk``'s period
+  as a variable. The grade's own files set it to 937.5 ps and read the base's,
+  so every port budget, exception and driver is the base's, and the reset and
+  crossing bounds follow the period.
+- **RTL.** None beyond the ECO's. The plan expected the ECO's lookup (the
+  whole-line compare with the writeback buffer behind the head's line mux) to
+  miss the new clock by about 39 ps, and foresaw RTL changes for it, for the
+  two enable fan-outs and for the tag stage. Synthesis at the new clock and
+  the layout closed every class without them (run *Speed grade 1067*, section
+  Placement), so the grade's sources are the base's with the ECO's patch. Any
+  later change would be a patch of its own, applied after the ECO's.
+- **Pins.** The floorplan places every signal pin from release 1.0's pin table
+  (``constraints/mdc_pins.tsv``, written from the base's final layout), so
+  that no pin moves even where the netlist's order of ports would lead the pin
+  placer elsewhere.
+- **Tag stage.** The cycle's repairs do not see the stage's own budget, which
+  is tighter than the cycle. After placement's repair and again before the
+  routed repair, the combinational cells of every tag-stage path within a
+  margin of 750 ps take the SLVT flavour, which shares their footprint, so
+  nothing moves (``flow/tag_stage.tcl``). Without this the routed stage took
+  758.7 ps; with it, 727.5 ps.
+- **Everything else** (floorplan, macro placement, power grid, clock
+  structure, scan architecture, Vt policy) is the base's, reused by query.
