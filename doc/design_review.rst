@@ -8,7 +8,10 @@ that covers it. Runs are the testbench's plusargs entries (see *Testbench*, sect
 Rows SR-1 to SR-5 come from a second reading of the plan against the
 requirements, and rows CR-* from the review of the specification's own
 refinements of the plan. Rows ECO-1 to ECO-6 come from the same kind of review
-of the plan for the victim-lock ECO, before any ECO work.
+of the plan for the victim-lock ECO, before any ECO work, and rows GR-1 to
+GR-5 from a review of the plan's section *Speed grade 1067* with its draft
+limits, before any work on the grade. The grade needed no RTL change (run
+*Speed grade 1067*), so no RTL change of it was reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +212,28 @@ of the plan for the victim-lock ECO, before any ECO work.
      - minor
      - The flops join the shortest nearby clk chain, whose order is written out again, and hold buffers count in the 150 cells.
      - scan shift simulation on the new chains and the chain lengths; the ECO's cell count, in the run *Victim-lock ECO*
+   * - GR-1
+     - Port budgets scaled with the period (375, 421.9 and 468.75 ps) were easier than the required 400, 450 and 500 ps, and hid two failing classes: ``phy_rd_valid`` to the 256 return-data enables (about -2 ps at the required 500 ps) and ``sch_wr_ready`` to the write-beat registers (about +2 ps).
+     - serious
+     - The budgets stay in picoseconds as the requirements give them (the grade's constraints read the base's port delays unchanged), and the two fan-outs are classes of their own in the worst paths by class.
+     - the grade's sign-off ``sdc`` and ``slack`` checks against its locked limits; the worst paths by class at placement and on the final layout (``runs/path_classes.tcl``), in the run *Speed grade 1067*, where the two fan-outs end at +12.2 ps and +36.4 ps
+   * - GR-2
+     - The fixed core leaves synthesis 3.2% of area: 13,584 um2 of standard cells at 53%, where the ECO revision already takes 13,160 um2, and the plan gave no bound.
+     - serious
+     - Synthesized cell area is bounded at 13,584 um2; an excess is a failing class of its own, answered by a new outline from the SoC floorplan and not by a looser utilization.
+     - the grade's first synthesis and its floorplan's one-point check, in the run *Speed grade 1067* (13,195.5 um2, 52.13%); the grade's ``make grade-cell-mix``
+   * - GR-3
+     - Only the hit stream was held to 34.13 GB/s; the testbench fails the sequential stream only below 32.0 GB/s and the sustained load not at all.
+     - minor
+     - Goals of at least 34.13 GB/s on ``bench_hit_gbps``, ``bench_seq_gbps`` and ``bench_load_gbps``.
+     - the grade's sign-off ``goals``
+   * - GR-4
+     - A share-of-period port entry binds to ``cfg_clk`` too, and would ask 4 ns of the last scan chain's pins, which the released constraints do not give.
+     - minor
+     - Every port entry of the grade's limits stays in nanoseconds, as released.
+     - the grade's sign-off ``sdc`` check
+   * - GR-5
+     - A die-area goal of 47,500 um2 admitted 920 um2 more than release 1.0's die, of any shape.
+     - minor
+     - The goal is 46,580 um2, and the grade's configuration freezes ports, pins, pin order and outline against the base's final database.
+     - the grade's sign-off ``goals`` and ``frozen`` checks

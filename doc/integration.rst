@@ -440,3 +440,81 @@ What changes for the top in the ECO revision:
   table entry of ``rsp_data[77]`` at the slow corner), from wires routed
   again beside those paths, because the change itself lies inside the
   tracker's lookup.
+
+Speed grade 1067
+~~~~~~~~~~~~~~~~
+
+``make handoff-grade`` (part of ``make handoff``) builds the speed grade's
+layout with its own make, then the same views from its final database
+(``build/g1067/final``) into ``build/handoff/g1067``, with the same checks.
+The timing models and the SDC of each mode come from the grade's own
+constraints (``constraints/mdc_1067_func.sdc`` and
+``constraints/mdc_1067_shift.sdc``), which give ``clk`` 937.5 ps and the
+base's port budgets; each model is again written in a session with one
+corner loaded. The scan order is the one that the grade's placement writes
+(``build/g1067/place/scan_chains.tsv``): chains 0 to 4 hold 1,360 flops,
+chains 5 to 14 1,359 and chain 15 64, so chains 5 to 14 return a bit
+inverted. The SPEF carries 116,058 nets and 268.5 pF.
+
+What changes for the top in the grade:
+
+- ``clk`` runs at 1066.7 MHz (937.5 ps). The top's constraints for the
+  block's ports keep their budgets in picoseconds: 400 ps on the west ports,
+  450 ps on ``sch_``, 500 ps on ``phy_`` and 5 ns on ``reg_``.
+- The outline, pins and pin order are release 1.0's (the grade's sign-off
+  holds them frozen against the base's final layout), so the abstract takes
+  the same place and the top's routes to it stand. The cells, wires and
+  clock tree inside are new, so take the models, SPEF and scan order from
+  the grade's folder.
+- The tightest port paths are the two enable fan-outs from the pins (see
+  below); every other port keeps more of its budget.
+
+The clock latency at the registers beside the ports of the grade, measured
+from the block's clock pin with the 5% derates in the grade's corner sessions
+(``reports/port_registers_CORNER.tsv`` of ``build/handoff/g1067``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Registers
+     - Slow (ps)
+     - Fast (ps)
+   * - ``req_``, ``rsp_``
+     - ``clk``
+     - 562
+     - 230 to 300, mean 255
+     - 152 to 197, mean 165
+   * - ``sch_``
+     - ``clk``
+     - 304
+     - 236 to 289, mean 258
+     - 152 to 185, mean 166
+   * - ``phy_``
+     - ``clk``
+     - 265
+     - 237 to 285, mean 260
+     - 153 to 183, mean 166
+   * - ``scan_`` of chains 0 to 14
+     - ``clk``
+     - 30
+     - 229 to 289, mean 256
+     - 148 to 184, mean 165
+   * - ``reg_``, ``scan_`` of chain 15
+     - ``cfg_clk``
+     - 64
+     - 36 to 43, mean 40
+     - 25 to 30, mean 28
+
+The top's tree must therefore reach the grade's ``clk`` pin about 257 ps
+(slow) or 166 ps (fast) ahead of the registers that talk to it, 8 ps less
+than for release 1.0, and ``cfg_clk`` about 40 ps or 28 ps ahead.
+
+Port timing of the grade, counted from the mean arrival as above, on its final
+layout at the slow corner (``make grade-path-classes-final``, run *Speed grade
+1067*): every output leaves with at least 79.9 ps of its budget to spare
+(``sch_cmd_addr[9]`` is the tightest). The tightest inputs are
+``phy_rd_valid``, whose enable tree to the 256 return-data registers leaves
+12.2 ps, and ``sch_wr_ready``, 36.4 ps; every other input has more. A top that
+takes more than its budget from ``phy_rd_valid`` breaks the grade first there.
