@@ -194,6 +194,51 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,760
+   * - `speed-grade-1067`_ (first synthesis at 937.5 ps)
+     - synthesis
+     - 90,307
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `speed-grade-1067`_ (placement, pin table, tag-stage step)
+     - placement
+     - 90,307
+     - +10.5
+     - 0
+     - 
+     - 
+     - 
+     - 26,006
+   * - `speed-grade-1067`_ (without the tag-stage step: tag stage 758.7 ps, over 750)
+     - final
+     - 90,307
+     - +22.7
+     - 0
+     - +12.9
+     - 
+     - 0
+     - 26,913
+   * - `speed-grade-1067`_ (with it: tag stage 727.5 ps)
+     - final
+     - 90,307
+     - +9.3
+     - 0
+     - +12.3
+     - 0 (5,056)
+     - 0
+     - 26,886
+   * - `speed-grade-1067`_ (first whole sign-off: every check but ``record`` passed)
+     - sign-off
+     - 90,287
+     - +8.2
+     - 0
+     - +11.5
+     - 
+     - 0 (deck)
+     - 26,886
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -201,9 +246,10 @@ SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6b7db56 gave SIGNOFF P
 release bars for both revisions, with every own check passed (`release-1-0`_).
 
 The sign-off command's figures of the last whole run of each revision are in
-``signoff.csv`` (rows ``mdc`` and ``mdc-eco``), which ``signoff run --record``
+``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``
 writes. The worst paths of the closure sign-off,
-by class, are in `worst-paths`_.
+by class, are in `worst-paths`_; the grade's, at placement and on the final layout, in
+`speed-grade-1067`_.
 
 .. _trk-depth: trk_depth.rst
 .. _codec-source: codec_source.rst
@@ -216,3 +262,4 @@ by class, are in `worst-paths`_.
 .. _worst-paths: worst_paths.rst
 .. _victim-lock-eco: victim_lock_eco.rst
 .. _release-1-0: release_1_0.rst
+.. _speed-grade-1067: speed_grade_1067.rst
