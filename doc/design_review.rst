@@ -216,7 +216,7 @@ limits, before any work on the grade. The grade needed no RTL change (run
      - Port budgets scaled with the period (375, 421.9 and 468.75 ps) were easier than the required 400, 450 and 500 ps, and hid two failing classes: ``phy_rd_valid`` to the 256 return-data enables (about -2 ps at the required 500 ps) and ``sch_wr_ready`` to the write-beat registers (about +2 ps).
      - serious
      - The budgets stay in picoseconds as the requirements give them (the grade's constraints read the base's port delays unchanged), and the two fan-outs are classes of their own in the worst paths by class.
-     - the grade's sign-off ``sdc`` and ``slack`` checks against its locked limits; the worst paths by class at placement and on the final layout (``runs/path_classes.tcl``), in the run *Speed grade 1067*, where the two fan-outs end at +12.2 ps and +36.4 ps
+     - the grade's sign-off ``sdc`` and ``slack`` checks against its locked limits; the worst paths by class at placement and on the final layout (``runs/path_classes.tcl``), in the run *Speed grade 1067*, where the two fan-outs end at +12.2 ps and +36.4 ps, and the sign-off's worst setup path is ``phy_rd_valid``'s, at +8.2 ps
    * - GR-2
      - The fixed core leaves synthesis 3.2% of area: 13,584 um2 of standard cells at 53%, where the ECO revision already takes 13,160 um2, and the plan gave no bound.
      - serious

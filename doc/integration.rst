@@ -511,10 +511,14 @@ The top's tree must therefore reach the grade's ``clk`` pin about 257 ps
 (slow) or 166 ps (fast) ahead of the registers that talk to it, 8 ps less
 than for release 1.0, and ``cfg_clk`` about 40 ps or 28 ps ahead.
 
-Port timing of the grade, counted from the mean arrival as above, on its final
-layout at the slow corner (``make grade-path-classes-final``, run *Speed grade
-1067*): every output leaves with at least 79.9 ps of its budget to spare
-(``sch_cmd_addr[9]`` is the tightest). The tightest inputs are
-``phy_rd_valid``, whose enable tree to the 256 return-data registers leaves
-12.2 ps, and ``sch_wr_ready``, 36.4 ps; every other input has more. A top that
-takes more than its budget from ``phy_rd_valid`` breaks the grade first there.
+Port timing of the grade, from its sign-off run (run *Speed grade 1067*), with
+the budgets counted from the mean arrival as above: the worst setup path of
+the whole block is an input, ``phy_rd_valid`` to ``u_east.return_data[161]``
+through the enable tree to the 256 return-data registers, with 8.2 ps to spare
+at the slow corner; the tightest output, ``sch_wr_data[34]``, has 120.4 ps;
+and the worst hold path, also at a port, ``reg_wdata[1]``, has 11.5 ps at the
+fast corner. The worst paths by class on the final layout (``make
+grade-path-classes-final``, the router's timer with the flow's constraints)
+rank ``sch_wr_ready`` to the write-beat registers next among the inputs, at
+36.4 ps. A top that takes more than its budget from ``phy_rd_valid`` breaks
+the grade first there.

@@ -132,7 +132,8 @@ miss by 39 ps had 61 ps to spare once synthesized at the new clock: the
 plan's estimate subtracted 62.5 ps from the ECO's routed slack, and
 synthesis at 937.5 ps chose faster cells for it. ``phy_rd_valid`` loses most
 between placement and the final layout, because its enable tree is built and
-routed only then; it ends 12.2 ps inside its 500 ps budget.
+routed only then; it ends 12.2 ps inside its 500 ps budget by this timer, and
+8.2 ps by the sign-off's.
 
 Tag stage
 ---------
@@ -238,14 +239,19 @@ most of it)::
       hold_slack_ns=0.011454 ...
     SIGNOFF PASS mdc_1067: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The worst setup slack is +8.2 ps and the worst hold slack +11.5 ps; all three
+The worst setup slack is +8.2 ps (``phy_rd_valid`` to
+``u_east.return_data[161]``, functional mode, slow corner; the worst paths by
+class, timed by the router's timer, gave that class +12.2 ps) and the worst
+hold slack +11.5 ps (``reg_wdata[1]``, fast corner); shift mode keeps +271.7
+ps of setup. IR drop is 1.84% on VDD and 1.62% on VSS. Coverage is 99.74% of
+lines and 99.44% of branches, and the mutants 27 of 30 and 19 of 20. All three
 throughput goals read 34.13 GB/s (GR-3), the die 46,580 um2 within its goal
 (GR-5), and ``frozen`` found ports, pins, pin order and outline equal to the
 base's final layout. The ``mutants`` check passed its bars with the same four
 survivors as the base (numbers 8, 16, 22 and 98 of its draw), each listed in
 ``tb/pending`` with its reason, since the testbench is locked as released.
-The sign-off's count of synthesized cells (90,287) leaves out cells that
-synthesis's own count (90,307) includes.
+The sign-off's count of synthesized cells (90,287) is synthesis's own count
+(90,307) less the 20 macros, as for the base (89,634 against 89,654).
 
 Own checks
 ----------

@@ -29,8 +29,8 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 
 | Target | Specification | Base | ECO | Grade 1067 |
 |---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +23.1 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +8.2 ps, hold +11.5 ps (FF) |
-| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz; `phy_rd_valid` fan-out +12.2 ps, `sch_wr_ready` +36.4 ps |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +23.1 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +8.2 ps (func, SS), +271.7 ps (shift, SS); hold +11.5 ps (FF) |
+| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz; the worst path of the block is `phy_rd_valid` to the return registers, +8.2 ps; outputs +120.4 ps at worst |
 | Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load | 32.00 GB/s (workload run), 32.00 GB/s on sequential lines | 32.00 and 32.00 GB/s (patched testbench) | 34.13, 34.13 and 34.13 GB/s |
 | Check word of a hit | within 5 cycles of acceptance | RTL assertion, held in every testbench run | the same, in all 12 runs | the same, in all 12 runs |
 | Tag stage | within 800 ps; the grade within 750 ps | 785.5 ps routed | 785.7 ps routed | 727.5 ps routed |
@@ -38,10 +38,10 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 | Idle standard-cell power | at most 15% of full load | 11.3% (4.64 of 41.13 mW) | 11.3% (4.64 of 41.14 mW) | 12.3% (5.53 of 44.93 mW) |
 | Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.00% | unchanged (frozen), 52.05% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.13% of at most 53% |
 | Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed |
-| Static IR drop | at most 3% per rail | 1.74% | 1.74% | `ir` passed |
+| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.84% (VDD), 1.62% (VSS) |
 | Gate-to-leaf insertion | at most 300 ps | 239.6 ps worst branch | 239.6 ps worst branch | 233.5 ps worst branch |
 | Scan | 16 chains, 0 to 14 within 5% | 1,359 to 1,360 flops; shift passes on all 16 | chain 1 at 1,363; shift passes on all 16 | 1,359 to 1,360 flops; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20 | `coverage` and `mutants` passed; four survivors listed in `tb/pending` |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20; the four survivors listed in `tb/pending` |
 | ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 3 resized, 0 moved; 201 nets routed again | |
 | Size | about 89,700 cells (corrected plan) | 89,654 after synthesis | 89,772 after synthesis of the patched RTL | 90,307 after synthesis at 937.5 ps |
 
@@ -77,8 +77,8 @@ Open:
 - The grade's `sdc` check takes most of its sign-off run (4,624 s of the first whole run,
   single-threaded), so a whole run of the grade takes about 80 minutes.
 - The grade's tag stage meets 750 ps by cell choice alone (91 cells to SLVT), with 22.5 ps
-  to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 12.2 ps of its 500 ps
-  budget and is the first port path that a later change would break.
+  to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 8.2 ps of its 500 ps
+  budget (the grade's worst path) and is the first that a later change would break.
 
 ## Test
 
