@@ -239,6 +239,15 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,886
+   * - `release-1-1`_ (base, ``--release``, clean checkout of b79e4e9)
+     - sign-off
+     - 89,634
+     - +61.8
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,748
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -263,3 +272,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _victim-lock-eco: victim_lock_eco.rst
 .. _release-1-0: release_1_0.rst
 .. _speed-grade-1067: speed_grade_1067.rst
+.. _release-1-1: release_1_1.rst

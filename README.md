@@ -12,6 +12,20 @@ the base and the victim-lock ECO made on the base's routed database, and in the 
 
 ![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
 
+## Release 1.1
+
+Release 1.1 adds the speed grade 1067 (`signoff/mdc_1067.toml`) to the base and the ECO
+revision. Its runs are from a clean checkout of commit b79e4e9 with an empty `build/` (run
+*Release 1.1* in [runs/](runs/README.rst)):
+
+| Revision | `signoff run --release`, clean checkout of b79e4e9 |
+|---|---|
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 29 checks passed, record 24 of 24; `final.def` rebuilt with release 1.0's SHA-256; every own check passed |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | running at the time of writing; its whole run without `--release` gave SIGNOFF PASS, 29 checks passed, record written (run *Speed grade 1067*) |
+| ECO (`signoff/mdc_eco.toml`) | not run again from this checkout: open. `lock.def` rebuilds with release 1.0's SHA-256, whose release run passed |
+
+![Routed mdc, speed grade 1067, coloured as above](doc/images/mdc_1067_layout.png)
+
 ## Release 1.0
 
 Release 1.0 is the base and the ECO revision as `make signoff` builds them from commit
