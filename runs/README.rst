@@ -248,6 +248,15 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,748
+   * - `release-1-1`_ (grade, ``--release``, clean checkout of b79e4e9)
+     - sign-off
+     - 90,287
+     - +8.2
+     - 0
+     - +11.5
+     - 
+     - 0 (deck)
+     - 26,886
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff

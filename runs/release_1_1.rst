@@ -56,7 +56,39 @@ mW; limit 15%). These equal release 1.0's.
 Sign-off, speed grade 1067 (``signoff/mdc_1067.toml --release``)
 ----------------------------------------------------------------
 
-Running at the time of writing.
+``make grade-signoff SIGNOFF_FLAGS=--release THREADS=8`` in the same clone built
+the grade from synthesis (``build/g1067/final/final.def`` with the SHA-256 of
+the build signed off in run *Speed grade 1067*, 530d4e2d...), ran its
+sign-off at the release bars and its own checks, and ended with no failed
+step, in 89 minutes 37 seconds::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 180 s
+    PASS  coverage     3 of 3 items passed, 436 s
+    PASS  equiv        6 of 6 items passed, 626 s
+    PASS  mutants      2 of 2 items passed, 633 s
+    PASS  frozen       4 of 4 items passed, 835 s
+    PASS  gatesim      24 of 24 items passed, 1103 s
+    PASS  slack        45 of 45 items passed, 1118 s
+    PASS  lvs          7 of 7 items passed, 1322 s
+    PASS  drc          3 of 3 items passed, 1853 s
+    PASS  power        4 of 4 items passed, 1883 s
+    PASS  routing      6 of 6 items passed, 2002 s
+    PASS  ir           2 of 2 items passed, 2147 s
+    PASS  rtl          7 of 7 items passed, 2314 s
+    PASS  sdc          21 of 21 items passed, 4188 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    figures: bench_hit_gbps=34.13 bench_load_gbps=34.13 bench_seq_gbps=34.13 synth_cells=90287 die_area_um2=46580 ...
+    SIGNOFF PASS mdc_1067: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Own checks of the grade: equivalence of the final netlist with its RTL
+EQUIVALENT (exit 0); tag stage 727.5 ps (limit 750); cell mix passed (SLVT
+8.9%, starting utilization 52.13%); clock report passed; scan shift 16 of 16
+chains (longest 1,360 flops); the four-state reset check passed; idle power
+12.3% of full load (limit 15%). The four rows of ``tb/pending`` (the grade's
+surviving mutants, under keys of the project's own) did not hold the release
+open.
 
 Not run
 -------

@@ -14,14 +14,14 @@ the base and the victim-lock ECO made on the base's routed database, and in the 
 
 ## Release 1.1
 
-Release 1.1 adds the speed grade 1067 (`signoff/mdc_1067.toml`) to the base and the ECO
+Release 1.1 adds the speed grade 1067, signed off at 1066.7 MHz, (`signoff/mdc_1067.toml`) to the base and the ECO
 revision. Its runs are from a clean checkout of commit b79e4e9 with an empty `build/` (run
 *Release 1.1* in [runs/](runs/README.rst)):
 
 | Revision | `signoff run --release`, clean checkout of b79e4e9 |
 |---|---|
 | base (`signoff/mdc.toml`) | SIGNOFF PASS, 29 checks passed, record 24 of 24; `final.def` rebuilt with release 1.0's SHA-256; every own check passed |
-| speed grade 1067 (`signoff/mdc_1067.toml`) | running at the time of writing; its whole run without `--release` gave SIGNOFF PASS, 29 checks passed, record written (run *Speed grade 1067*) |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24; every own check passed (run *Release 1.1*; the `--record` run before it: SIGNOFF PASS, 29 passed, run *Speed grade 1067*) |
 | ECO (`signoff/mdc_eco.toml`) | not run again from this checkout: open. `lock.def` rebuilds with release 1.0's SHA-256, whose release run passed |
 
 ![Routed mdc, speed grade 1067, coloured as above](doc/images/mdc_1067_layout.png)
