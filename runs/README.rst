@@ -257,11 +257,41 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,886
+   * - `release-1-1`_ (base, ``--release``, clean checkout of 6cfcb4c)
+     - sign-off
+     - 89,634
+     - +61.8
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,748
+   * - `release-1-1`_ (ECO, ``--release``, clean checkout of 6cfcb4c)
+     - sign-off
+     - 89,752
+     - +23.1
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,760
+   * - `release-1-1`_ (grade, ``--release``, clean checkout of 6cfcb4c)
+     - sign-off
+     - 90,287
+     - +8.2
+     - 0
+     - +11.5
+     - 
+     - 0 (deck)
+     - 26,886
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
 SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6b7db56 gave SIGNOFF PASS at the
-release bars for both revisions, with every own check passed (`release-1-0`_).
+release bars for both revisions, with every own check passed (`release-1-0`_). The
+same make from a clean checkout of commit 6cfcb4c gave SIGNOFF PASS at the release bars
+for the base, the ECO revision and the speed grade 1067, with every own check passed
+(`release-1-1`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``

@@ -14,15 +14,19 @@ the base and the victim-lock ECO made on the base's routed database, and in the 
 
 ## Release 1.1
 
-Release 1.1 adds the speed grade 1067, signed off at 1066.7 MHz, (`signoff/mdc_1067.toml`) to the base and the ECO
-revision. Its runs are from a clean checkout of commit b79e4e9 with an empty `build/` (run
+Release 1.1 adds the speed grade 1067, signed off at 1066.7 MHz (`signoff/mdc_1067.toml`), to the base and
+the ECO revision. Its verdicts come from one run of `make signoff SIGNOFF_FLAGS=--release` in a clean
+checkout of commit 6cfcb4c with an empty `build/`, which rebuilt all three layouts from synthesis (run
 *Release 1.1* in [runs/](runs/README.rst)):
 
-| Revision | `signoff run --release`, clean checkout of b79e4e9 |
+| Revision | `signoff run --release`, clean checkout of 6cfcb4c |
 |---|---|
 | base (`signoff/mdc.toml`) | SIGNOFF PASS, 29 checks passed, record 24 of 24; `final.def` rebuilt with release 1.0's SHA-256; every own check passed |
-| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24; every own check passed (run *Release 1.1*; the `--record` run before it: SIGNOFF PASS, 29 passed, run *Speed grade 1067*) |
-| ECO (`signoff/mdc_eco.toml`) | not run again from this checkout: open. `lock.def` rebuilds with release 1.0's SHA-256, whose release run passed |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24; `lock.def` rebuilt with release 1.0's SHA-256; equivalence with the changed RTL and every other own check passed |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24; `final.def` as signed off; every own check passed (the `--record` run before it: SIGNOFF PASS, 29 passed, run *Speed grade 1067*) |
+
+`make handoff` then built the views of all three revisions in the same clone, and the hand-off
+check passed on each.
 
 ![Routed mdc, speed grade 1067, coloured as above](doc/images/mdc_1067_layout.png)
 
@@ -70,8 +74,9 @@ The base RTL is frozen (specification, section RTL freeze). The ECO changes it o
 through `eco/rtl.patch`, which make applies to a copy, so `make` still rebuilds the base.
 Both revisions are signed off by the sign-off command, at the release bars too, and the
 project's own checks pass on both. The speed grade 1067 is the ECO's RTL unchanged (no
-report called for a grade patch), built again from synthesis at 937.5 ps in `build/g1067`;
-its open items stand in `tb/pending`.
+report called for a grade patch), built again from synthesis at 937.5 ps in `build/g1067`,
+and signed off at the release bars too (run *Release 1.1*); its open items stand in
+`tb/pending`.
 
 Open:
 
@@ -88,8 +93,9 @@ Open:
   (`flow/eco.tcl`); sharing it would change every base layout step's inputs.
 - The grade's four surviving mutants (the base's four, in the same RTL) are listed in
   `tb/pending`: the testbench is locked as released, so no better test was added.
-- The grade's `sdc` check takes most of its sign-off run (4,624 s of the first whole run,
-  single-threaded), so a whole run of the grade takes about 80 minutes.
+- The `sdc` check takes most of each sign-off run, single-threaded (the grade's took
+  4,624 s of its first whole run and 3,840 s in run *Release 1.1*; the base's and the
+  ECO's about 4,600 s there), so `make signoff` takes about 4.5 hours at eight threads.
 - The grade's tag stage meets 750 ps by cell choice alone (91 cells to SLVT), with 22.5 ps
   to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 8.2 ps of its 500 ps
   budget (the grade's worst path) and is the first that a later change would break.
