@@ -196,7 +196,8 @@ tree with Rumur 2025.02.02 and ``MODEL_THREADS=6``, on the shared 15-core
 build machine. It ended with 31 passed and 0 failed, the designs and every
 rule removal included. Times depend on the machine's load, and earlier runs
 took up to three times longer under heavy load. The lock runs are described
-in *Victim-lock revision* below.
+in *Victim-lock revision* below, and the runs with a free lock control bit in
+*Lock control bit (metal revision)*.
 
 .. list-table::
    :header-rows: 1
@@ -681,3 +682,217 @@ test's timeout.
    * - VL-3
      - Arm ``INJECT`` for L1 parity bit 0, read A0 + 0x40 (A0's fill into way 0 carries the flip in word 0), read B1 to B3, write B1, then read A0 + 0x40, B2 and B3 (hits, so the PLRU points at way 1). Read B4, whose fill moves B1 into the writeback buffer and locks way 1. Read A0 (a hit in way 0 that finds the error, drops the clean line and replays) while B1's parent update is pending, then read B2, B3 and B4.
      - the refetch of A0 takes the invalid way 0, which is not locked, so B2, B3 and B4 stay cached and their reads hit with no check-line read on ``sch_``. ``PARITY`` counts one drop. A field that recorded way 0 would lock way 0 and evict one of them.
+
+Lock control bit (metal revision)
+---------------------------------
+
+The metal revision adds ``CTRL.lock`` to the victim-lock revision (see the
+specification, section *Metal revision*). With the bit at 1 the lock works as
+before. With it at 0 the set stall comes back into the allocation condition,
+``lk_alloc_ok_q <= alloc_ok & (lock | !lk_wb_set)``, and the reserved mask
+still holds the locked ways. The bit may change in any cycle, in either
+direction, and may reach the tracker through a register stage. Both models
+carry the bit as a variant of the lock runs, selected by the constant
+``LOCK_FREE``. With ``LOCK_FREE`` at 0 the lock and base runs give the same
+state counts as before.
+
+What the free-bit runs model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bit is not a state of the models but an input of every lookup, chosen
+afresh each time. In ``pipeline_lock_free`` the clock rule gives the value
+that a request in the head sees, and the lookup registers the rule in force
+with the operation, as the RTL registers ``lk_alloc_ok_q``. A miss looked up
+with the bit at 0 while a line is in the writeback buffer replays in the tag
+stage. Hits and attaches go on at either value, and victim select skips the
+locked ways at either value. A register stage between ``CTRL`` and the
+tracker only delays the sequence of values that the lookups see, and every
+sequence is already one of the model's, so the stage needs nothing of its
+own.
+
+In ``protocol_lock_free`` the tag stage chooses the bit in the same way. A
+miss held by the stall stays queued, so the stall only holds a step back, and
+every state that the run reaches with the bit free is one that
+``protocol_lock`` would reach at the same sizes. The protocol run therefore
+adds the deadlock check with the bit held (below) and the covers, and the
+pipeline run also reaches the stall's replays beside locked ways.
+
+A free bit alone hides a deadlock, because the liveness check may always find
+a run that sets the bit back to 1. The bit can therefore be held at 0 or at 1
+for the rest of the run (rule "CTRL.lock held"). It is held only at a lookup
+that the bit can change, that is a request in the head (pipeline) or queued
+(protocol) while a line of its set is in the writeback buffer, because up to
+such a lookup every run is the same whatever the bit. The liveness property
+"every run can finish" is required of every state with the bit held, and a
+state with the bit still free must reach a quiet state or such a lookup.
+Together these mean that from every reachable state a run can finish with the
+bit left at 0 from then on, and also with it left at 1.
+
+The free-bit runs add these checks to the lock runs' ones, which all stay:
+
+* covers: a miss held by the set stall, and a miss held by the stall while a
+  miss allocated beside a line in the writeback buffer is in the set and that
+  line is still there (both models). In the protocol model also the bit held
+  at 0 with two lines of the set in the buffer.
+* invariant "no miss takes a way whose line is being written back" now holds
+  at both values of the bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - L1 ways
+     - Check lines
+     - Requests
+     - Writeback lines
+     - Drops or tag repairs
+   * - ``protocol_lock_free``
+     - 2
+     - 3 (one set)
+     - 3
+     - 2
+     - 1
+   * - ``pipeline_lock_free``
+     - 2
+     - 3 (4 data lines)
+     - 3
+     - 1
+     - 1
+
+Both runs start with check lines 0 and 1 cached in ways 0 and 1, with line 0
+dirty and its data equal to DRAM's (``WARM`` at 2). That saves the write that
+makes a victim dirty, so three requests reach a miss allocated beside a locked
+way and a miss held by the stall after it.
+
+What the writer had to decide
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The stall holds back only the allocation, as ``lk_alloc_ok`` does in the
+  RTL. The base runs hold every request of a busy set, which removes
+  interleavings only, but the free-bit runs follow the RTL so that hits and
+  attaches meet the stall.
+* ``lk_wb_set`` counts an entry from its allocation in the fill's tag stage,
+  before the line is captured and its way written, as ``w_valid`` does. A
+  request looked up in that window is replayed by the set match anyway.
+* The hold is a device of the check, not of the design, and it is made only
+  where the bit matters, for the reason given above. Holding it in any state
+  gave 423,210 pipeline states instead of 237,117, and about twice the time.
+* In the pipeline model the bit shares the clock rule's victim parameter
+  ``pick``, because the head and the tag stage never hold an operation in the
+  same cycle. A parameter of its own doubled the rules, and with the liveness
+  proof on one thread the run took 459 s instead of 210 s.
+
+What the free-bit runs leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The runs are cut from the lock runs' sizes to stay within the time limit at 4
+threads. ``protocol_lock_free`` has three requests, not four. At four
+requests its states would be up to twice ``protocol_lock``'s 10.4 million, and
+``protocol_lock`` alone takes about five minutes. With three check lines in
+one set, two lines in the buffer leave one line that a miss can take, and a
+miss to it needs a second drop, so the protocol run reaches two lines of the
+set in the buffer with the bit held at 0, but not a miss held while both are
+there. ``pipeline_lock_free`` has one writeback line, as ``pipeline_lock``
+has, so two entries of one set with the stall on are reached in the protocol
+model only. Everything that the lock runs leave out is left out here too. A
+clk reset sets the bit to 1 and empties the buffer, so it adds no state that
+the runs lack.
+
+Results, removals and cases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both free-bit runs pass, so no counterexample was found with the bit as
+specified. Ownership, data, order and the lock's invariant hold at either
+value and across every change, and a run can finish with the bit left at 0 or
+at 1 from any state. The figures below are from one ``murphi/run.sh`` run
+with ``MODEL_THREADS=4`` on the shared build machine (load average about 4 to
+7). That run gave 36 passed and 1 failed, and the base runs and
+``pipeline_lock`` gave their earlier state counts. The failure was ``protocol_lock``, which ran past the
+300 s limit with 4 threads. Let run to the end it passes, with its 10,437,508
+states in 305 s (293 s with Rumur's state packing off), so it needs more
+threads or a cut. A cut to the free-bit runs' start and three requests would
+keep two lines of one set in the buffer, at 571,574 states and 15 s, and its
+three removals still fail there. The run is left as it is here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Run
+     - Result
+     - States
+     - Time (s)
+   * - ``protocol_lock_free``
+     - no error
+     - 1,283,790
+     - 49
+   * - ``pipeline_lock_free``
+     - no error
+     - 237,117
+     - 101
+   * - ``protocol_lock_free_v14``
+     - fails as expected
+     - 13,153
+     - 0
+   * - ``protocol_lock_free_v15``
+     - fails as expected
+     - 1,093,511
+     - 41
+   * - ``pipeline_lock_free_v15``
+     - fails as expected
+     - 20,418
+     - 1
+   * - ``pipeline_lock_free_v16``
+     - fails as expected
+     - 210,794
+     - 103
+
+A liveness failure is found only after the whole proof, so the two removals
+that break it take as long as their runs. ``murphi/run.sh`` takes a liveness
+violation as a failure of the model, as it takes an error trace.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Run
+     - Rule removed
+     - Fails with
+   * - ``protocol_lock_free_v14``, ``pipeline_lock_free_v15``
+     - with the bit at 0, neither the set stall nor the locked ways in the reserved mask
+     - no miss takes a way whose line is being written back
+   * - ``protocol_lock_free_v15``, ``pipeline_lock_free_v16``
+     - the stall term without ``lk_wb_set``, so that the bit at 0 holds back every allocation
+     - every run can finish (liveness)
+
+The first removal is the join that SP-1 rules out, where the bit at 0 turns
+the lock off without putting the stall back. In both models it fails the same
+way. Line 0 is dirty in way 0 and line 1 clean in way 1. A miss to line 2
+takes way 0, and its fill moves line 0 into the buffer and locks way 0. A read
+of line 2 hits in way 0, finds a parity error in cycle 4 and drops the clean
+line. It is replayed, looked up with the bit at 0, and allocates way 0 while
+line 0 still waits in the buffer. In the pipeline model that is 16 cycles
+from the first request, with the drop in cycle 14 and the refetch looked up
+in cycle 15. The second removal fails in both models with the bit held at 0
+after a line has entered the buffer. The buffer drains, and the next miss
+into the set, to line 0 in both traces, replays for ever.
+
+Each counterexample is a directed test of the metal revision's testbench, in
+the terms of *Cases for the victim lock*. ``CTRL.lock`` is written with the
+register interface and takes effect up to 8 cycles after ``reg_ack``, so a
+write meant to be seen by a lookup is made at least 8 cycles before it, and a
+sweep moves the write across that window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Case
+     - Sequence and timing
+     - Expected
+   * - FL-1
+     - As VL-2 up to the fill of B4 + 0x40, which carries the parity flip into way 0 and moves A0 into the writeback buffer. Write ``CTRL`` with bit 4 at 0, then read B4 (a hit in way 0 that finds the error, drops the clean line and replays) while A0's parent update is pending, then read B1, B2 and B3. Repeat with the ``CTRL`` write swept from 10 cycles before B4's arrival to 2 cycles after it, and once with bit 4 left at 1.
+     - In each repetition the refetch of B4 either waits for the stall or passes over way 0. Either its check-line read appears on ``sch_`` only after A0's parent line and root word have returned, and B1 to B3 then hit, or (the write seen too late, and with the bit at 1) one of B1 to B3 misses as in VL-2. A check-line read of B4 before A0's parent has returned with B1 to B3 all hitting afterwards is the failure. ``PARITY`` counts one drop.
+   * - FL-2
+     - After reset, write ``CTRL`` with bit 4 at 0 and wait 8 cycles. Read A0 and B1 to B3, write A0, read B1, B2 and B3, then read B4, whose fill moves A0 into the buffer while A0's parent is fetched. Read B5 in the next cadence slot, then, after A0's parent update, write A0 and read B6.
+     - B5's check-line read appears on ``sch_`` after A0's parent line and root word have returned, and every request is answered within the test's timeout. A0 then returns the written data on a later read. A join without ``lk_wb_set`` leaves B5 and every later miss replaying until the timeout.

@@ -19,7 +19,12 @@ const
   -- the ways that lines in the writeback buffer left
   LOCK: 0;
 
-  -- 1 starts with check lines 0 and 1 cached clean in ways 0 and 1
+  -- 1 (with LOCK) makes CTRL.lock a free input: at 0 the set stall holds
+  -- back an allocation into a set with a line in the writeback buffer
+  LOCK_FREE: 0;
+
+  -- 1 starts with check lines 0 and 1 cached clean in ways 0 and 1, and 2
+  -- with line 0 dirty (its data equal to DRAM's)
   WARM: 0;
 
   -- 0 is the design. Every other value removes one rule (see run.sh).
@@ -94,6 +99,8 @@ type
     left: Way;
   end;
 
+  LockInput: enum { LOCK_FREE_INPUT, LOCK_HELD_0, LOCK_HELD_1 };
+
   Tables: record
     tag: array [Way] of CheckLine;
     data: array [Way] of LineImage;
@@ -122,6 +129,9 @@ var
   drops: 0..DROPS;
   scrubs: 0..SCRUBS;
 
+  -- CTRL.lock is free in every cycle until it is held at one value
+  ctrlLock: LockInput;
+
   store: array [CheckLine] of LineImage;
   parentWord: array [CheckLine] of LineImage;
   dramData: array [DataLine] of Version;
@@ -131,6 +141,10 @@ var
   latest: array [CheckLine] of LineImage;
   lastDone: array [CheckLine] of Version;
   lastCommand: array [DataLine] of Version;
+
+  -- a miss was allocated beside a line in the writeback buffer, which is
+  -- still there
+  lockedFill: boolean;
 
 -- D0 and D1 are words 0 and 1 of check line C0, every further data line
 -- is word 0 of the next check line, and all check lines sit in the model's
@@ -193,6 +207,13 @@ begin
     if buffer[b].valid then n := n + 1; endif;
   endfor;
   return n;
+end;
+
+-- A free CTRL.lock changes only the lookup of a request in the head while a
+-- line is in the writeback buffer.
+function BitMatters(): boolean;
+begin
+  return ctrlLock = LOCK_FREE_INPUT & pipe[1].kind = OP_REQ & WbCount(wb) > 0;
 end;
 
 -- an invalid unreserved way, else the LRU way, never a reserved one
@@ -377,6 +398,12 @@ begin
   scrubWay := 0;
   drops := 0;
   scrubs := 0;
+  if LOCK_FREE = 1 then
+    ctrlLock := LOCK_FREE_INPUT;
+  else
+    ctrlLock := LOCK_HELD_1;
+  endif;
+  lockedFill := false;
   for c: CheckLine do
     lastDone[c] := 0;
     for w: Word do
@@ -390,10 +417,11 @@ begin
     lastWrite[d] := 0;
     lastCommand[d] := 0;
   endfor;
-  if WARM = 1 then
+  if WARM != 0 then
     for w: Way do
       l1.valid[w] := true;
       l1.tag[w] := w;
+      l1.dirty[w] := WARM = 2 & w = 0;
       l1.data[w] := store[w];
     endfor;
   endif;
@@ -404,7 +432,11 @@ end;
 -- check line has been verified, a writeback that completes, a parity
 -- error in cycle 4, an uncorrectable tag in the tag stage, a scrub read
 -- becoming due, and which of two data commands queued east in one cycle
--- goes first. In the lock run it also picks the victim way.
+-- goes first. In the lock run pick is the victim way of a request in the tag
+-- stage. With a free CTRL.lock, pick 1 is also the bit reading 0 at the
+-- lookup of a request in the head, which never holds an operation in the
+-- same cycle as the tag stage. A second parameter would double the rules
+-- and the liveness proof's time.
 
 ruleset arrive: 0..2 * CHECK_LINES + 2; apply: 0..TRK_DEPTH; wbDone: boolean;
         drop: boolean; tagFault: 0..WAYS; scrub: 0..WAYS * SCRUBS;
@@ -420,7 +452,7 @@ rule "clock"
        & l1.valid[tagFault - 1] & !l1.dirty[tagFault - 1])
   & (scrub != 0 -> scrubs < SCRUBS & scrubWay = 0)
   & (trackerFirst -> VARIANT = 9 & apply != 0 & pipe[5].kind = OP_REQ)
-  & (pick != 0 -> pipe[2].kind = OP_REQ)
+  & (pick != 0 -> pipe[2].kind = OP_REQ | BitMatters())
 ==>
 var
   pre: Tables;
@@ -436,6 +468,7 @@ var
   w: 0..WAYS;
   t: 0..TRK_DEPTH;
   s: Seq;
+  lockOn: boolean;
 begin
   pre := l1;
   preTrk := trk;
@@ -448,6 +481,7 @@ begin
   trackerEast.count := 0;
   replayTag := false;
   dropped := false;
+  lockOn := !(pick != 0 & BitMatters()) & ctrlLock != LOCK_HELD_0;
 
   if pipe[3].kind != OP_NONE & pipe[4].kind != OP_NONE then
     error "two operations own the data arrays in one cycle";
@@ -574,7 +608,7 @@ begin
     w := HitWay(op, c, pre);
     if replayTag then
       PushReplay(op.seq);
-    elsif VARIANT != 1 & VARIANT != 3 & op.setBusy then
+    elsif LOCK = 0 & VARIANT != 1 & VARIANT != 3 & op.setBusy then
       -- set busy: eviction or parent update in flight
       PushReplay(op.seq);
     elsif VARIANT != 2 & VARIANT != 3 & op.wbMatch then
@@ -622,9 +656,12 @@ begin
       else
         w := Victim(pre);
       endif;
-      if t = TRK_DEPTH | w = WAYS then
+      if t = TRK_DEPTH | w = WAYS | (LOCK = 1 & op.setBusy) then
         PushReplay(op.seq);
       else
+        if LOCK_FREE = 1 & WbCount(preWb) > 0 then
+          lockedFill := true;
+        endif;
         trk[t].state := T_FETCH;
         trk[t].line := c;
         trk[t].way := w;
@@ -691,12 +728,21 @@ begin
     endfor;
     if op.kind = OP_REQ then
       c := CheckOf(request[op.seq].line);
-      op.setBusy := LOCK = 0 & preWb[0].valid;
+      -- With the lock off, lk_wb_set holds the allocation back. The rule in
+      -- force at the head cycle is registered with the lookup.
+      if LOCK = 0 then
+        op.setBusy := preWb[0].valid;
+      elsif VARIANT = 16 then
+        op.setBusy := !lockOn;
+      else
+        op.setBusy := !lockOn & VARIANT != 15 & WbCount(preWb) > 0;
+      endif;
       op.wbMatch := exists b: WbIndex do
         preWb[b].valid & preWb[b].line = c
       endexists;
       for v: Way do
-        op.locked[v] := LOCK = 1 & exists b: WbIndex do
+        op.locked[v] := LOCK = 1 & (VARIANT != 15 | lockOn)
+                        & exists b: WbIndex do
           preWb[b].valid & preWb[b].captured & preWb[b].way = v
         endexists;
       endfor;
@@ -754,6 +800,9 @@ begin
     endfor;
     undefine wb[WB_DEPTH - 1];
     wb[WB_DEPTH - 1].valid := false;
+    if !wb[0].valid then
+      lockedFill := false;
+    endif;
   endif;
 
   -- request taken at the pins
@@ -823,6 +872,19 @@ begin
 endrule;
 endruleset;
 
+-- Holding CTRL.lock at one value lets the liveness check find a run that
+-- cannot finish with the bit left at 0 or at 1. Up to the next lookup that
+-- the bit can change, every run is the same with the bit free or held, so
+-- it is held only at such a lookup.
+ruleset value: boolean do
+rule "CTRL.lock held"
+  BitMatters()
+==>
+begin
+  if value then ctrlLock := LOCK_HELD_1; else ctrlLock := LOCK_HELD_0; endif;
+endrule;
+endruleset;
+
 rule "quiescent"
   Quiescent()
 ==>
@@ -888,7 +950,8 @@ invariant "quiet state is consistent"
          -> parentWord[c] = store[c]
      endforall);
 
-liveness "every run can finish" Quiescent();
+-- With the bit free, a run must reach a lookup where the bit can be held.
+liveness "every run can finish" Quiescent() | BitMatters();
 
 cover "fill with a dirty victim" pipe[3].kind = OP_FILL & pipe[3].victim;
 cover "request replayed behind a fill"
@@ -931,3 +994,15 @@ cover "request two cycles behind an evicting fill"
   LOCK = 0 | (pipe[2].kind = OP_REQ & pipe[4].kind = OP_FILL & pipe[4].victim);
 cover "two lines of the set in the writeback buffer"
   LOCK = 0 | WB_DEPTH = 1 | forall b: WbIndex do wb[b].valid endforall;
+
+-- free lock bit
+function MissHeld(): boolean;
+begin
+  return pipe[2].kind = OP_REQ & pipe[2].setBusy & !pipe[2].setMatch
+    & !pipe[2].wbMatch & pipe[2].match = TRK_DEPTH
+    & CachedWay(CheckOf(request[pipe[2].seq].line)) = WAYS;
+end;
+
+cover "miss held by the set stall" LOCK_FREE = 0 | MissHeld();
+cover "set stall beside a miss allocated under the lock"
+  LOCK_FREE = 0 | (lockedFill & MissHeld());

@@ -19,7 +19,12 @@ const
   -- the ways that lines in the writeback buffer left
   LOCK: 0;
 
-  -- 1 starts with check lines 0 and 1 cached clean in ways 0 and 1
+  -- 1 (with LOCK) makes CTRL.lock a free input: at 0 the set stall holds
+  -- back an allocation into a set with a line in the writeback buffer
+  LOCK_FREE: 0;
+
+  -- 1 starts with check lines 0 and 1 cached clean in ways 0 and 1, and 2
+  -- with line 0 dirty (its data equal to DRAM's)
   WARM: 0;
 
   -- 0 is the design. Every other value removes one rule (see run.sh).
@@ -93,6 +98,8 @@ type
     left: L1Way;
   end;
 
+  LockInput: enum { LOCK_FREE_INPUT, LOCK_HELD_0, LOCK_HELD_1 };
+
   L2Line: record
     valid: boolean;
     line: ParentLine;
@@ -138,6 +145,9 @@ var
   fetch: array [ParentLine] of Fetch;
   drops: 0..DROPS;
 
+  -- CTRL.lock is free at every lookup until it is held at one value
+  ctrlLock: LockInput;
+
   lineQueue: array [CheckLine] of Queue;
   parentQueue: array [ParentLine] of Queue;
   rootQueue: array [ParentLine] of Queue;
@@ -152,6 +162,10 @@ var
   latest: array [CheckLine] of LineImage;
   lastDone: array [CheckLine] of Version;
   lastCommand: array [DataLine] of Version;
+
+  -- a miss was allocated beside a line of its set in the writeback buffer,
+  -- which is still there
+  lockedFill: boolean;
 
 -- address map of the model
 -- D0, D1 are words 0, 1 of C0; D2 is C1; D3 is C2.
@@ -319,26 +333,35 @@ begin
   return exists b: WbIndex do wb[b].valid & SetOf(wb[b].line) = s endexists;
 end;
 
-function Locked(s: L1Set; v: L1Way): boolean;
+function Locked(s: L1Set; v: L1Way; on: boolean): boolean;
 begin
-  return LOCK = 1 & VARIANT != 12 & exists b: WbIndex do
+  return LOCK = 1 & VARIANT != 12 & (VARIANT != 14 | on) & exists b: WbIndex do
     wb[b].valid & SetOf(wb[b].line) = s & wb[b].lock = v
+  endexists;
+end;
+
+-- A free CTRL.lock changes only the lookup of a request in a set with a line
+-- in the writeback buffer. At most one request is queued at a time.
+function BitMatters(): boolean;
+begin
+  return ctrlLock = LOCK_FREE_INPUT & exists s: Seq do
+    request[s].state = R_QUEUED & SetBusy(SetOf(CheckOf(request[s].line)))
   endexists;
 end;
 
 -- Victim select takes a way that is neither reserved nor locked, an
 -- invalid one first. Any such way may be taken, which stands for every
 -- PLRU state.
-function Free(s: L1Set; v: L1Way): boolean;
+function Free(s: L1Set; v: L1Way; on: boolean): boolean;
 begin
-  return !l1[s][v].reserved & !Locked(s, v);
+  return !l1[s][v].reserved & !Locked(s, v, on);
 end;
 
-function VictimAllowed(s: L1Set; v: L1Way): boolean;
+function VictimAllowed(s: L1Set; v: L1Way; on: boolean): boolean;
 begin
-  return Free(s, v)
+  return Free(s, v, on)
     & (!l1[s][v].valid
-       | !exists u: L1Way do Free(s, u) & !l1[s][u].valid endexists);
+       | !exists u: L1Way do Free(s, u, on) & !l1[s][u].valid endexists);
 end;
 
 function UpdatePending(p: ParentLine): boolean;
@@ -465,6 +488,12 @@ begin
   undefine fetch;
   for p: ParentLine do fetch[p].state := PF_IDLE; endfor;
   drops := 0;
+  if LOCK_FREE = 1 then
+    ctrlLock := LOCK_FREE_INPUT;
+  else
+    ctrlLock := LOCK_HELD_1;
+  endif;
+  lockedFill := false;
 
   undefine lineQueue;
   undefine parentQueue;
@@ -487,11 +516,11 @@ begin
       dramRoot[p][w][v] := 0;
     endfor; endfor;
   endfor;
-  if WARM = 1 then
+  if WARM != 0 then
     for v: L1Way do
       l1[0][v].valid := true;
       l1[0][v].line := v;
-      l1[0][v].dirty := false;
+      l1[0][v].dirty := WARM = 2 & v = 0;
       l1[0][v].image := dramLine[v];
     endfor;
   endif;
@@ -526,18 +555,28 @@ endruleset;
 
 -- Requests pass the tag stage in acceptance order, and a replayed request
 -- goes back ahead of every younger one, so only the oldest queued request
--- is offered. v is the victim way, if the request allocates.
-ruleset s: Seq; v: L1Way do
+-- is offered. v is the victim way, if the request allocates, and lockOff
+-- is 1 when a free CTRL.lock reads 0 at the lookup.
+ruleset s: Seq; v: L1Way; lockOff: 0..LOCK_FREE do
   rule "tag stage"
     request[s].state = R_QUEUED
     & (forall o: Seq do o < s -> request[o].state != R_QUEUED endforall)
+    & (lockOff != 0 -> BitMatters())
   ==>
-  var c: CheckLine; set: L1Set; t: 0..TRK_DEPTH;
+  var c: CheckLine; set: L1Set; t: 0..TRK_DEPTH; on: boolean; stall: boolean;
   begin
     alias r: request[s] do
     c := CheckOf(r.line);
     set := SetOf(c);
     t := EntryOf(c);
+
+    -- With the lock off, lk_wb_set holds the allocation back
+    on := lockOff = 0 & ctrlLock != LOCK_HELD_0;
+    if VARIANT = 15 then
+      stall := LOCK = 1 & !on;
+    else
+      stall := LOCK = 1 & !on & VARIANT != 14 & SetBusy(set);
+    endif;
 
     if LOCK = 0 & VARIANT != 1 & VARIANT != 3 & SetBusy(set) then
       -- set stall: eviction or parent update in flight
@@ -565,7 +604,12 @@ ruleset s: Seq; v: L1Way do
       endif;
 
     else
-      if FreeEntry() != TRK_DEPTH & VictimAllowed(set, v) then
+      if stall then
+        -- set stall with the lock off: replay
+      elsif FreeEntry() != TRK_DEPTH & VictimAllowed(set, v, on) then
+        if LOCK_FREE = 1 & SetBusy(set) then
+          lockedFill := true;
+        endif;
         t := FreeEntry();
         trk[t].state := T_FETCH;
         trk[t].line := c;
@@ -739,6 +783,9 @@ ruleset b: WbIndex do
   begin
     undefine wb[b];
     wb[b].valid := false;
+    if !exists o: WbIndex do wb[o].valid endexists then
+      lockedFill := false;
+    endif;
   endrule;
 endruleset;
 
@@ -921,6 +968,19 @@ ruleset p: ParentLine do
   endrule;
 endruleset;
 
+-- Holding CTRL.lock at one value lets the liveness check find a run that
+-- cannot finish with the bit left at 0 or at 1. Up to the next lookup that
+-- the bit can change, every run is the same with the bit free or held, so
+-- it is held only at such a lookup.
+ruleset value: boolean do
+  rule "CTRL.lock held"
+    BitMatters()
+  ==>
+  begin
+    if value then ctrlLock := LOCK_HELD_1; else ctrlLock := LOCK_HELD_0; endif;
+  endrule;
+endruleset;
+
 rule "quiescent"
   Quiescent()
 ==>
@@ -995,7 +1055,8 @@ invariant "quiet state is consistent"
        -> dramRoot[p] = dramParent[p] & l2[FindL2(p)].image = dramParent[p])
   endforall;
 
-liveness "every run can finish" Quiescent();
+-- With the bit free, a run must reach a lookup where the bit can be held.
+liveness "every run can finish" Quiescent() | BitMatters();
 
 -- the collisions the model is for must be reached
 
@@ -1032,3 +1093,22 @@ cover "a miss reserves a way beside a locked way"
   endexists;
 cover "two lines of one set in the writeback buffer"
   LOCK = 0 | WB_DEPTH = 1 | forall b: WbIndex do wb[b].valid endforall;
+
+-- free lock bit
+function MissHeld(): boolean;
+begin
+  return ctrlLock != LOCK_HELD_1 & exists s: Seq do
+    request[s].state = R_QUEUED
+    & (forall o: Seq do o < s -> request[o].state != R_QUEUED endforall)
+    & SetBusy(SetOf(CheckOf(request[s].line)))
+    & !L1Hit(CheckOf(request[s].line)) & !WbHolds(CheckOf(request[s].line))
+    & EntryOf(CheckOf(request[s].line)) = TRK_DEPTH
+  endexists;
+end;
+
+cover "miss held by the set stall" LOCK_FREE = 0 | MissHeld();
+cover "bit held at 0 with two lines of the set in the writeback buffer"
+  LOCK_FREE = 0 | WB_DEPTH = 1
+  | (ctrlLock = LOCK_HELD_0 & forall b: WbIndex do wb[b].valid endforall);
+cover "set stall beside a miss allocated under the lock"
+  LOCK_FREE = 0 | (lockedFill & MissHeld());

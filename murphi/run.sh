@@ -62,7 +62,8 @@ expect_failure() {
     return
   fi
   check "$name"
-  if grep -q "error trace" "$out/$name.log" && grep -Eq "$message" "$out/$name.log"; then
+  if grep -Eq "error trace|liveness property .* violated" "$out/$name.log" \
+     && grep -Eq "$message" "$out/$name.log"; then
     passes=$((passes + 1))
   else
     echo "FAIL: $name was expected to fail with \"$message\""
@@ -118,6 +119,23 @@ expect_failure protocol_lock_v13 protocol 13 "$taken" "${protocol_lock[@]}"
 expect_failure pipeline_lock_v2 pipeline 2 "one owner of each check line|other than the last write|quiet state is consistent" "${pipeline_lock[@]}"
 expect_failure pipeline_lock_v13 pipeline 13 "$taken" "${pipeline_lock[@]}"
 expect_failure pipeline_lock_v14 pipeline 14 "$taken" "${pipeline_lock[@]}"
+
+# CTRL.lock as a free input on the victim-lock revision, at cut sizes
+protocol_lock_free=(-e 's/^  LOCK: 0;/  LOCK: 1;/' -e 's/^  LOCK_FREE: 0;/  LOCK_FREE: 1;/'
+  -e 's/^  WARM: 0;/  WARM: 2;/' -e 's/^  L1_WAYS: 1;/  L1_WAYS: 2;/'
+  -e 's/^  PARENTS: 2;/  PARENTS: 3;/' -e 's/^  WB_DEPTH: 1;/  WB_DEPTH: 2;/'
+  -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/')
+pipeline_lock_free=(-e 's/^  LOCK: 0;/  LOCK: 1;/' -e 's/^  LOCK_FREE: 0;/  LOCK_FREE: 1;/'
+  -e 's/^  WARM: 0;/  WARM: 2;/' -e 's/^  WAYS: 1;/  WAYS: 2;/'
+  -e 's/^  CHECK_LINES: 2;/  CHECK_LINES: 3;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/')
+unfinished='liveness property "every run can finish" violated|deadlock'
+
+design protocol_lock_free protocol "${protocol_lock_free[@]}"
+design pipeline_lock_free pipeline "${pipeline_lock_free[@]}"
+expect_failure protocol_lock_free_v14 protocol 14 "$taken" "${protocol_lock_free[@]}"
+expect_failure protocol_lock_free_v15 protocol 15 "$unfinished" "${protocol_lock_free[@]}"
+expect_failure pipeline_lock_free_v15 pipeline 15 "$taken" "${pipeline_lock_free[@]}"
+expect_failure pipeline_lock_free_v16 pipeline 16 "$unfinished" "${pipeline_lock_free[@]}"
 
 echo "$passes passed, $failures failed"
 [ $failures -eq 0 ]
