@@ -91,14 +91,19 @@ $(KEYS)/%.key: FORCE
 	if cmp -s $$sum $@; then rm -f $$sum; else mv -f $$sum $@; echo "inputs of $* changed"; fi
 
 # Synthesis
-SYNTH_DIR := $(BUILD)/synth
+# A revision that forks from another's global placement (FORK_BUILD, that one's build
+# folder) takes its netlist from there and synthesizes nothing.
+FORK_BUILD ?=
+SYNTH_DIR := $(if $(FORK_BUILD),$(FORK_BUILD),$(BUILD))/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mdc.v
 KEY_FILES_synth = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl
 KEY_SETTINGS_synth = $(RTL_PARAMETERS) $(SYNTHESIS_VERSION) $(SLOW_LIBS) $(DONT_USE)
 $(KEYS)/synth.key: $(KEY_FILES_synth)
 
+ifeq ($(FORK_BUILD),)
 $(SYNTH_NETLIST): $(KEYS)/synth.key
 	$(run_synthesis)
+endif
 
 synth: $(SYNTH_NETLIST)
 
@@ -131,7 +136,10 @@ $(eval $(call layout_step,pdn,$(BUILD)/floorplan/floorplan.odb))
 KEY_FILES_floorplan += $(PIN_TABLE)
 $(KEYS)/floorplan.key: $(PIN_TABLE)
 $(eval $(call layout_step,scan,$(BUILD)/pdn/pdn.odb))
-$(eval $(call layout_step,place,$(BUILD)/scan/scan.odb))
+# A fork places from the other build's global placement.
+PLACE_INPUT := $(if $(FORK_BUILD),$(FORK_BUILD)/place/global_place.odb,$(BUILD)/scan/scan.odb)
+export GLOBAL_PLACEMENT_FORKED := $(if $(FORK_BUILD),1,0)
+$(eval $(call layout_step,place,$(PLACE_INPUT)))
 $(eval $(call layout_step,cts,$(BUILD)/place/place.odb))
 $(eval $(call layout_step,route,$(BUILD)/cts/cts.odb))
 $(eval $(call layout_step,eco,$(BUILD)/route/route.odb))
@@ -169,8 +177,11 @@ tag-path: $(PLACED_DEF)
 # Threshold flavours of the latest layout, and the starting utilization over its core
 CELL_MIX_LAYOUT ?= $(firstword $(wildcard $(BUILD)/final/final.def) $(BUILD)/place/place.def)
 
+# A revision with spare cells counts them into the starting utilization (--spares PREFIX).
+CELL_MIX_FLAGS ?=
+
 cell-mix:
-	$(PYTHON) checks/cell_mix.py $(CELL_MIX_LAYOUT) --netlist $(SYNTH_NETLIST) --lef $(LEF_FILES)
+	$(PYTHON) checks/cell_mix.py $(CELL_MIX_LAYOUT) --netlist $(SYNTH_NETLIST) --lef $(LEF_FILES) $(CELL_MIX_FLAGS)
 
 equivalence: $(BUILD)/place/place.v $(SYNTH_NETLIST)
 	$(run_equivalence)
@@ -207,18 +218,43 @@ clock-report: final
 # SIGNOFF_FLAGS=--release holds both revisions to the release bars.
 SIGNOFF_FLAGS ?=
 
-signoff: final
+base-signoff: final
 	@failed=""; \
 	signoff run signoff/mdc.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	echo "== ECO revision"; \
-	$(MAKE) --no-print-directory eco-signoff || failed="$$failed eco-signoff"; \
-	echo "== speed grade 1067"; \
-	$(MAKE) --no-print-directory grade-signoff || failed="$$failed grade-signoff"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# Every layout first, in turn, so that no two makes build one step; then the four sign-off runs, each with its own checks,
+# SIGNOFF_JOBS at a time. One run holds up to about 35 GB at its peak, and two side by side
+# on the 47 GB build machine ran out of memory, so the default is one at a time. Each run's
+# log is $(SIGNOFF_LOG_DIR)/RUN.log.
+SIGNOFF_JOBS ?= 1
+SIGNOFF_RUNS := base-signoff eco-signoff grade-signoff spare-signoff
+SIGNOFF_LOG_DIR := $(BUILD)/signoff_logs
+
+signoff:
+	$(MAKE) --no-print-directory final lock grade-final spare-final
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@for run in $(SIGNOFF_RUNS); do \
+		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n || true; done; \
+		echo "== $$run started $$(date -u +%H:%M:%S)"; \
+		{ status=0; $(MAKE) --no-print-directory $$run > $(SIGNOFF_LOG_DIR)/$$run.log 2>&1 || status=$$?; \
+			echo $$status > $(SIGNOFF_LOG_DIR)/$$run.status; } & \
+	done; \
+	wait; \
+	failed=""; \
+	for run in $(SIGNOFF_RUNS); do \
+		echo "== $$run"; \
+		grep -E "^SIGNOFF |^(PASS|FAIL|ERROR) |^failed:|: (PASS|FAIL)" $(SIGNOFF_LOG_DIR)/$$run.log | tail -n 30 || true; \
+		[ "$$(cat $(SIGNOFF_LOG_DIR)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "all four sign-off runs and their own checks passed"
+
+.PHONY: base-signoff
 
 # Protocol and pipeline models, outside CI
 model:
@@ -280,19 +316,7 @@ test-base:
 	$(call test_chain,,pytest,$(TEST_DIR))
 
 test-grade:
-	$(call test_chain,grade-,,$(TEST_DIR)/g1067)
-
-test:
-	@mkdir -p $(TEST_DIR)
-	@$(MAKE) --no-print-directory test-base THREADS=$(TEST_THREADS) > $(TEST_DIR)/base.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory test-grade THREADS=$(TEST_THREADS) > $(TEST_DIR)/grade.log 2>&1 & grade=$$!; \
-	failed=""; \
-	wait $$base || failed="$$failed base"; \
-	wait $$grade || failed="$$failed grade"; \
-	echo "==== base"; cat $(TEST_DIR)/base.log; \
-	echo "==== speed grade 1067"; cat $(TEST_DIR)/grade.log; \
-	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS: base and speed grade 1067"
+	$(call test_chain,grade-,spare-test,$(TEST_DIR)/g1067)
 
 clean:
 	rm -rf $(KEYS) $(SYNTH_DIR) $(foreach step,$(LAYOUT_STEPS),$(BUILD)/$(step)) \
@@ -316,10 +340,14 @@ HANDOFF_ECO_CHAINS ?= $(BUILD)/lock/scan_chains.tsv
 HANDOFF_G1067_DIR ?= $(BUILD)/g1067/final
 HANDOFF_G1067_NAME ?= final
 HANDOFF_G1067_CHAINS ?= $(BUILD)/g1067/place/scan_chains.tsv
+HANDOFF_G1067_SPARE_DIR ?= $(BUILD)/g1067_spare/final
+HANDOFF_G1067_SPARE_NAME ?= final
+HANDOFF_G1067_SPARE_CHAINS ?= $(BUILD)/g1067_spare/place/scan_chains.tsv
 # Each revision's constraints: the speed grade has its own, which source the base's.
 HANDOFF_BASE_SDC := mdc
 HANDOFF_ECO_SDC := mdc
 HANDOFF_G1067_SDC := mdc_1067
+HANDOFF_G1067_SPARE_SDC := mdc_1067
 HANDOFF_VIEWS := mdc.gds mdc.lef mdc.v mdc_scan_chains.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),mdc_$(corner).lib mdc_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),mdc_$(mode).sdc)
@@ -386,11 +414,14 @@ handoff_views = $(eval $(call handoff_revision,$(1),$(2)))\
 $(call handoff_views,base,BASE)
 $(call handoff_views,eco,ECO)
 $(call handoff_views,g1067,G1067)
+$(call handoff_views,g1067_spare,G1067_SPARE)
+
 
 # The speed grade's layout comes from its own make (handoff-grade, with the grade's rules
 # below), which runs first; its views then follow from the finished layout.
-.PHONY: handoff handoff-base handoff-eco handoff-g1067 handoff-grade
-handoff: handoff-base handoff-eco handoff-grade
+.PHONY: handoff handoff-base handoff-eco handoff-g1067 handoff-grade handoff-g1067_spare \
+	handoff-spare
+handoff: handoff-base handoff-eco handoff-grade handoff-spare
 
 
 # ECO revision: the victim lock
@@ -560,14 +591,16 @@ $(GRADE_DESIGN): $(KEYS)/grade_src.key
 grade-sources: $(GRADE_DESIGN)
 
 GRADE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
-GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) RTL_FILES="$(GRADE_RTL_FILES)" QUICK_CHECKS=$(GRADE_QUICK_CHECKS) \
+GRADE_VARIABLES = RTL_FILES="$(GRADE_RTL_FILES)" QUICK_CHECKS=$(GRADE_QUICK_CHECKS) \
 	SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_SOURCED="$(SDC_FUNC) $(SDC_SHIFT)" \
-	FLOW_SETTINGS="$(wildcard grade/settings.tcl)" PIN_TABLE=$(GRADE_PIN_TABLE) SIGNOFF_CONFIG=signoff/mdc_1067.toml SIGNOFF_BUILD=$(BUILD) \
+	PIN_TABLE=$(GRADE_PIN_TABLE) SIGNOFF_BUILD=$(BUILD) \
 	TAG_BUDGET_PS=750 NETSIM_RTL="$(GRADE_RTL_FILES) $(wildcard macros/*.v)" \
 	POWER_BENCH="$(GRADE_BENCH)" POWER_BENCH_INCLUDES=$(GRADE_SRC)/tb POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	BENCH_DIR=$(GRADE_DIR)/tb BENCH_INC=$(GRADE_SRC)/tb BENCH_FILES="$(GRADE_BENCH)" \
 	BENCH_SOURCES="$(GRADE_BENCH) $(GRADE_SRC)/tb/mdc_tb_tests.svh" BENCH_RTL="$(GRADE_RTL_FILES)" \
 	BENCH_RUNS="$(BENCH_RUNS) lock" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) FLOW_SETTINGS="$(wildcard grade/settings.tcl)" \
+	SIGNOFF_CONFIG=signoff/mdc_1067.toml $(GRADE_VARIABLES)
 
 # Any step or check of the base, on the grade: make grade-synth, grade-place, grade-final,
 # grade-tag-path-final and so on.
@@ -593,3 +626,86 @@ handoff-grade: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory handoff-g1067
 
 .PHONY: grade-sources grade-signoff pin-table test test-base test-grade
+
+# Spare revision of the speed grade 1067
+# The grade's sources and flow with the spare step switched on by its settings. Up to its
+# global placement it is the grade, so it forks from there: its make places from the
+# grade's global placement database and reads the grade's netlist.
+SPARE_DIR := $(BUILD)/g1067_spare
+SPARE_SETTINGS := grade/settings.tcl grade/spare_settings.tcl
+SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE_DIR) FORK_BUILD=$(GRADE_DIR) FLOW_SETTINGS="$(SPARE_SETTINGS)" \
+	SIGNOFF_CONFIG=signoff/mdc_1067_spare.toml CELL_MIX_FLAGS="--spares spare_" $(GRADE_VARIABLES)
+
+# Any step or check of the grade, on the spare revision: make spare-place, spare-final and
+# so on. The grade's global placement comes first.
+spare-%: $(GRADE_DESIGN) FORCE
+	@$(GRADE_MAKE) $(GRADE_DIR)/place/place.odb
+	@$(SPARE_MAKE) $*
+
+# Distance from every logic cell to its nearest spare of each function
+SPARE_LAYOUT ?= $(SPARE_DIR)/final/final.def
+
+SPARE_DROPPED ?=
+
+spare-distance:
+	$(PYTHON) checks/spare_distance.py $(SPARE_LAYOUT) --lef $(LEF_FILES) $(foreach name,$(SPARE_DROPPED),--drop '$(name)')
+
+# Sign-off of the spare revision, then the grade's own checks and the spare distance on it
+SPARE_OWN_CHECKS := $(GRADE_OWN_CHECKS)
+
+spare-signoff: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory spare-final
+	@failed=""; \
+	signoff run signoff/mdc_1067_spare.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(SPARE_OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(SPARE_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "== spare-distance"; \
+	$(MAKE) --no-print-directory spare-distance || failed="$$failed spare-distance"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: spare-distance spare-signoff
+
+# CI steps of the spare revision
+# The spare revision forks from the grade's global placement, as in the release: its spare
+# step, stitching and detailed placement, then the checks on that placement side by side.
+SPARE_TEST_DIR := $(TEST_DIR)/g1067_spare
+
+spare-test:
+	@mkdir -p $(SPARE_TEST_DIR)
+	@$(MAKE) --no-print-directory spare-place > $(SPARE_TEST_DIR)/place.log 2>&1 || \
+		{ tail -n 40 $(SPARE_TEST_DIR)/place.log; echo "FAIL spare-place"; exit 1; }
+	@echo "PASS spare-place"
+	@pids=""; \
+	for step in $(PLACED_CHECKS); do \
+		$(MAKE) --no-print-directory spare-$$step > $(SPARE_TEST_DIR)/$$step.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	set -- $(PLACED_CHECKS); failed=0; \
+	for pid in $$pids; do \
+		step=$$1; shift; \
+		if wait $$pid; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+		tail -n 20 $(SPARE_TEST_DIR)/$$step.log; \
+		echo "$$result spare-$$step"; \
+	done; \
+	test $$failed -eq 0
+
+test:
+	@mkdir -p $(TEST_DIR)
+	@$(MAKE) --no-print-directory test-base THREADS=$(TEST_THREADS) > $(TEST_DIR)/base.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory test-grade THREADS=$(TEST_THREADS) > $(TEST_DIR)/grade.log 2>&1 & grade=$$!; \
+	failed=""; \
+	wait $$base || failed="$$failed base"; \
+	wait $$grade || failed="$$failed grade"; \
+	echo "==== base"; cat $(TEST_DIR)/base.log; \
+	echo "==== speed grade 1067 and its spare revision"; cat $(TEST_DIR)/grade.log; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
+	echo "PASS: base, speed grade 1067 and its spare revision"
+
+.PHONY: spare-test
+
+# Hand-off views of the spare revision; its make builds the layout first.
+handoff-spare: $(GRADE_DESIGN)
+	@$(MAKE) --no-print-directory spare-final
+	$(MAKE) --no-print-directory handoff-g1067_spare
+

@@ -132,7 +132,9 @@ class Def:
         if not units or not section:
             raise CheckError("DEF %s: no units or no COMPONENTS section" % path)
         scale = float(units.group(1))
-        self.masters = re.findall(r"^\s*-\s+\S+\s+(\S+)", section.group(2), re.M)
+        components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M)
+        self.names = [name for name, _ in components]
+        self.masters = [master for _, master in components]
         if len(self.masters) != int(section.group(1)):
             raise CheckError("DEF %s: COMPONENTS declares %s, %d read"
                              % (path, section.group(1), len(self.masters)))
@@ -186,6 +188,8 @@ def main():
     parser.add_argument("--lef", nargs="+", help="technology, cell and macro LEF files")
     parser.add_argument("--slvt-limit", type=float, default=SLVT_LIMIT_PERCENT)
     parser.add_argument("--utilization", type=float, default=UTILIZATION_PERCENT)
+    parser.add_argument("--spares", metavar="PREFIX",
+                        help="count the layout's cells named PREFIX* into the starting utilization")
     args = parser.parse_args()
     kit = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
     lef_files = args.lef or [os.path.join(kit, name) for name in KIT_LEF_FILES]
@@ -235,12 +239,27 @@ def main():
                     macros += lef.area(master)
                 else:
                     cells += lef.area(master)
+            # Spare cells are added at placement, so they come from the layout.
+            spares = 0.0
+            spare_count = 0
+            if args.spares:
+                if not args.layout.endswith(".def"):
+                    raise CheckError("spares are counted from a DEF layout")
+                layout = Def(args.layout, lef)
+                for name, master in zip(layout.names, layout.masters):
+                    if name.startswith(args.spares):
+                        spares += lef.area(master)
+                        spare_count += 1
+                if spare_count == 0:
+                    raise CheckError("%s: no cell named %s*" % (args.layout, args.spares))
             core = (x1 - x0) * (y1 - y0)
-            utilization = 100.0 * (cells + macros) / core
+            utilization = 100.0 * (cells + spares + macros) / core
+            spare_text = " and %d spare cells of %.1f um2" % (spare_count, spares) if args.spares else ""
             item(abs(utilization - args.utilization) <= UTILIZATION_TOLERANCE, "starting utilization",
-                 "%.2f%%: synthesized cells %.1f um2 and macros %.1f um2 over a core of %.2f x %.2f um "
+                 "%.2f%%: synthesized cells %.1f um2%s and macros %.1f um2 over a core of %.2f x %.2f um "
                  "(target %.0f%%, within %.0f point)"
-                 % (utilization, cells, macros, x1 - x0, y1 - y0, args.utilization, UTILIZATION_TOLERANCE))
+                 % (utilization, cells, spare_text, macros, x1 - x0, y1 - y0, args.utilization,
+                    UTILIZATION_TOLERANCE))
         except CheckError as error:
             item(False, "starting utilization", "could not run: %s" % error)
 

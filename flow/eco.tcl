@@ -47,7 +47,14 @@ if {$tag_stage_budget ne ""} {
     speed_up_tag_stage $tag_stage_budget $tag_stage_margin_routed 4
 }
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+# A revision's settings may give the setup repair a margin, where this
+# session, with both corners loaded, counts the port budgets from an earlier
+# mean clock arrival than sign-off does.
+set setup_options {}
+if {[info exists routed_setup_margin]} {
+    lappend setup_options -setup_margin $routed_setup_margin
+}
+repair_timing -setup -skip_last_gasp {*}$setup_options
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -92,3 +92,29 @@ def test_missing_lef_fails(tmp_path):
                        "--lef", tmp_path / "none.lef")
     assert result.returncode == 1
     assert "FAIL cell views: could not run" in result.stdout
+
+
+def test_spares_count_into_the_starting_utilization(tmp_path):
+    # 171 synthesized cells fill 51.3%; 16 spare inverters of the layout add 4.8 points
+    masters = ["INVx1_ASAP7_75t_R"] * 20
+    layout = write_def(tmp_path / "spares.def", masters)
+    text = layout.read_text()
+    for index in range(16):
+        text = text.replace("- cell%d " % index, "- spare_c%02d_inv_0 " % index)
+    layout.write_text(text)
+    netlist = write_netlist(tmp_path / "good.v", ["INVx1_ASAP7_75t_R"] * 171)
+    without = run_check(layout, "--netlist", netlist)
+    assert "PASS starting utilization: 51.30%" in without.stdout
+    result = run_check(layout, "--netlist", netlist, "--spares", "spare_")
+    assert result.returncode == 1
+    assert "FAIL starting utilization: 56.10%" in result.stdout
+    assert "16 spare cells of 0.7 um2" in result.stdout
+
+
+def test_spares_missing_from_the_layout_fail(tmp_path):
+    layout = write_def(tmp_path / "good.def", ["INVx1_ASAP7_75t_R"])
+    netlist = write_netlist(tmp_path / "good.v", ["INVx1_ASAP7_75t_R"] * 173)
+    result = run_check(layout, "--netlist", netlist, "--spares", "spare_")
+    assert result.returncode == 1
+    assert "FAIL starting utilization: could not run" in result.stdout
+    assert "no cell named spare_*" in result.stdout
