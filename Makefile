@@ -313,7 +313,7 @@ define test_chain
 endef
 
 test-base:
-	$(call test_chain,,pytest,$(TEST_DIR))
+	$(call test_chain,,pytest metal-test-bench,$(TEST_DIR))
 
 test-grade:
 	$(call test_chain,grade-,spare-test,$(TEST_DIR)/g1067)
@@ -667,7 +667,55 @@ spare-signoff: $(GRADE_DESIGN)
 
 .PHONY: spare-distance spare-signoff
 
-# CI steps of the spare revision
+# Metal revision: sources and bench
+# The metal revision's sources are the grade's with CTRL.lock (eco/metal_rtl.patch) and the
+# bench's metal run (eco/metal_tb.patch), each applied after the victim-lock ECO's patch.
+# Synthesis runs in a make of its own with the grade's constraints, as for the grade.
+METAL_DIR := $(BUILD)/g1067_metal
+METAL_SRC := $(METAL_DIR)/src
+METAL_DESIGN := $(METAL_SRC)/design.json
+METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
+METAL_RTL_PATCHES := $(GRADE_RTL_PATCHES) eco/metal_rtl.patch
+METAL_TB_PATCHES := eco/tb.patch eco/metal_tb.patch
+
+KEY_FILES_metal_src = $(RTL_FILES) $(BENCH_SOURCES) design.json $(METAL_RTL_PATCHES) $(METAL_TB_PATCHES) \
+	eco/copy_design.py
+KEY_SETTINGS_metal_src = $(GRADE_PERIOD_NS) $(GRADE_SDC_FUNC)
+$(KEYS)/metal_src.key: $(KEY_FILES_metal_src)
+
+$(METAL_DESIGN): $(KEYS)/metal_src.key
+	rm -rf $(METAL_SRC) && mkdir -p $(METAL_SRC)
+	cp -r rtl tb macros design.json $(METAL_SRC)/
+	for patch in $(METAL_RTL_PATCHES) $(METAL_TB_PATCHES); do patch -s -p1 -d $(METAL_SRC) < $$patch; done
+	$(PYTHON) eco/copy_design.py $(METAL_SRC) --period clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_FUNC)
+
+metal-sources: $(METAL_DESIGN)
+
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_DIR) RTL_FILES="$(METAL_RTL_FILES)" \
+	SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_SOURCED="$(SDC_FUNC) $(SDC_SHIFT)"
+
+metal-synth: $(METAL_DESIGN)
+	@$(METAL_MAKE) synth
+
+# The patched bench on the patched RTL at the grade's clock: every base run and the metal
+# run, which holds the victim-lock cases and then those of the bit
+METAL_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["bench"]["files"]))')
+METAL_BENCH_VARS = BENCH_DIR=$(METAL_DIR)/tb BENCH_INC=$(METAL_SRC)/tb BENCH_FILES="$(METAL_BENCH)" \
+	BENCH_SOURCES="$(METAL_BENCH) $(wildcard $(METAL_SRC)/tb/*.svh)" BENCH_RTL="$(METAL_RTL_FILES)" \
+	BENCH_RUNS="$(BENCH_RUNS) metal" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+metal-bench: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory bench-verilator $(METAL_BENCH_VARS)
+
+metal-bench-sim: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory bench-sim $(METAL_BENCH_VARS)
+
+metal-bench-run: $(METAL_DESIGN)
+	$(MAKE) --no-print-directory bench-run $(METAL_BENCH_VARS) RUN=$(RUN)
+
+.PHONY: metal-sources metal-synth metal-bench metal-bench-sim metal-bench-run
+
+# CI steps of the spare and metal revisions
 # The spare revision forks from the grade's global placement, as in the release: its spare
 # step, stitching and detailed placement, then the checks on that placement side by side.
 SPARE_TEST_DIR := $(TEST_DIR)/g1067_spare
@@ -690,6 +738,11 @@ spare-test:
 	done; \
 	test $$failed -eq 0
 
+# The metal revision's quick groups: its lock, design and bench
+metal-test-bench: $(METAL_DESIGN)
+	signoff run signoff/mdc_1067_metal.toml -D build=$(BUILD) --only $(GRADE_QUICK_CHECKS) \
+		--out $(METAL_DIR)/test/quick
+
 test:
 	@mkdir -p $(TEST_DIR)
 	@$(MAKE) --no-print-directory test-base THREADS=$(TEST_THREADS) > $(TEST_DIR)/base.log 2>&1 & base=$$!; \
@@ -700,9 +753,9 @@ test:
 	echo "==== base"; cat $(TEST_DIR)/base.log; \
 	echo "==== speed grade 1067 and its spare revision"; cat $(TEST_DIR)/grade.log; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi; \
-	echo "PASS: base, speed grade 1067 and its spare revision"
+	echo "PASS: base, speed grade 1067, spare and metal revisions"
 
-.PHONY: spare-test
+.PHONY: spare-test metal-test-bench
 
 # Hand-off views of the spare revision; its make builds the layout first.
 handoff-spare: $(GRADE_DESIGN)
