@@ -227,16 +227,18 @@ base-signoff: final
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Every layout first, in turn, so that no two makes build one step; then the four sign-off runs, each with its own checks,
+# Every layout first, in turn, so that no two makes build one step; the metal stage follows
+# the spare revision's final database. Then the five sign-off runs, each with its own checks,
 # SIGNOFF_JOBS at a time. One run holds up to about 35 GB at its peak, and two side by side
 # on the 47 GB build machine ran out of memory, so the default is one at a time. Each run's
 # log is $(SIGNOFF_LOG_DIR)/RUN.log.
 SIGNOFF_JOBS ?= 1
-SIGNOFF_RUNS := base-signoff eco-signoff grade-signoff spare-signoff
+SIGNOFF_RUNS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff
 SIGNOFF_LOG_DIR := $(BUILD)/signoff_logs
 
 signoff:
-	$(MAKE) --no-print-directory final lock grade-final spare-final
+	$(MAKE) --no-print-directory final lock grade-final
+	$(MAKE) --no-print-directory metal
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@for run in $(SIGNOFF_RUNS); do \
 		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n || true; done; \
@@ -252,7 +254,7 @@ signoff:
 		[ "$$(cat $(SIGNOFF_LOG_DIR)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "all four sign-off runs and their own checks passed"
+	echo "all five sign-off runs and their own checks passed"
 
 .PHONY: base-signoff
 
@@ -343,11 +345,16 @@ HANDOFF_G1067_CHAINS ?= $(BUILD)/g1067/place/scan_chains.tsv
 HANDOFF_G1067_SPARE_DIR ?= $(BUILD)/g1067_spare/final
 HANDOFF_G1067_SPARE_NAME ?= final
 HANDOFF_G1067_SPARE_CHAINS ?= $(BUILD)/g1067_spare/place/scan_chains.tsv
+# The metal stage changes no cell, so the spare revision's scan order stands.
+HANDOFF_G1067_METAL_DIR ?= $(BUILD)/g1067_metal/metal
+HANDOFF_G1067_METAL_NAME ?= metal
+HANDOFF_G1067_METAL_CHAINS ?= $(BUILD)/g1067_spare/place/scan_chains.tsv
 # Each revision's constraints: the speed grade has its own, which source the base's.
 HANDOFF_BASE_SDC := mdc
 HANDOFF_ECO_SDC := mdc
 HANDOFF_G1067_SDC := mdc_1067
 HANDOFF_G1067_SPARE_SDC := mdc_1067
+HANDOFF_G1067_METAL_SDC := mdc_1067
 HANDOFF_VIEWS := mdc.gds mdc.lef mdc.v mdc_scan_chains.tsv \
 	$(foreach corner,$(HANDOFF_CORNERS),mdc_$(corner).lib mdc_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),mdc_$(mode).sdc)
@@ -415,13 +422,20 @@ $(call handoff_views,base,BASE)
 $(call handoff_views,eco,ECO)
 $(call handoff_views,g1067,G1067)
 $(call handoff_views,g1067_spare,G1067_SPARE)
+$(call handoff_views,g1067_metal,G1067_METAL)
 
+# Masks that the metal revision changes: a KLayout XOR of the two revisions' GDS, layer
+# by layer
+$(HANDOFF_DIR)/g1067_metal/mdc_mask_changes.tsv: $(HANDOFF_DIR)/g1067_spare/mdc.gds $(HANDOFF_DIR)/g1067_metal/mdc.gds \
+		flow/handoff/mask_changes.py
+	$(PYTHON) flow/handoff/mask_changes.py $(HANDOFF_DIR)/g1067_spare/mdc.gds $(HANDOFF_DIR)/g1067_metal/mdc.gds \
+		--layers $(PLATFORM_DIR)/KLayout/asap7.lyp --threads $(THREADS) --out $@
 
 # The speed grade's layout comes from its own make (handoff-grade, with the grade's rules
 # below), which runs first; its views then follow from the finished layout.
-.PHONY: handoff handoff-base handoff-eco handoff-g1067 handoff-grade handoff-g1067_spare \
-	handoff-spare
-handoff: handoff-base handoff-eco handoff-grade handoff-spare
+.PHONY: handoff handoff-base handoff-eco handoff-g1067 handoff-grade handoff-g1067_spare handoff-g1067_metal \
+	handoff-spare handoff-metal
+handoff: handoff-base handoff-eco handoff-grade handoff-spare handoff-metal
 
 
 # ECO revision: the victim lock
@@ -715,6 +729,121 @@ metal-bench-run: $(METAL_DESIGN)
 
 .PHONY: metal-sources metal-synth metal-bench metal-bench-sim metal-bench-run
 
+# Metal revision: layout
+# The metal stage is a script on the spare revision's final database that only rewires
+# spare cells, at the nets that eco/find_metal_nets.py finds by function in the spare
+# revision's netlist. It runs as soon as that database is written.
+METAL_NETS := $(METAL_DIR)/metal_nets.tcl
+METAL_LAYOUT := $(METAL_DIR)/metal
+# The RTL's register that carries the bit into the tracker; a spare flop beside the
+# lookup takes its place.
+METAL_STAGE_REGISTER := u_trk.lk_lock_q
+# The RTL's register of CTRL.lock, which a spare flop beside the register port holds
+METAL_LOCK_REGISTER := u_reg.ctrl[4]
+
+KEY_FILES_metal_nets = $(SPARE_DIR)/final/final.v eco/find_metal_nets.py eco/find_nets.py
+KEY_SETTINGS_metal_nets = $(SLOW_LIBS)
+$(KEYS)/metal_nets.key: $(KEY_FILES_metal_nets)
+
+$(METAL_NETS): $(KEYS)/metal_nets.key
+	mkdir -p $(METAL_DIR)
+	$(PYTHON) eco/find_metal_nets.py $(SPARE_DIR)/final/final.v --lib $(SLOW_LIBS) --out $@.part \
+		| tee $(METAL_DIR)/find_metal_nets.log
+	mv -f $@.part $@
+
+KEY_FILES_metal = eco/metal.tcl flow/setup.tcl flow/settings.tcl flow/clock_report.tcl $(SPARE_SETTINGS) \
+	$(SDC_FILES) $(GRADE_SDC_FUNC) $(GRADE_SDC_SHIFT) $(SPARE_DIR)/final/final.odb $(SPARE_DIR)/final/final.spef \
+	$(METAL_NETS)
+KEY_SETTINGS_metal = $(ROUTER_VERSION) $(SLOW_LIBS) $(FAST_LIBS) $(LEF_FILES) $(METAL_STAGE_REGISTER) $(METAL_LOCK_REGISTER)
+$(KEYS)/metal.key: $(METAL_NETS)
+
+$(METAL_LAYOUT)/metal.odb: private SDC_FUNC := $(GRADE_SDC_FUNC)
+$(METAL_LAYOUT)/metal.odb: private SDC_SHIFT := $(GRADE_SDC_SHIFT)
+$(METAL_LAYOUT)/metal.odb: private FLOW_SETTINGS := $(SPARE_SETTINGS)
+$(METAL_LAYOUT)/metal.odb: $(KEYS)/metal.key
+	rm -rf $(METAL_LAYOUT)
+	$(call run_layout_script,eco/metal.tcl,$(METAL_LAYOUT),IN_DB=$(SPARE_DIR)/final/final.odb \
+		IN_SPEF=$(SPARE_DIR)/final/final.spef METAL_NETS=$(METAL_NETS) STAGE_REGISTER=$(METAL_STAGE_REGISTER) LOCK_REGISTER='$(METAL_LOCK_REGISTER)')
+	test -s $@
+
+$(METAL_LAYOUT)/metal.def $(METAL_LAYOUT)/metal.v $(METAL_LAYOUT)/metal.spef: $(METAL_LAYOUT)/metal.odb
+	test -s $@
+
+$(METAL_LAYOUT)/metal.gds: $(METAL_LAYOUT)/metal.def flow/gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) LEF_FILES="$(LEF_FILES)" \
+	$(PYTHON) flow/gds.py --def $< --out $@ 2>&1 | tee $(METAL_LAYOUT)/gds.log
+
+# The spare revision's final database first, from its own make
+metal: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory spare-final
+	@$(MAKE) --no-print-directory $(METAL_LAYOUT)/metal.gds metal-synth
+
+# The project's own checks on the metal revision
+METAL_OWN_CHECKS := metal-equivalence metal-tag-path metal-clock-report metal-cell-mix metal-scan-shift \
+	metal-xcheck metal-idle-power metal-spare-distance
+METAL_CHAINS := $(SPARE_DIR)/place/scan_chains.tsv
+
+metal-equivalence: private EQUIVALENCE_DIR := $(METAL_DIR)/equivalence
+metal-equivalence: private EQUIVALENCE_NETLIST := $(METAL_LAYOUT)/metal.v
+metal-equivalence: private SYNTH_DIR := $(METAL_DIR)/synth
+metal-equivalence: private RTL_FILES := $(METAL_RTL_FILES)
+metal-equivalence: private EQUIVALENCE_RENAME := $(METAL_LAYOUT)/reports/spare_registers.tsv
+metal-equivalence: metal
+	$(run_equivalence)
+
+metal-tag-path: metal
+	$(PYTHON) checks/tag_path.py --sdc $(GRADE_SDC_FUNC) --budget-ps 750 \
+		--propagated --spef $(METAL_LAYOUT)/metal.spef $(METAL_LAYOUT)/metal.def
+
+metal-clock-report: metal
+	$(PYTHON) checks/clock_report.py $(METAL_LAYOUT)/reports/clock_branches.tsv
+
+# The metal revision holds the spare revision's cells, which come from the grade's synthesis,
+# so its starting utilization counts that netlist and the spares.
+metal-cell-mix: metal
+	$(PYTHON) checks/cell_mix.py $(METAL_LAYOUT)/metal.def --netlist $(GRADE_DIR)/synth/mdc.v --lef $(LEF_FILES) \
+		--spares spare_
+
+metal-scan-shift: metal
+	$(MAKE) --no-print-directory scan-shift NETSIM_NETLIST=$(METAL_LAYOUT)/metal.v \
+		NETSIM_CHAINS=$(METAL_CHAINS) NETSIM_DIR=$(METAL_DIR)/netsim
+
+metal-xcheck: metal
+	$(MAKE) --no-print-directory xcheck NETSIM_NETLIST=$(METAL_LAYOUT)/metal.v NETSIM_DIR=$(METAL_DIR)/netsim \
+		NETSIM_RTL="$(METAL_RTL_FILES) $(wildcard macros/*.v)"
+
+metal-idle-power: metal
+	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(METAL_LAYOUT)/metal.v POWER_SPEF=$(METAL_LAYOUT)/metal.spef \
+		POWER_DIR=$(METAL_DIR)/power POWER_BENCH="$(METAL_BENCH)" POWER_BENCH_INCLUDES=$(METAL_SRC)/tb \
+		POWER_PERIOD_NS=$(GRADE_PERIOD_NS)
+
+# Worst setup paths by class on the metal layout, against the spare revision's budgets
+metal-path-classes: private SDC_FUNC := $(GRADE_SDC_FUNC)
+metal-path-classes: private SDC_SHIFT := $(GRADE_SDC_SHIFT)
+metal-path-classes: private FLOW_SETTINGS := $(SPARE_SETTINGS)
+metal-path-classes: metal
+	$(call run_layout_script,runs/path_classes.tcl,$(METAL_DIR)/path_classes,IN_DB=$(METAL_LAYOUT)/metal.odb \
+		IN_SPEF=$(METAL_LAYOUT)/metal.spef CLOCK_TREE_BUILT=1 REPORT=$(METAL_DIR)/path_classes/metal.txt)
+	cat $(METAL_DIR)/path_classes/metal.txt
+
+# The spare plan stands in the metal revision, the used spares included. The free spares
+# alone are reported beside it: a later fix near this one finds its spares further away.
+metal-spare-distance: metal
+	$(MAKE) --no-print-directory spare-distance SPARE_LAYOUT=$(METAL_LAYOUT)/metal.def
+	-$(MAKE) --no-print-directory spare-distance SPARE_LAYOUT=$(METAL_LAYOUT)/metal.def \
+		SPARE_DROPPED="$$(cat $(METAL_LAYOUT)/reports/spares_used.txt)"
+
+metal-signoff: metal
+	@failed=""; \
+	signoff run signoff/mdc_1067_metal.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(METAL_OWN_CHECKS); do \
+		echo "== $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: metal $(METAL_OWN_CHECKS) metal-signoff metal-path-classes
+
 # CI steps of the spare and metal revisions
 # The spare revision forks from the grade's global placement, as in the release: its spare
 # step, stitching and detailed placement, then the checks on that placement side by side.
@@ -757,8 +886,11 @@ test:
 
 .PHONY: spare-test metal-test-bench
 
-# Hand-off views of the spare revision; its make builds the layout first.
+# Hand-off views of the spare and metal revisions; each make builds its layout first.
 handoff-spare: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory spare-final
 	$(MAKE) --no-print-directory handoff-g1067_spare
 
+handoff-metal: $(METAL_DESIGN)
+	@$(MAKE) --no-print-directory metal
+	$(MAKE) --no-print-directory handoff-g1067_metal $(HANDOFF_DIR)/g1067_metal/mdc_mask_changes.tsv
