@@ -53,13 +53,18 @@ include tools/handoff.mk
 # scan_en is held at 0.
 EQUIVALENCE_DIR := $(BUILD)/equivalence
 EQUIVALENCE_NETLIST ?= $(BUILD)/place/place.v
+# Spare flops that a metal ECO made into RTL registers (EQUIVALENCE_RENAME, a list of spare
+# and register) take the synthesized register's name in the checker's copy, so that the
+# search finds their partners; the claim is on the outputs, whatever the names.
+EQUIVALENCE_RENAME ?=
 
 define run_equivalence
 rm -rf $(EQUIVALENCE_DIR) && mkdir -p $(EQUIVALENCE_DIR)/in
 $(SYNTHESIS) ref --top mdc $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	$(foreach setting,$(RTL_PARAMETERS),-G $(setting)) \
 	--findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES)
-$(PYTHON) tools/hooks/drop_output.py scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+$(PYTHON) tools/hooks/drop_output.py scan_out $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v \
+	$(if $(EQUIVALENCE_RENAME),--rename $(EQUIVALENCE_RENAME) --names $(SYNTH_DIR)/mdc.v)
 cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_DIR)/in/stages
 sed -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))|" \
 	-e "s|@THREADS@|$(THREADS)|" tools/equivalence.job > $(EQUIVALENCE_DIR)/job.yaml
