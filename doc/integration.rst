@@ -522,3 +522,38 @@ grade-path-classes-final``, the router's timer with the flow's constraints)
 rank ``sch_wr_ready`` to the write-beat registers next among the inputs, at
 36.4 ps. A top that takes more than its budget from ``phy_rd_valid`` breaks
 the grade first there.
+
+Spare and metal revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff-spare`` and ``make handoff-metal`` (both part of ``make
+handoff``) build the views of the spare revision from ``build/g1067_spare/final``
+into ``build/handoff/g1067_spare``, and of the metal revision from
+``build/g1067_metal/metal`` into ``build/handoff/g1067_metal``, with the
+grade's constraints and the same checks. The metal revision's folder also
+holds ``mdc_mask_changes.tsv``, the KLayout XOR of the two revisions' GDS
+layer by layer: the layer, whether it changed, and the area and polygon count
+of the difference.
+
+What the top must know:
+
+- Both keep release 1.0's outline, pins and pin order (their sign-off holds
+  them frozen), so the abstract takes the same place as the grade's.
+- The spare revision behaves exactly as the grade at every port and register.
+  Its 166 spare flops join the ``clk`` tree and chains 0 to 14, which then
+  hold 1,370 or 1,371 flops (chains 0 to 5 at 1,371 return a bit inverted).
+  The cells, wires and clock tree are new, so take the models, SPEF, clock
+  latency and scan order from its own folder.
+- The metal revision changes only metal and via layers: M2 to M7 and V1 to V6
+  differ from the spare revision, and every front-end layer, M1, M8 and M9 are
+  the same (run *Spare revision and metal ECO*). It is a new set of those
+  masks on the spare revision's base masks.
+- In the metal revision ``ID`` reads ``0x4D444302`` and ``CTRL`` reads
+  ``0x0000001F`` after reset. Software tells the revisions apart by ``ID``,
+  and can write ``CTRL.lock`` to 0 to bring the base's set stall back. Every
+  earlier revision reads ``0x4D444301`` and ``0x0000000F``.
+- The metal stage moves no cell and keeps the clock tree and scan order, so the
+  metal revision's scan order is the spare revision's, two of whose spare
+  flops now hold ``CTRL.lock`` and its copy in the tracker. Their timing
+  models are written afresh from each layout.
+

@@ -349,13 +349,13 @@ write.
    * - 0x00
      - ``ID``
      - RO
-     - ``0x4D444301``
+     - ``0x4D444301``, ``0x4D444302`` in the metal revision
      - block identifier and revision
    * - 0x01
      - ``CTRL``
      - RW
-     - ``0x0000000F``
-     - [0] ``correct``: correct single-bit errors; [1] ``parity``: check cached-line parity; [2] ``scrub``: background scrub; [3] ``gate``: clock gating
+     - ``0x0000000F``, ``0x0000001F`` in the metal revision
+     - [0] ``correct``: correct single-bit errors; [1] ``parity``: check cached-line parity; [2] ``scrub``: background scrub; [3] ``gate``: clock gating; [4] ``lock``: victim lock, in the metal revision only (bit 4 reads 0 and ignores writes in every earlier revision)
    * - 0x02
      - ``COMMAND``
      - WO
@@ -546,6 +546,40 @@ and scan shift stay at 100 MHz. The PHY's round trip of 80 ns, 80 cycles at 1.0 
 full read rate on hits up to 86 cycles, so the grade keeps it for the same
 80 ns. The 128-cycle bound on returns after a reset is counted in cycles and
 is unchanged.
+
+Spare and metal revisions
+-------------------------
+
+The spare revision is the speed grade 1067 with spare cells added, and shows
+nothing of them at its ports. Its ports, registers, reset values and outcomes
+are the grade's, ``ID`` included. The metal revision adds one control bit,
+``CTRL.lock``, made from those spares. At 1, its reset value, the victim lock
+works as in the ECO revision and the grade. At 0, a miss into a set with a line
+in the writeback buffer waits as in the base revision. Data, status and order
+at the ports are the same either way, and only which check lines go east, and
+when, can differ. ``ID`` reads ``0x4D444302``, so that software can tell the
+metal revision from the grade. The bit may be written at any time, with traffic
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ID`` and ``CTRL`` read after reset
+     - ``0x4D444302`` and ``0x0000001F`` in the metal revision, ``0x4D444301`` and ``0x0000000F`` in every earlier revision
+   * - ``CTRL.lock`` written during traffic with entries in the writeback buffer
+     - the new value takes effect within 8 ``clk`` cycles after ``reg_ack`` rises; which request first sees it inside that window is free
+   * - miss looked up before the new value takes effect
+     - follows the old value
+   * - miss into a set with a line in the writeback buffer, ``CTRL.lock`` at 0
+     - replayed until no line of the set is in the buffer, holding up the requests behind it
+   * - miss into a set with a line in the writeback buffer, ``CTRL.lock`` at 1
+     - allocates a way other than the locked ones, replayed only while all four ways are locked or reserved
+   * - ``CTRL.lock`` written 0 or 1 with one or two lines of the looked-up set in the buffer
+     - data, status and order at the ports are the same either way
+   * - clk reset with ``CTRL.lock`` at 0
+     - the bit returns to 1 with the rest of ``CTRL``
 
 Resets
 ------

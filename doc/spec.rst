@@ -12,7 +12,9 @@ corrects it. Root lines are not cached.
 
 The block is one flat level, ``mdc``, in ASAP7 at 1.0 GHz, with about 89,700
 standard cells and 20 SRAM macros; its speed grade 1067 runs at 1066.7 MHz
-(section *Speed grade 1067*). Ports, registers and the outcome of
+(section *Speed grade 1067*). The grade's spare revision carries spare
+cells for fixes in metal, and its metal revision adds a lock control made from
+them (sections *Spare revision* and *Metal revision*). Ports, registers and the outcome of
 colliding requests are in the *Laterite-MDC interface*. This document covers how the
 block works inside, its floorplan and its clocking.
 
@@ -767,6 +769,10 @@ Signals between units (all on ``clk``; ``fe`` is the front end, ``core`` means
      - reg
      - units
      - register fields
+   * - ``ctrl_lock``
+     - reg
+     - trk
+     - ``CTRL.lock``, metal revision only
    * - ``scrub_ptr_wr``, ``scrub_ptr_wdata[8:0]`` / ``scrub_ptr[8:0]``
      - reg / scrub
      - scrub / reg
@@ -966,3 +972,151 @@ What changes and why
   758.7 ps; with it, 727.5 ps.
 - **Everything else** (floorplan, macro placement, power grid, clock
   structure, scan architecture, Vt policy) is the base's, reused by query.
+
+Spare revision
+--------------
+
+The grade is the block that the next stepping tapes out, so its database
+carries spare cells. A fix found after the base masks are made can then be
+wired from them in the metal and via layers alone. The spare revision (level
+name ``mdc_1067_spare``, configuration ``signoff/mdc_1067_spare.toml``) is the
+grade's sources and flow with the spare step switched on. Its function, ports
+and registers are the grade's, it is checked against the grade's locked
+limits, and its sign-off holds release 1.0's outline, ports, pins and pin order
+frozen.
+
+Spares are placed in clusters, each with the cells that a typical fix needs:
+two scan flops, two NAND2, two NOR2 and two inverters, an AO22 that can serve
+as a two-input mux, an XOR2, two buffers strong enough to repeat a long wire,
+and its own tie-high and tie-low cells for the tied inputs. The cells are RVT.
+Base masks fix the threshold, so in each cluster within 22 um of a lookup or
+tag-stage register one of the NAND2 and one of the inverters are SLVT, for a
+fix on those paths. A cluster takes about 1.8 um2.
+
+The clusters sit on a grid about 22 um apart over the standard-cell area, so a
+logic cell in open rows is at most about 16 um (22 / sqrt(2)) from one. Each
+grid point moves to the nearest spot in the rows with room for a cluster,
+outside the L1 channels and the tag stage's reserved density, and a point with
+no such spot within half a pitch, deep inside a macro, is dropped. The grid alone misses the two
+L1 pin channels, 12 um wide and 84 um long between the facing L1 data macros,
+which hold the merge logic and the hold buffers of the macro inputs. A cell at
+the south end of a channel is about 41 um from the nearest grid cluster. Each
+L1 channel therefore gets two or three clusters of its own, at about 14, 42 and
+70 um up from the core's south edge, which brings every channel cell within
+about 15 um of one. The L2 channels are 7 um wide and 21.6 um long, and the
+grid rows beside them cover them. The plan comes to about 70 clusters and about
+130 um2, about 1% of the grade's standard-cell area. As built there are 83
+clusters (77 on the grid and 6 in the channels) with 1,162 cells and
+147.7 um2, and the starting utilization is 52.46%, within the 53% limit
+(13,584 um2 of standard cells, spares included; run *Spare revision and metal
+ECO*).
+
+The spare flip-flops are scan flops on the ungated ``clk`` branch with D tied
+low. They are stitched into chains 0 to 14 like every other ``clk`` flop, and
+the chains stay within 5% of each other. The clock tree builder takes them as
+ordinary sinks, so a fix that uses one needs no change of the tree or the scan
+order. They add 166 sinks and an estimated 0.3 mW of idle power. A spare
+flop that stands in for a register on a gated clock needs a hold mux (an AO22)
+on its D input. The logic spares are dont_touch, with their inputs tied to the
+cluster's tie cells and their outputs open, so that no repair step sizes,
+buffers or removes them.
+
+The spare step is a flow setting. It is off for the base, the ECO revision and
+the grade, which rebuild as released. In the spare revision it runs after
+global placement and before scan stitching. The clusters are placed by query
+from the placed rows and the macro keep-outs, and detailed placement legalizes
+them with the rest. The spare plan (count, mix, spacing and the channel
+clusters) is fixed and signed off before any fix is designed, as it would be at
+tape-out, and no spare in it is placed for a known change.
+
+The spare-distance check is one of the project's own checks. For each spare
+function it finds the worst distance from a logic cell to the nearest spare of
+that function, measured in a straight line between cell centres, channels
+included. It fails above 25 um.
+
+Metal revision
+--------------
+
+The metal revision (level name ``mdc_1067_metal``, configuration
+``signoff/mdc_1067_metal.toml``) proves the spares with one functional change
+made in metal only. ``CTRL.lock`` (bit 4, reset 1) controls the victim lock.
+With the bit at 1 the lock works as in the grade. With it at 0 the base
+revision's set stall comes back, so a miss into a set with a line in the
+writeback buffer waits until no line of the set is left there. The set match
+with a valid buffer entry (``lk_wb_set``, the OR of the ``lk_locked`` bits)
+re-enters the allocation condition of the head-cycle lookup as
+``lk_alloc_ok_q <= alloc_ok & (lock | !lk_wb_set)``, where ``alloc_ok`` stands
+for the grade's D input and ``lock`` for the bit as it reaches the tracker.
+
+The reserved mask stays as the grade has it (``lk_set_ways | lk_locked``).
+With the bit at 0 this is the base's behaviour at every port, because
+``lk_locked`` is non-zero only when ``lk_wb_set`` is 1, and then
+``lk_alloc_ok_q`` is 0 and victim select's choice is never used. So the change
+is one term at one register's D input, which spares can make. Taking the
+locked ways out of the reserved mask as well would need a cut inside the
+lookup's synthesized cone, which spares cannot make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Grade and every earlier revision
+     - Metal revision
+   * - ``ID``
+     - ``0x4D444301``
+     - ``0x4D444302``
+   * - ``CTRL`` after reset
+     - ``0x0000000F``, with bit 4 reading 0 and ignoring writes
+     - ``0x0000001F``
+
+``w_way`` is still written at every allocation, whatever the bit, so the ways
+of the buffer's entries are known whenever the lock is turned back on. The bit
+may change in any cycle, in either direction, with entries in the buffer. A
+``CTRL`` write may take effect up to 8 ``clk`` cycles after ``reg_ack``, so
+the bit may reach the tracker through a register stage. Each lookup registers
+the rule in force in its head cycle, and a miss looked up before a change
+keeps the old rule. Turning the bit off can leave a set holding a line
+allocated under the lock while the line that it replaced still waits in the
+buffer, and two entries of one set in the buffer with the stall on. No earlier
+revision reaches these states. They keep data and order because the line in
+the buffer is protected by the line-address compare, which does not depend on
+the bit, and the stall only holds allocations back. The message and pipeline
+models get a variant in which the bit is a free input that may change in any
+cycle, run for ownership, data, order and deadlock before the RTL patch is
+written.
+
+A clk reset sets the bit to 1 with the rest of ``CTRL`` and empties the
+buffer. With the bit at its reset value the metal revision behaves exactly as
+the grade, apart from the reads of ``CTRL`` and ``ID``.
+
+The RTL and testbench changes are patches applied after the victim-lock ECO's,
+to a copy, as for the ECO revision. The metal ECO is a script on the spare
+revision's signed-off final database that only rewires spare cells. It finds
+the nets to join by query, and by simulation where synthesis kept no name: the
+``CTRL`` write enable and write data, the read-back mux, the D input of
+``lk_alloc_ok_q``, a net carrying ``lk_wb_set`` or its terms, and the ``ID``
+bits. The spares of the right function nearest each join are taken off their
+tie nets and connected, and only the changed nets are routed. No cell is
+added, removed, moved or resized, the fill stays, and the clock tree is
+untouched, so only metal and via masks change. The configuration holds base
+layers, clock tree, placement, ports, pins, pin order and outline frozen
+against the spare revision's final database, with no exception, and allows no
+cell added, removed, moved or resized. The final netlist is proved equal to
+the patched RTL.
+
+Setup and hold are met only by the choice of spares, spare buffers as
+repeaters, and the routes. The budgets are read from the spare revision's
+final layout, which is placed, clocked and repaired again, not from the
+grade's. On the grade the lookup into ``lk_alloc_ok_q`` keeps +90.3 ps, about
+one gate and 20 um of wire, and the tag stage 22.5 ps of its 750 ps (run
+*Speed grade 1067*). The change adds nothing to the tag stage. The
+allocation's term is the last logic of the lookup, so the stall joins it where
+it has the most slack: where an AND cell drives the register's D input, the
+stall's two gates (a NAND2 and an inverter, the nearest fast-flavour spares)
+go in front of the AND input with the most setup slack, which gives the same
+function as a join at the D input. The set match arrives earlier and takes the
+nearest spares of its functions. If the spares
+cannot close a path, that is a miss of the spare plan and is recorded with its
+figure and cause. A second spare revision may then change the count, mix or
+spacing over the whole block, never a spare placed for this change. After the
+base masks are made, that second chance would not exist.
