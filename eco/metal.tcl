@@ -105,23 +105,17 @@ proc cluster_of {inst} {
     return $cluster
 }
 
-# The cluster's tie-low net, and its tie-high net, which the ECO makes on
-# first use
+# The cluster's tie-low net. The tie-high cell has no net in the spare
+# revision, so joining it would bring a cell into the netlist that was not
+# there: the sign-off counted the first metal revision's three tie-high cells
+# as added. A gate's input that must be 1 is therefore joined to its partner
+# input's net instead (an AO22 with A1 = A2 is A1 | B1 & B2), and a 1 here is
+# an error.
 proc tie {inst value} {
-    global block
-    set cluster [cluster_of $inst]
-    if {!$value} {
-        return [find_net ${cluster}_low]
+    if {$value} {
+        error "metal: [$inst getName] asks for a tie-high net; join the partner input instead"
     }
-    set net [$block findNet ${cluster}_high]
-    if {$net eq "NULL"} {
-        set cell [find_inst ${cluster}_tiehi]
-        $cell setDoNotTouch 0
-        set net [odb::dbNet_create $block ${cluster}_high]
-        [$cell findITerm H] connect $net
-        $cell setDoNotTouch 1
-    }
-    return $net
+    return [find_net [cluster_of $inst]_low]
 }
 
 # Rewire a spare: each named input leaves the tie net for the given net, a
@@ -254,7 +248,7 @@ set spare_registers [list [list [$lock_flop getName] $::env(LOCK_REGISTER)]]
 set lock [gate inv $at_reg $lock_n]
 set read_ctrl [gate nor2 $at_reg [low access $at_reg] [low is_ctrl $at_reg]]
 set hold_4_old [[$hold_4 findITerm D] getNet]
-set hold_4_new [gate ao22 [centre $hold_4] $hold_4_old 1 $read_ctrl $lock]
+set hold_4_new [gate ao22 [centre $hold_4] $hold_4_old $hold_4_old $read_ctrl $lock]
 take_data $hold_4 $hold_4_new
 
 # ID: bit 0 goes to 0 and bit 1 to 1 when ID is read
@@ -265,7 +259,7 @@ set read_id_n [gate inv [centre $hold_0] $read_id]
 set hold_0_old [[$hold_0 findITerm D] getNet]
 take_data $hold_0 [gate ao22 [centre $hold_0] $hold_0_old $read_id_n 0 0]
 set hold_1_old [[$hold_1 findITerm D] getNet]
-take_data $hold_1 [gate ao22 [centre $hold_1] $hold_1_old 1 $read_id 1]
+take_data $hold_1 [gate ao22 [centre $hold_1] $hold_1_old $hold_1_old $read_id $read_id]
 
 # ---------------------------------------------------------------------
 # The set stall in the tracker
@@ -331,7 +325,7 @@ set mismatch {}
 foreach entry {0 1} {
     lappend mismatch [gate nand2 $at_alloc [high compare_$entry $at_alloc] [high valid_$entry $at_alloc]]
 }
-set no_match [gate ao22 $at_join {*}$mismatch $lock_here 1]
+set no_match [gate ao22 $at_join {*}$mismatch $lock_here $lock_here]
 set term_n [rewire $join_nand [list A $term B $no_match]]
 puts [format "metal: %s (%s, %s) -> %s" [$join_nand getName] [$term getName] [$no_match getName] [$term_n getName]]
 set term_new [rewire $join_inv [list A $term_n]]
