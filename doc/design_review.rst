@@ -11,7 +11,10 @@ refinements of the plan. Rows ECO-1 to ECO-6 come from the same kind of review
 of the plan for the victim-lock ECO, before any ECO work, and rows GR-1 to
 GR-5 from a review of the plan's section *Speed grade 1067* with its draft
 limits, before any work on the grade. The grade needed no RTL change (run
-*Speed grade 1067*), so no RTL change of it was reviewed.
+*Speed grade 1067*), so no RTL change of it was reviewed. Rows SP-1 to SP-5
+come from the same kind of review of the plan's section *Spare cells and a
+metal-only ECO*, before any work on the spare or metal revision. Their covering
+tests and runs are in run *Spare revision and metal ECO*; SP-4 is still open.
 
 .. list-table::
    :header-rows: 1
@@ -237,3 +240,28 @@ limits, before any work on the grade. The grade needed no RTL change (run
      - minor
      - The goal is 46,580 um2, and the grade's configuration freezes ports, pins, pin order and outline against the base's final database.
      - the grade's sign-off ``goals`` and ``frozen`` checks
+   * - SP-1
+     - The bit at 0, as first planned, also took the buffer's ways out of ``lk_reserved_q``. With the bit at 0, bit 2 of that mask must be 1 when a fill reserves way 2 and no buffer entry is in the set, and 0 when no fill reserves it but buffer entry 0 holds the line that left way 2. The grade's D net is 1 in both cases, so no gate at the D input gives both, and rebuilding the two set compares would take about 12 XOR gates from 12 clusters, far beyond the lookup's slack.
+     - serious
+     - The bit gates only ``lk_alloc_ok_q`` with ``lk_wb_set``, and the reserved mask stays as in the grade. That is the base's behaviour at the ports, because ``lk_locked`` is non-zero only when ``lk_wb_set`` is 1, and then no allocation is made whatever victim select chooses. The ECO finds a net carrying ``lk_wb_set`` or its terms by simulation.
+     - ``make metal-equivalence``: the metal revision's final netlist EQUIVALENT to its patched RTL (exit 0), and the sign-off's ``equiv`` and ``rtl`` checks on the metal revision; the set-stall cases of the metal run of the testbench (bench PASS, 16 of 16); the models' runs ``protocol_lock_free`` and ``pipeline_lock_free`` (pass, with removals v14, v15 and v16 failing as required)
+   * - SP-2
+     - The spare grid left the L1 pin channels uncovered. The channel between the first two L1 data macros runs from x 130.7 to 142.7 um, with its merge logic and hold buffers near y 0, and a cell at (136.7, 2) is 41.4 um from the nearest grid cluster outside the macro halos, for any origin of the grid, beyond the 25 um bound.
+     - serious
+     - Two or three clusters along each L1 channel, at about 14, 42 and 70 um up, about six clusters (about 10 um2) more. The L2 channels are covered by the grid rows beside them.
+     - ``make spare-distance``: 23.41 um at worst on the spare revision's final layout, channels included; with the channel clusters left out (``SPARE_DROPPED='spare_ch*'``) it fails at 48.72 um, at the foot of the first L1 channel
+   * - SP-3
+     - A third placement chain does not fit in CI. CI runs two chains at seven threads each and took 18 min 45 s, so a whole third chain from synthesis overloads the cores or runs after the others, with 75 s of the 20 minutes left.
+     - minor
+     - The spare chain forks from the grade's global placement, which is the same up to the spare step, and runs only the spare step, stitching, detailed placement, the early run and equivalence.
+     - CI (``.ci/run``, a fresh clone with an empty ``build/`` and home folder) passed in 19 min 1 s at commit 63747f0, with the spare fork and the metal revision's quick groups, while another run's single-threaded ``sdc`` audit shared the machine; 21 min 18 s earlier at commit 5c2e357, while a whole sign-off run was in its timing phase
+   * - SP-4
+     - The release run's time was asserted, not shown. Five sign-off runs one after another take about 7.4 hours, and the metal chain waits for the spare revision (about 7 minutes of build, 23 minutes of incremental detailed routing and 85 minutes of sign-off).
+     - minor
+     - The metal stage starts when the spare revision's final database is written, and the five sign-off runs go side by side. The release run must stay within about four hours.
+     - open: the release run has not been made. The five sign-off runs go one at a time (``SIGNOFF_JOBS=1``): one run alone held up to about 36 GB of the build machine's 47 GB, and two side by side ran out of memory, so the four-hour bound is not met (about seven hours one at a time)
+   * - SP-5
+     - The ECO's budgets (+90.3 ps on the lookup, 22.5 ps on the tag stage) were the grade's, while the spare revision is placed, clocked with about 140 more ungated sinks and repaired again. A spare revision rebuilt with spares fitted to the one known change would prove nothing about an unforeseen fix.
+     - minor
+     - The budgets are read from the spare revision's final layout. The spare plan is fixed and signed off before the ECO is designed. A rebuild is recorded as a miss of the spare plan and may change the count, mix or spacing over the whole block only.
+     - the worst paths by class and the tag stage on the spare revision's final layout, against the grade's (``make spare-path-classes-final``, ``make spare-tag-path-final``); the metal revision's paths against those budgets (``make metal-path-classes``: the lookup into ``lk_alloc_ok_q`` at +47.3 ps of its +90.7 ps); the spare plan did not change with the ECO, and its final layout, the ECO's start, has SIGNOFF PASS (run *Spare revision and metal ECO*)

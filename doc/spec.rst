@@ -988,7 +988,7 @@ frozen.
 Spares are placed in clusters, each with the cells that a typical fix needs:
 two scan flops, two NAND2, two NOR2 and two inverters, an AO22 that can serve
 as a two-input mux, an XOR2, two buffers strong enough to repeat a long wire,
-and its own tie-high and tie-low cells for the tied inputs. The cells are RVT.
+and its own tie-high and tie-low cells. The cells are RVT.
 Base masks fix the threshold, so in each cluster within 22 um of a lookup or
 tag-stage register one of the NAND2 and one of the inverters are SLVT, for a
 fix on those paths. A cluster takes about 1.8 um2.
@@ -1018,8 +1018,12 @@ ordinary sinks, so a fix that uses one needs no change of the tree or the scan
 order. They add 166 sinks and an estimated 0.3 mW of idle power. A spare
 flop that stands in for a register on a gated clock needs a hold mux (an AO22)
 on its D input. The logic spares are dont_touch, with their inputs tied to the
-cluster's tie cells and their outputs open, so that no repair step sizes,
-buffers or removes them.
+cluster's tie-low cell and their outputs open, so that no repair step sizes,
+buffers or removes them. The tie-high cell has no net. Joining it in a metal
+fix brings a cell into the netlist that was not there, which the sign-off
+counts as an added cell, so a fix joins an input that must be 1 to its
+partner input's net instead (an AO22 with A1 = A2 is A1 | B1 & B2), and the
+tie-high cells are left unused (run *Spare revision and metal ECO*).
 
 The spare step is a flow setting. It is off for the base, the ECO revision and
 the grade, which rebuild as released. In the spare revision it runs after
