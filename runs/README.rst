@@ -284,6 +284,51 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 26,886
+   * - `spare-and-metal`_ (spare revision, routed repair margin 40 ps)
+     - final
+     - 90,287 (grade's netlist) and 1,162 spares
+     - +39.4
+     - 0
+     - +12.2
+     - 
+     - 0
+     - 27,105
+   * - `spare-and-metal`_ (spare revision, ``--record``)
+     - sign-off
+     - 90,287
+     - +36.2
+     - 0
+     - +11.4
+     - 
+     - 0 (deck)
+     - 27,105
+   * - `spare-and-metal`_ (metal stage, stall behind the AND at ``lk_alloc_ok_q``)
+     - metal
+     - 
+     - -10.8
+     - -10.8
+     - +12.2
+     - 
+     - 0
+     - 27,105
+   * - `spare-and-metal`_ (metal stage, stall in front of the AND input with the most slack)
+     - metal
+     - 
+     - +39.4
+     - 0
+     - +12.2
+     - 
+     - 0
+     - 27,105
+   * - `spare-and-metal`_ (metal revision, ``--record``)
+     - sign-off
+     - 89,873 (patched RTL)
+     - +36.4
+     - 0
+     - +11.4
+     - 
+     - 0 (deck)
+     - 27,105
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -291,11 +336,12 @@ SIGNOFF_FLAGS=--release`` from a clean checkout of commit 6b7db56 gave SIGNOFF P
 release bars for both revisions, with every own check passed (`release-1-0`_). The
 same make from a clean checkout of commit 6cfcb4c gave SIGNOFF PASS at the release bars
 for the base, the ECO revision and the speed grade 1067, with every own check passed
-(`release-1-1`_).
+(`release-1-1`_). The spare and metal revisions of the grade are signed off with
+``--record`` (`spare-and-metal`_); their release run is still to be made.
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``
-writes. The worst paths of the closure sign-off,
+writes (also ``mdc_1067_spare`` and ``mdc_1067_metal``). The worst paths of the closure sign-off,
 by class, are in `worst-paths`_; the grade's, at placement and on the final layout, in
 `speed-grade-1067`_.
 
@@ -312,3 +358,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _release-1-0: release_1_0.rst
 .. _speed-grade-1067: speed_grade_1067.rst
 .. _release-1-1: release_1_1.rst
+.. _spare-and-metal: spare_and_metal.rst

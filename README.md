@@ -8,9 +8,31 @@ hits costs no extra DRAM access. The block `mdc` is one flat level in ASAP7 at 1
 about 89,700 standard cells after synthesis and 20 SRAM macros. It comes in two revisions,
 the base and the victim-lock ECO made on the base's routed database, and in the speed grade
 1067: the ECO revision's function implemented again from synthesis with `clk` at 1066.7 MHz
-(937.5 ps), in release 1.0's outline and with its pins.
+(937.5 ps), in release 1.0's outline and with its pins. The grade has a spare revision, the
+grade with 83 clusters of spare cells placed for later fixes in metal, and a metal revision,
+the spare revision's routed database with one functional change (`CTRL.lock`, `ID`
+0x4D444302) made by rewiring spares only, so that only the masks M2 to M7 and V1 to V6
+change.
 
 ![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
+
+## Release 1.2 (not yet released)
+
+Release 1.2 is to add the grade's spare revision (`signoff/mdc_1067_spare.toml`) and metal
+revision (`signoff/mdc_1067_metal.toml`) to release 1.1. Both are signed off by whole
+sign-off runs with `--record` on builds from an empty `build/` (run *Spare revision and
+metal ECO* in [runs/](runs/README.rst)); the release run of all five from a clean checkout
+has not been made yet (see Status).
+
+| Revision | `signoff run --record` |
+|---|---|
+| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, 83 min; every own check passed |
+| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 29 checks passed, 72 min; goals `cells_added`, `cells_removed`, `cells_moved` and `cells_resized` at 0, frozen base layers, clock tree, placement and pins unchanged; every own check passed, equivalence with the patched RTL EQUIVALENT. The first whole run before it failed its goal on 3 cells added (tie-high cells), which the metal stage no longer uses |
+
+The same build rebuilt release 1.0's `final.def` and `lock.def` and release 1.1's grade
+`final.def` with their released SHA-256; their sign-off runs were not repeated.
+
+![Routed mdc, spare revision: spare clusters in black, cells coloured as above](doc/images/mdc_1067_spare_layout.png)
 
 ## Release 1.1
 
@@ -45,23 +67,23 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 
 ## Targets and results
 
-| Target | Specification | Base | ECO | Grade 1067 |
-|---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +23.1 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +8.2 ps (func, SS), +271.7 ps (shift, SS); hold +11.5 ps (FF) |
-| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz; the worst path of the block is `phy_rd_valid` to the return registers, +8.2 ps; outputs +120.4 ps at worst |
-| Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load | 32.00 GB/s (workload run), 32.00 GB/s on sequential lines | 32.00 and 32.00 GB/s (patched testbench) | 34.13, 34.13 and 34.13 GB/s |
-| Check word of a hit | within 5 cycles of acceptance | RTL assertion, held in every testbench run | the same, in all 12 runs | the same, in all 12 runs |
-| Tag stage | within 800 ps; the grade within 750 ps | 785.5 ps routed | 785.7 ps routed | 727.5 ps routed |
-| SLVT share | at most 28% of cells | 6.8% | 6.8% | 8.9% |
-| Idle standard-cell power | at most 15% of full load | 11.3% (4.64 of 41.13 mW) | 11.3% (4.64 of 41.14 mW) | 12.3% (5.53 of 44.93 mW) |
-| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.00% | unchanged (frozen), 52.05% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.13% of at most 53% |
-| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed |
-| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.84% (VDD), 1.62% (VSS) |
-| Gate-to-leaf insertion | at most 300 ps | 239.6 ps worst branch | 239.6 ps worst branch | 233.5 ps worst branch |
-| Scan | 16 chains, 0 to 14 within 5% | 1,359 to 1,360 flops; shift passes on all 16 | chain 1 at 1,363; shift passes on all 16 | 1,359 to 1,360 flops; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20; the four survivors listed in `tb/pending` |
-| ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 3 resized, 0 moved; 201 nets routed again | |
-| Size | about 89,700 cells (corrected plan) | 89,654 after synthesis | 89,772 after synthesis of the patched RTL | 90,307 after synthesis at 937.5 ps |
+| Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
+|---|---|---|---|---|---|---|
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +61.8 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +23.1 ps (func, SS), +307.5 ps (shift, SS); hold +11.3 ps (FF) | setup +8.2 ps (func, SS), +271.7 ps (shift, SS); hold +11.5 ps (FF) | setup +36.2 ps (func, SS), +295.3 ps (shift, SS); hold +11.4 ps (FF) | setup +36.4 ps (func, SS), +210.1 ps (shift, SS); hold +11.4 ps (FF); the changed lookup path +47.1 ps by the flow's timing |
+| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz; the worst path of the block is `phy_rd_valid` to the return registers, +8.2 ps; outputs +120.4 ps at worst | met; worst path `phy_rd_valid` to the return registers, +36.2 ps | met; worst path `phy_rd_valid` to the return registers, +36.4 ps |
+| Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load | 32.00 GB/s (workload run), 32.00 GB/s on sequential lines | 32.00 and 32.00 GB/s (patched testbench) | 34.13, 34.13 and 34.13 GB/s | 34.13, 34.13 and 34.13 GB/s | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset; 34.13 GB/s each with `CTRL.lock` at 0 (reported only) |
+| Check word of a hit | within 5 cycles of acceptance | RTL assertion, held in every testbench run | the same, in all 12 runs | the same, in all 12 runs | the same, in all 12 runs | the same, in all 12 runs and the metal run |
+| Tag stage | within 800 ps; the grade within 750 ps | 785.5 ps routed | 785.7 ps routed | 727.5 ps routed | 720.8 ps routed | 720.9 ps routed |
+| SLVT share | at most 28% of cells | 6.8% | 6.8% | 8.9% | 8.2% | 8.2% |
+| Idle standard-cell power | at most 15% of full load | 11.3% (4.64 of 41.13 mW) | 11.3% (4.64 of 41.14 mW) | 12.3% (5.53 of 44.93 mW) | 13.2% (5.97 of 45.36 mW) | 12.8% (5.77 of 45.17 mW) |
+| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.00% | unchanged (frozen), 52.05% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.13% of at most 53% | unchanged (frozen against the base), 52.46% with spares of at most 53% | unchanged (frozen against the spare revision), 52.46% |
+| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | routing check passed; only M2 to M7 and V1 to V6 differ from the spare revision |
+| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.84% (VDD), 1.62% (VSS) | 1.84% (VDD), 1.62% (VSS) | 1.84% (VDD), 1.62% (VSS) |
+| Gate-to-leaf insertion | at most 300 ps | 239.6 ps worst branch | 239.6 ps worst branch | 233.5 ps worst branch | 231.8 ps worst branch | 231.8 ps worst branch, clock tree frozen |
+| Scan | 16 chains, 0 to 14 within 5% | 1,359 to 1,360 flops; shift passes on all 16 | chain 1 at 1,363; shift passes on all 16 | 1,359 to 1,360 flops; shift passes on all 16 | 1,370 to 1,371 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20 | 99.7% and 99.4%; 27 of 30 and 19 of 20; the four survivors listed in `tb/pending` | 99.7% and 99.4%; 27 of 30 and 19 of 20 (the grade's RTL and testbench) | 99.7% and 99.4%; 27 of 30 and 19 of 20 (patched RTL and testbench) |
+| ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 3 resized, 0 moved; 201 nets routed again | | | 0 cells added, removed, moved or resized; 20 spares rewired, 40 nets routed again (41 by the sign-off's count); masks M2 to M7 and V1 to V6 |
+| Size | about 89,700 cells (corrected plan) | 89,654 after synthesis | 89,772 after synthesis of the patched RTL | 90,307 after synthesis at 937.5 ps | the grade's 90,287 cells after synthesis, and 1,162 spare cells (147.7 um2) | the spare revision's cells (90,287 after synthesis of the grade, and the spares); 89,873 after synthesis of the patched RTL |
 
 The base figures come from the sign-off run *Register clean-up* (closure sign-off) and the
 project's own checks on the same layout; the ECO figures from the run *Victim-lock ECO*; the
@@ -76,10 +98,35 @@ Both revisions are signed off by the sign-off command, at the release bars too, 
 project's own checks pass on both. The speed grade 1067 is the ECO's RTL unchanged (no
 report called for a grade patch), built again from synthesis at 937.5 ps in `build/g1067`,
 and signed off at the release bars too (run *Release 1.1*); its open items stand in
-`tb/pending`.
+`tb/pending`. The spare revision (the grade with 83 spare clusters) and the metal revision
+(`CTRL.lock` and the new `ID` made from its spares, only metal and via masks changed) are
+signed off by the sign-off command with `--record` (run *Spare revision and metal ECO*),
+and the project's own checks pass on both. They are not yet released: release 1.2, the
+release run of all five from a clean checkout, is still to be run.
 
 Open:
 
+- Release 1.2 has not been run. `make signoff SIGNOFF_FLAGS=--release` from a clean
+  checkout runs the five sign-offs one at a time, which takes about seven hours (83 min
+  for the spare revision and 72 min for the metal revision in run *Spare revision and
+  metal ECO*, 64 to 77 min each for the other three in run *Release 1.1*). The plan asks
+  for the five side by side within about four hours (review item SP-4); that is not met.
+  One run alone held up to about 36 GB of the build machine's 47 GB (the spare revision's,
+  sampled every 15 s: its main process of about 15 GB and six timing sessions of about
+  3 GB each), and two runs side by side ran out of memory in an earlier attempt, so
+  `SIGNOFF_JOBS` stays at 1.
+- With the free spares alone, the metal revision's spare distance is 27.97 um for the
+  inverter and 35.02 um for the AO22 near the register port, where the metal ECO took five
+  inverters and four AO22s: a second fix there would reach beyond 25 um for its spares.
+- The spare clusters' tie-high cells have no net, so a metal fix that joins one adds a cell
+  in the sign-off's count (the first metal sign-off failed its goal on that, with 3 cells
+  added). The metal stage joins such inputs to a partner net instead, and the 83 tie-high
+  cells stay unused; a later spare plan could give them a net.
+- The metal revision's equivalence check needs the two spare flops named as their
+  registers in the checker's copy (`tools/README.rst`); without the names it ended
+  INCONCLUSIVE at its 30-minute budget.
+- The model run `protocol_lock` ran past its 300 s limit at four threads (it passes in
+  305 s when let run); *Protocol and pipeline models* gives the figures.
 - The macros' timing and power are estimates: the kit's SRAM views are typical only, and
   their power is what the requirements state.
 - The DRC deck runs on a sample of the die's windows, and the kit has no antenna rules,
@@ -95,7 +142,8 @@ Open:
   `tb/pending`: the testbench is locked as released, so no better test was added.
 - The `sdc` check takes most of each sign-off run, single-threaded (the grade's took
   4,624 s of its first whole run and 3,840 s in run *Release 1.1*; the base's and the
-  ECO's about 4,600 s there), so `make signoff` takes about 4.5 hours at eight threads.
+  ECO's about 4,600 s there; the spare revision's 4,932 s and the metal revision's 4,261 s),
+  so `make signoff` of the five takes about seven hours at eight threads.
 - The grade's tag stage meets 750 ps by cell choice alone (91 cells to SLVT), with 22.5 ps
   to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 8.2 ps of its 500 ps
   budget (the grade's worst path) and is the first that a later change would break.
@@ -108,11 +156,15 @@ runs the CI test, `make test`, in two chains side by side. The base's: the sign-
 command's `lock`, `design`, `bench`, `coverage` and `mutants` groups, the flow through
 placement (synthesis, floorplan, power grid, scan swap, placement with scan stitching),
 equivalence of the placed netlist with the RTL, the sign-off command's early run on the
-placed DEF, the floorplan and scan check, and the project's Python tests. The speed grade's:
-the `lock`, `design` and `bench` groups of its configuration, its flow through placement,
-and the early run, the floorplan check and equivalence on that placement. It took 18 minutes
-45 seconds at commit 0c9467e from an empty `build/`, with an empty home folder, on the
-15-core build machine while a whole sign-off run of the grade shared it.
+placed DEF, the floorplan and scan check, the project's Python tests, and the metal
+revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `design` and
+`bench` groups of its configuration, its flow through placement, and the early run, the
+floorplan check and equivalence on that placement; then the spare revision's fork from the
+grade's global placement (spare step, stitching, detailed placement) and the same three
+checks on it. It took 19 minutes 1 second at
+commit 63747f0 from an empty `build/`, with an empty home folder, on the 15-core build
+machine while another run's single-threaded `sdc` audit shared it (21 minutes 18 seconds
+at commit 5c2e357, while a whole sign-off run was in its timing phase).
 
 Other targets:
 
@@ -120,11 +172,16 @@ Other targets:
 |---|---|
 | `make final` | every layout stage of the base to the routed, filled database and its GDS |
 | `make lock` | the ECO revision: the patched copy, its synthesis, and the ECO stage on the base's final database |
-| `make signoff` | the sign-off of the base and its own checks, then the same for the ECO revision (`make eco-signoff`) and for the speed grade (`make grade-signoff`); `SIGNOFF_FLAGS=--release` holds all three to the release bars |
+| `make signoff` | every layout first (base, ECO revision, grade, spare revision, then the metal stage), then the sign-off of each of the five and its own checks (`make base-signoff`, `make eco-signoff`, `make grade-signoff`, `make spare-signoff`, `make metal-signoff`), `SIGNOFF_JOBS` at a time (default 1, logs in `build/signoff_logs`); `SIGNOFF_FLAGS=--release` holds all five to the release bars |
 | `make grade-final`, `make grade-STEP` | the speed grade's build in `build/g1067`, or any step or check of the base run on the grade (`grade-place`, `grade-tag-path-final`, `grade-idle-power` and so on) |
 | `make path-classes-place`, `make path-classes-final` | the worst setup paths by class of the placed or final layout (`grade-` in front for the grade) |
 | `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 12 runs, or one |
-| `make handoff` | the hand-off views of both revisions and of the grade (`make handoff-base`, `make handoff-eco`, `make handoff-grade`) |
+| `make spare-final`, `make spare-STEP` | the spare revision's build in `build/g1067_spare`, from the grade's global placement, or any step or check of the base run on it (`spare-place`, `spare-tag-path-final` and so on) |
+| `make spare-distance` | the distance from every logic cell to the nearest spare of each function (`SPARE_DROPPED='spare_ch*'` leaves the channel clusters out, and the check then fails) |
+| `make metal` | the metal revision: its patched copy and synthesis, and the metal stage on the spare revision's final database, in `build/g1067_metal` |
+| `make metal-bench`, `make metal-equivalence`, `make metal-path-classes`, `make metal-CHECK` | the metal revision's bench (all runs and the metal run), equivalence with the patched RTL, worst paths by class, and its other own checks |
+| `make spare-signoff`, `make metal-signoff` | the sign-off of the spare or metal revision and its own checks |
+| `make handoff` | the hand-off views of both revisions, of the grade and of its spare and metal revisions (`make handoff-base`, `make handoff-eco`, `make handoff-grade`, `make handoff-spare`, `make handoff-metal`) |
 | `make bench` | every testbench run in Verilator and in the simulator |
 | `make model` | the Murphi models of the protocol and the pipeline, with the lock variants (outside CI) |
 | `make scan-shift`, `make xcheck`, `make idle-power`, `make cell-mix`, `make tag-path` | the project's own checks of the base; `eco-` in front for the ECO, `grade-` for the grade |
@@ -135,12 +192,15 @@ inputs changes.
 ## Hand-off views
 
 `make handoff` writes, for each revision, into `build/handoff/base/`,
-`build/handoff/eco/` and, for the speed grade, `build/handoff/g1067/`: `mdc.gds`, the abstract `mdc.lef`, the timing models `mdc_slow.lib`
+`build/handoff/eco/`, and for the speed grade and its spare and metal revisions
+`build/handoff/g1067/`, `build/handoff/g1067_spare/` and `build/handoff/g1067_metal/`: `mdc.gds`, the abstract `mdc.lef`, the timing models `mdc_slow.lib`
 and `mdc_fast.lib` (each from a session with one corner, from constraints without a driving
 cell), the netlist `mdc.v`, `mdc_slow.spef` and `mdc_fast.spef`, the flat constraints
 `mdc_func.sdc` and `mdc_shift.sdc`, and the scan order `mdc_scan_chains.tsv`. The
 integration notes say what each holds and what the top must allow for, and give each
-one's clock latency. The grade's idle power is 12.3% of full load (5.53 of 44.93 mW of
+one's clock latency. The metal revision's folder also holds `mdc_mask_changes.tsv`, the
+masks that differ from the spare revision's by a KLayout XOR layer by layer: M2 to M7 and
+V1 to V6. The grade's idle power is 12.3% of full load (5.53 of 44.93 mW of
 standard cells, `make grade-idle-power`, run *Speed grade 1067*).
 
 ## Needed tools
@@ -155,10 +215,10 @@ equivalence checker are named, with their versions and the step each runs, in
 
 | Document | Contents |
 |---|---|
-| [doc/spec.rst](doc/spec.rst) | the specification: units, pipeline, memories, address map, errors, registers, resets, modes, floorplan and clocking, the ECO revision and the speed grade 1067 |
-| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome of colliding requests, and what changes in the ECO revision and the speed grade |
+| [doc/spec.rst](doc/spec.rst) | the specification: units, pipeline, memories, address map, errors, registers, resets, modes, floorplan and clocking, the ECO revision, the speed grade 1067 and its spare and metal revisions |
+| [doc/interface.rst](doc/interface.rst) | ports, registers and the outcome of colliding requests, and what changes in the ECO revision, the speed grade and the metal revision |
 | [doc/integration.rst](doc/integration.rst) | what the SoC and the neighbouring blocks must do, and the hand-off views of each revision and of the grade |
-| [doc/design_review.rst](doc/design_review.rst) | the review table of the plan, of the ECO and of the speed grade |
+| [doc/design_review.rst](doc/design_review.rst) | the review table of the plan, of the ECO, of the speed grade and of the spare and metal revisions |
 | [doc/protocol_models.rst](doc/protocol_models.rst) | the Murphi models and their findings |
 | [tb/README.rst](tb/README.rst) | the testbench and its runs |
 | [runs/README.rst](runs/README.rst) | the table of runs and their records |
