@@ -20,8 +20,9 @@ change.
 
 Release 1.2 is to add the grade's spare revision (`signoff/mdc_1067_spare.toml`) and metal
 revision (`signoff/mdc_1067_metal.toml`) to release 1.1. Both are signed off by whole
-sign-off runs with `--record` on builds from an empty `build/` (run *Spare revision and
-metal ECO* in [runs/](runs/README.rst)); the release run of all five from a clean checkout
+sign-off runs with `--record` on builds from an empty `build/`, the spare revision from the
+files of commit 782e028 and the metal revision's layout from those of commit 8fa36f9 (run
+*Spare revision and metal ECO* in [runs/](runs/README.rst)); the release run of all five from a clean checkout
 has not been made yet (see Status).
 
 | Revision | `signoff run --record` |
