@@ -254,7 +254,7 @@ tests and runs are in run *Spare revision and metal ECO*; SP-4 is still open.
      - A third placement chain does not fit in CI. CI runs two chains at seven threads each and took 18 min 45 s, so a whole third chain from synthesis overloads the cores or runs after the others, with 75 s of the 20 minutes left.
      - minor
      - The spare chain forks from the grade's global placement, which is the same up to the spare step, and runs only the spare step, stitching, detailed placement, the early run and equivalence.
-     - CI (``.ci/run``, a fresh clone with an empty ``build/`` and home folder) passed in 19 min 1 s at commit 63747f0, with the spare fork and the metal revision's quick groups, while another run's single-threaded ``sdc`` audit shared the machine; 21 min 18 s earlier at commit 5c2e357, while a whole sign-off run was in its timing phase
+     - CI (``.ci/run``, a fresh clone with an empty ``build/`` and home folder) passed in 18 min 34 s at commit 29554f0 alone on the machine, and in 19 min 1 s at commit 63747f0 with the spare fork and the metal revision's quick groups, while another run's single-threaded ``sdc`` audit shared the machine; 21 min 18 s earlier at commit 5c2e357, while a whole sign-off run was in its timing phase
    * - SP-4
      - The release run's time was asserted, not shown. Five sign-off runs one after another take about 7.4 hours, and the metal chain waits for the spare revision (about 7 minutes of build, 23 minutes of incremental detailed routing and 85 minutes of sign-off).
      - minor

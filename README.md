@@ -162,10 +162,11 @@ revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `
 `bench` groups of its configuration, its flow through placement, and the early run, the
 floorplan check and equivalence on that placement; then the spare revision's fork from the
 grade's global placement (spare step, stitching, detailed placement) and the same three
-checks on it. It took 19 minutes 1 second at
-commit 63747f0 from an empty `build/`, with an empty home folder, on the 15-core build
-machine while another run's single-threaded `sdc` audit shared it (21 minutes 18 seconds
-at commit 5c2e357, while a whole sign-off run was in its timing phase).
+checks on it. It took 18 minutes 34 seconds at
+commit 29554f0 from an empty `build/`, with an empty home folder, alone on the 15-core
+build machine (19 minutes 1 second at commit 63747f0 while another run's single-threaded
+`sdc` audit shared it, and 21 minutes 18 seconds at commit 5c2e357 while a whole sign-off
+run was in its timing phase).
 
 Other targets:
 
