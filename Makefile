@@ -218,45 +218,84 @@ clock-report: final
 # SIGNOFF_FLAGS=--release holds both revisions to the release bars.
 SIGNOFF_FLAGS ?=
 
+# REVISION-signoff builds the layout, then runs the sign-off command and the own checks.
+# REVISION-signoff-run and REVISION-own-checks run one of the two on a layout already built.
+SIGNOFF_CORES ?=
+SIGNOFF_CORES_FLAG = $(if $(SIGNOFF_CORES),-j $(SIGNOFF_CORES))
+
 base-signoff: final
 	@failed=""; \
-	signoff run signoff/mdc.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory base-signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory base-own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+base-signoff-run:
+	signoff run signoff/mdc.toml -D build=$(BUILD) $(SIGNOFF_CORES_FLAG) $(SIGNOFF_FLAGS)
+
+base-own-checks:
+	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-# Every layout first, in turn, so that no two makes build one step; the metal stage follows
-# the spare revision's final database. Then the five sign-off runs, each with its own checks,
-# SIGNOFF_JOBS at a time. One run holds up to about 35 GB at its peak, and two side by side
-# on the 47 GB build machine ran out of memory, so the default is one at a time. Each run's
-# log is $(SIGNOFF_LOG_DIR)/RUN.log.
-SIGNOFF_JOBS ?= 1
-SIGNOFF_RUNS := base-signoff eco-signoff grade-signoff spare-signoff metal-signoff
+# Release: every revision built and signed off, with its own checks
+# One sign-off run holds a main process of about 14 GB and about 2.5 GB for each core
+# that it is given, so two runs side by side do not fit the 47 GB build machine. The
+# sign-off runs therefore go one after another on SIGNOFF_CORES cores, from the moment the
+# base layout is written. The other layouts, each revision's own checks and the metal
+# stage run beside them, in that order. Logs are $(SIGNOFF_LOG_DIR)/REVISION-PART.log,
+# and memory.tsv samples the memory in use every 30 s.
+SIGNOFF_REVISIONS := base eco grade spare metal
 SIGNOFF_LOG_DIR := $(BUILD)/signoff_logs
 
+signoff: private SIGNOFF_CORES := $(or $(SIGNOFF_CORES),7)
 signoff:
-	$(MAKE) --no-print-directory final lock grade-final
-	$(MAKE) --no-print-directory metal
-	@mkdir -p $(SIGNOFF_LOG_DIR)
-	@for run in $(SIGNOFF_RUNS); do \
-		while [ $$(jobs -rp | wc -l) -ge $(SIGNOFF_JOBS) ]; do wait -n || true; done; \
-		echo "== $$run started $$(date -u +%H:%M:%S)"; \
-		{ status=0; $(MAKE) --no-print-directory $$run > $(SIGNOFF_LOG_DIR)/$$run.log 2>&1 || status=$$?; \
-			echo $$status > $(SIGNOFF_LOG_DIR)/$$run.status; } & \
-	done; \
-	wait; \
+	@rm -rf $(SIGNOFF_LOG_DIR) && mkdir -p $(SIGNOFF_LOG_DIR); \
+	logs=$(SIGNOFF_LOG_DIR); \
+	started=$$(date +%s); \
+	while sleep 30; do echo "$$(date -u +%H:%M:%S) $$(free -m | awk '/^Mem:/ {print $$3}')"; done > $$logs/memory.tsv & sampler=$$!; \
+	step() { \
+		echo "== $$1 $$2 started $$(date -u +%H:%M:%S)"; \
+		status=0; \
+		$(MAKE) --no-print-directory $$3 SIGNOFF_CORES=$(SIGNOFF_CORES) > $$logs/$$1-$$2.log 2>&1 || status=$$?; \
+		echo $$status > $$logs/$$1-$$2.status; \
+		echo "== $$1 $$2 ended $$(date -u +%H:%M:%S), exit $$status"; \
+	}; \
+	built() { \
+		while [ ! -e $$logs/$$1-layout.status ]; do sleep 20; done; \
+		[ "$$(cat $$logs/$$1-layout.status)" = 0 ]; \
+	}; \
+	{ \
+		step grade layout grade-final; \
+		step spare layout spare-final; \
+		step metal layout metal; \
+		if built base; then step eco layout lock; else echo 1 > $$logs/eco-layout.status; fi; \
+		for revision in $(SIGNOFF_REVISIONS); do built $$revision && step $$revision checks $$revision-own-checks; done; \
+	} & layouts=$$!; \
+	{ \
+		step base layout final; \
+		for revision in $(SIGNOFF_REVISIONS); do built $$revision && step $$revision signoff $$revision-signoff-run; done; \
+	} & signoffs=$$!; \
+	wait $$layouts $$signoffs || true; \
+	kill $$sampler; \
 	failed=""; \
-	for run in $(SIGNOFF_RUNS); do \
-		echo "== $$run"; \
-		grep -E "^SIGNOFF |^(PASS|FAIL|ERROR) |^failed:|: (PASS|FAIL)" $(SIGNOFF_LOG_DIR)/$$run.log | tail -n 30 || true; \
-		[ "$$(cat $(SIGNOFF_LOG_DIR)/$$run.status 2>/dev/null)" = 0 ] || failed="$$failed $$run"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+		echo "== $$revision"; \
+		grep -h -E "^SIGNOFF |^failed:" $$logs/$$revision-signoff.log $$logs/$$revision-checks.log 2>/dev/null || true; \
+		for part in layout signoff checks; do \
+			[ "$$(cat $$logs/$$revision-$$part.status 2>/dev/null)" = 0 ] || failed="$$failed $$revision-$$part"; \
+		done; \
 	done; \
+	elapsed=$$(( $$(date +%s) - started )); \
+	peak=$$(sort -n -k 2 $$logs/memory.tsv | tail -n 1); \
+	printf "release run: %d h %02d min, peak memory in use %s MB at %s\n" \
+		$$((elapsed / 3600)) $$((elapsed % 3600 / 60)) "$${peak#* }" "$${peak%% *}"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "all five sign-off runs and their own checks passed"
+	echo "all five revisions passed sign-off and their own checks"
 
-.PHONY: base-signoff
+.PHONY: signoff base-signoff base-signoff-run base-own-checks
 
 # Protocol and pipeline models, outside CI
 model:
@@ -559,14 +598,23 @@ eco-bench-run: $(ECO_DESIGN)
 
 eco-signoff: lock
 	@failed=""; \
-	signoff run signoff/mdc_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory eco-own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+eco-signoff-run:
+	signoff run signoff/mdc_eco.toml -D build=$(BUILD) $(SIGNOFF_CORES_FLAG) $(SIGNOFF_FLAGS)
+
+eco-own-checks:
+	@failed=""; \
 	for check in $(ECO_OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: eco-sources lock eco-equivalence eco-bench eco-bench-run eco-signoff $(ECO_OWN_CHECKS)
+.PHONY: eco-sources lock eco-equivalence eco-bench eco-bench-run eco-signoff eco-signoff-run eco-own-checks \
+	$(ECO_OWN_CHECKS)
 
 # Speed grade 1067
 # The grade is the ECO revision's function implemented again from synthesis with clk at
@@ -627,7 +675,15 @@ GRADE_OWN_CHECKS := equivalence-final tag-path-final clock-report cell-mix scan-
 grade-signoff: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) final
 	@failed=""; \
-	signoff run signoff/mdc_1067.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory grade-signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory grade-own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+grade-signoff-run:
+	signoff run signoff/mdc_1067.toml -D build=$(BUILD) $(SIGNOFF_CORES_FLAG) $(SIGNOFF_FLAGS)
+
+grade-own-checks: $(GRADE_DESIGN)
+	@failed=""; \
 	for check in $(GRADE_OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(GRADE_MAKE) $$check || failed="$$failed $$check"; \
@@ -639,7 +695,7 @@ handoff-grade: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) final
 	$(MAKE) --no-print-directory handoff-g1067
 
-.PHONY: grade-sources grade-signoff pin-table test test-base test-grade
+.PHONY: grade-sources grade-signoff grade-signoff-run grade-own-checks pin-table test test-base test-grade
 
 # Spare revision of the speed grade 1067
 # The grade's sources and flow with the spare step switched on by its settings. Up to its
@@ -670,7 +726,15 @@ SPARE_OWN_CHECKS := $(GRADE_OWN_CHECKS)
 spare-signoff: $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory spare-final
 	@failed=""; \
-	signoff run signoff/mdc_1067_spare.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory spare-signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory spare-own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+spare-signoff-run:
+	signoff run signoff/mdc_1067_spare.toml -D build=$(BUILD) $(SIGNOFF_CORES_FLAG) $(SIGNOFF_FLAGS)
+
+spare-own-checks: $(GRADE_DESIGN)
+	@failed=""; \
 	for check in $(SPARE_OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(SPARE_MAKE) $$check || failed="$$failed $$check"; \
@@ -679,7 +743,7 @@ spare-signoff: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory spare-distance || failed="$$failed spare-distance"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: spare-distance spare-signoff
+.PHONY: spare-distance spare-signoff spare-signoff-run spare-own-checks
 
 # Metal revision: sources and bench
 # The metal revision's sources are the grade's with CTRL.lock (eco/metal_rtl.patch) and the
@@ -835,14 +899,22 @@ metal-spare-distance: metal
 
 metal-signoff: metal
 	@failed=""; \
-	signoff run signoff/mdc_1067_metal.toml -D build=$(BUILD) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory metal-signoff-run || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory metal-own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+metal-signoff-run:
+	signoff run signoff/mdc_1067_metal.toml -D build=$(BUILD) $(SIGNOFF_CORES_FLAG) $(SIGNOFF_FLAGS)
+
+metal-own-checks:
+	@failed=""; \
 	for check in $(METAL_OWN_CHECKS); do \
 		echo "== $$check"; \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-.PHONY: metal $(METAL_OWN_CHECKS) metal-signoff metal-path-classes
+.PHONY: metal $(METAL_OWN_CHECKS) metal-signoff metal-signoff-run metal-own-checks metal-path-classes
 
 # CI steps of the spare and metal revisions
 # The spare revision forks from the grade's global placement, as in the release: its spare
