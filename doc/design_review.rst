@@ -259,7 +259,7 @@ tests and runs are in run *Spare revision and metal ECO*; SP-4 is still open.
      - The release run's time was asserted, not shown. Five sign-off runs one after another take about 7.4 hours, and the metal chain waits for the spare revision (about 7 minutes of build, 23 minutes of incremental detailed routing and 85 minutes of sign-off).
      - minor
      - The metal stage starts when the spare revision's final database is written, and the five sign-off runs go side by side. The release run must stay within about four hours.
-     - open: the release run has not been made. The five sign-off runs go one at a time (``SIGNOFF_JOBS=1``): one run alone held up to about 36 GB of the build machine's 47 GB, and two side by side ran out of memory, so the four-hour bound is not met (about seven hours one at a time)
+     - open: the four-hour bound is not met. One sign-off run holds a main process of 13 to 15 GB and about 2.5 to 3 GB for each core that it is given (34.5 GB at ``-j 7``, 38.3 GB at the default core count), and about 21 GB through its single-threaded ``sdc`` audit, so no two runs fit in the build machine's 47 GB. ``make signoff`` runs the five sign-off runs one after another from the moment the base layout is written, with the other layouts, the metal stage and the own checks beside them
    * - SP-5
      - The ECO's budgets (+90.3 ps on the lookup, 22.5 ps on the tag stage) were the grade's, while the spare revision is placed, clocked with about 140 more ungated sinks and repaired again. A spare revision rebuilt with spares fitted to the one known change would prove nothing about an unforeseen fix.
      - minor

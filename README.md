@@ -107,15 +107,13 @@ release run of all five from a clean checkout, is still to be run.
 
 Open:
 
-- Release 1.2 has not been run. `make signoff SIGNOFF_FLAGS=--release` from a clean
-  checkout runs the five sign-offs one at a time, which takes about seven hours (83 min
-  for the spare revision and 72 min for the metal revision in run *Spare revision and
-  metal ECO*, 64 to 77 min each for the other three in run *Release 1.1*). The plan asks
-  for the five side by side within about four hours (review item SP-4); that is not met.
-  One run alone held up to about 36 GB of the build machine's 47 GB (the spare revision's,
-  sampled every 15 s: its main process of about 15 GB and six timing sessions of about
-  3 GB each), and two runs side by side ran out of memory in an earlier attempt, so
-  `SIGNOFF_JOBS` stays at 1.
+- The plan asks for the five sign-off runs side by side within about four hours (review
+  item SP-4); that is not met. One run holds a main process of 13 to 15 GB and about
+  2.5 to 3 GB for each core that it is given (the spare revision's run at `-j 7` peaked at
+  34.5 GB of the build machine's 47 GB, and a run at the default core count at 38.3 GB),
+  and its last hour or so, the single-threaded `sdc` audit, still holds about 21 GB. Two
+  runs therefore never fit side by side, and `make signoff` runs the five one after
+  another, with the layouts and own checks beside them.
 - With the free spares alone, the metal revision's spare distance is 27.97 um for the
   inverter and 35.02 um for the AO22 near the register port, where the metal ECO took five
   inverters and four AO22s: a second fix there would reach beyond 25 um for its spares.
@@ -144,7 +142,8 @@ Open:
 - The `sdc` check takes most of each sign-off run, single-threaded (the grade's took
   4,624 s of its first whole run and 3,840 s in run *Release 1.1*; the base's and the
   ECO's about 4,600 s there; the spare revision's 4,932 s and the metal revision's 4,261 s),
-  so `make signoff` of the five takes about seven hours at eight threads.
+  and no two runs fit in memory side by side, so `make signoff` of the five takes more
+  than six hours.
 - The grade's tag stage meets 750 ps by cell choice alone (91 cells to SLVT), with 22.5 ps
   to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 8.2 ps of its 500 ps
   budget (the grade's worst path) and is the first that a later change would break.
@@ -174,7 +173,7 @@ Other targets:
 |---|---|
 | `make final` | every layout stage of the base to the routed, filled database and its GDS |
 | `make lock` | the ECO revision: the patched copy, its synthesis, and the ECO stage on the base's final database |
-| `make signoff` | every layout first (base, ECO revision, grade, spare revision, then the metal stage), then the sign-off of each of the five and its own checks (`make base-signoff`, `make eco-signoff`, `make grade-signoff`, `make spare-signoff`, `make metal-signoff`), `SIGNOFF_JOBS` at a time (default 1, logs in `build/signoff_logs`); `SIGNOFF_FLAGS=--release` holds all five to the release bars |
+| `make signoff` | every revision rebuilt and signed off with its own checks, in two lanes side by side: the base layout, then the five sign-off runs one after another on `SIGNOFF_CORES` cores (default 7); beside them the other layouts (grade, spare revision, metal stage, ECO revision) and each revision's own checks. Logs, the run time and the memory in use go to `build/signoff_logs`; `SIGNOFF_FLAGS=--release` holds all five to the release bars. `make REVISION-signoff` does one revision (`base`, `eco`, `grade`, `spare`, `metal`), and `REVISION-signoff-run` and `REVISION-own-checks` one half of it on a layout already built |
 | `make grade-final`, `make grade-STEP` | the speed grade's build in `build/g1067`, or any step or check of the base run on the grade (`grade-place`, `grade-tag-path-final`, `grade-idle-power` and so on) |
 | `make path-classes-place`, `make path-classes-final` | the worst setup paths by class of the placed or final layout (`grade-` in front for the grade) |
 | `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 12 runs, or one |
