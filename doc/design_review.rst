@@ -14,7 +14,7 @@ limits, before any work on the grade. The grade needed no RTL change (run
 *Speed grade 1067*), so no RTL change of it was reviewed. Rows SP-1 to SP-5
 come from the same kind of review of the plan's section *Spare cells and a
 metal-only ECO*, before any work on the spare or metal revision. Their covering
-tests and runs are in run *Spare revision and metal ECO*; SP-4 is still open.
+tests and runs are in runs *Spare revision and metal ECO* and *Release 1.2*; SP-4 is not met.
 
 .. list-table::
    :header-rows: 1
@@ -259,7 +259,7 @@ tests and runs are in run *Spare revision and metal ECO*; SP-4 is still open.
      - The release run's time was asserted, not shown. Five sign-off runs one after another take about 7.4 hours, and the metal chain waits for the spare revision (about 7 minutes of build, 23 minutes of incremental detailed routing and 85 minutes of sign-off).
      - minor
      - The metal stage starts when the spare revision's final database is written, and the five sign-off runs go side by side. The release run must stay within about four hours.
-     - open: the four-hour bound is not met. One sign-off run holds a main process of 13 to 15 GB and about 2.5 to 3 GB for each core that it is given (34.5 GB at ``-j 7``, 38.3 GB at the default core count), and about 21 GB through its single-threaded ``sdc`` audit, so no two runs fit in the build machine's 47 GB. ``make signoff`` runs the five sign-off runs one after another from the moment the base layout is written, with the other layouts, the metal stage and the own checks beside them
+     - open: the four-hour bound is not met. One sign-off run holds a main process of 13 to 15 GB and about 2.5 to 3 GB for each core that it is given (34.5 GB at ``-j 7``, 38.3 GB at the default core count), and about 21 GB through its single-threaded ``sdc`` audit, so no two runs fit in the build machine's 47 GB. ``make signoff`` runs the five sign-off runs one after another from the moment the base layout is written, with the other layouts, the metal stage and the own checks beside them. Run *Release 1.2*: 6 hours 39 minutes from a clean checkout, peak memory in use 33.3 GB, SIGNOFF PASS for all five
    * - SP-5
      - The ECO's budgets (+90.3 ps on the lookup, 22.5 ps on the tag stage) were the grade's, while the spare revision is placed, clocked with about 140 more ungated sinks and repaired again. A spare revision rebuilt with spares fitted to the one known change would prove nothing about an unforeseen fix.
      - minor

@@ -329,6 +329,51 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 27,105
+   * - `release-1-2`_ (base, ``--release``, clean checkout of 7d03d98)
+     - sign-off
+     - 89,634
+     - +61.8
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,748
+   * - `release-1-2`_ (ECO, ``--release``, clean checkout of 7d03d98)
+     - sign-off
+     - 89,752
+     - +23.1
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 26,760
+   * - `release-1-2`_ (grade, ``--release``, clean checkout of 7d03d98)
+     - sign-off
+     - 90,287
+     - +8.2
+     - 0
+     - +11.5
+     - 
+     - 0 (deck)
+     - 26,886
+   * - `release-1-2`_ (spare revision, ``--release``, clean checkout of 7d03d98)
+     - sign-off
+     - 90,287
+     - +36.2
+     - 0
+     - +11.4
+     - 
+     - 0 (deck)
+     - 27,105
+   * - `release-1-2`_ (metal revision, ``--release``, clean checkout of 7d03d98)
+     - sign-off
+     - 89,873 (patched RTL)
+     - +36.4
+     - 0
+     - +11.4
+     - 
+     - 0 (deck)
+     - 27,105
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -337,7 +382,9 @@ release bars for both revisions, with every own check passed (`release-1-0`_). T
 same make from a clean checkout of commit 6cfcb4c gave SIGNOFF PASS at the release bars
 for the base, the ECO revision and the speed grade 1067, with every own check passed
 (`release-1-1`_). The spare and metal revisions of the grade are signed off with
-``--record`` (`spare-and-metal`_); their release run is still to be made.
+``--record`` (`spare-and-metal`_); ``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit 7d03d98 gave SIGNOFF PASS at the release bars for all five, with every
+own check passed (`release-1-2`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``
@@ -359,3 +406,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _speed-grade-1067: speed_grade_1067.rst
 .. _release-1-1: release_1_1.rst
 .. _spare-and-metal: spare_and_metal.rst
+.. _release-1-2: release_1_2.rst

@@ -16,22 +16,29 @@ change.
 
 ![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
 
-## Release 1.2 (not yet released)
+## Release 1.2
 
-Release 1.2 is to add the grade's spare revision (`signoff/mdc_1067_spare.toml`) and metal
-revision (`signoff/mdc_1067_metal.toml`) to release 1.1. Both are signed off by whole
-sign-off runs with `--record` on builds from an empty `build/`, the spare revision from the
-files of commit 782e028 and the metal revision's layout from those of commit 8fa36f9 (run
-*Spare revision and metal ECO* in [runs/](runs/README.rst)); the release run of all five from a clean checkout
-has not been made yet (see Status).
+Release 1.2 adds the grade's spare revision (`signoff/mdc_1067_spare.toml`) and metal
+revision (`signoff/mdc_1067_metal.toml`) to release 1.1. Its verdicts come from one run of
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` in a clean checkout of commit 7d03d98 with
+an empty `build/`, which rebuilt all five layouts with the SHA-256 of their signed-off runs
+and took 6 hours 39 minutes (run *Release 1.2* in [runs/](runs/README.rst)):
 
-| Revision | `signoff run --record` |
+| Revision | `signoff run --release`, clean checkout of 7d03d98 |
 |---|---|
-| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, 83 min; every own check passed |
-| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 29 checks passed, 72 min; goals `cells_added`, `cells_removed`, `cells_moved` and `cells_resized` at 0, frozen base layers, clock tree, placement and pins unchanged; every own check passed, equivalence with the patched RTL EQUIVALENT. The first whole run before it failed its goal on 3 cells added (tie-high cells), which the metal stage no longer uses |
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed, record 24 of 24; every own check passed |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, record 24 of 24; equivalence and every other own check passed |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24; every own check passed |
+| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24; every own check passed, spare distance within 25 um |
+| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 30 checks passed, record 27 of 27, goals `cells_added`, `cells_removed`, `cells_moved` and `cells_resized` at 0; equivalence with the patched RTL and every other own check passed |
 
-The same build rebuilt release 1.0's `final.def` and `lock.def` and release 1.1's grade
-`final.def` with their released SHA-256; their sign-off runs were not repeated.
+The clone had no lock folder beside it while the base's and the ECO revision's runs began,
+so their `lock` check was not applicable there; it passed when run alone in the same clone
+(`signoff run --only lock`), and the other three runs compared the lock. The sign-off runs
+went one after another (about 21 GB and more each, 47 GB on the build machine), so the
+plan's four hours side by side is not met (review item SP-4); the memory in use peaked at
+33.3 GB. The spare and metal revisions were first signed off with `--record` from the
+files of commits 782e028 and 8fa36f9 (run *Spare revision and metal ECO*).
 
 ![Routed mdc, spare revision: spare clusters in black, cells coloured as above](doc/images/mdc_1067_spare_layout.png)
 
@@ -102,8 +109,8 @@ and signed off at the release bars too (run *Release 1.1*); its open items stand
 `tb/pending`. The spare revision (the grade with 83 spare clusters) and the metal revision
 (`CTRL.lock` and the new `ID` made from its spares, only metal and via masks changed) are
 signed off by the sign-off command with `--record` (run *Spare revision and metal ECO*),
-and the project's own checks pass on both. They are not yet released: release 1.2, the
-release run of all five from a clean checkout, is still to be run.
+and the project's own checks pass on both. All five are released in release 1.2 (run
+*Release 1.2*).
 
 Open:
 
@@ -113,7 +120,8 @@ Open:
   34.5 GB of the build machine's 47 GB, and a run at the default core count at 38.3 GB),
   and its last hour or so, the single-threaded `sdc` audit, still holds about 21 GB. Two
   runs therefore never fit side by side, and `make signoff` runs the five one after
-  another, with the layouts and own checks beside them.
+  another, with the layouts and own checks beside them: 6 hours 39 minutes from a clean checkout
+  in run *Release 1.2*, with a peak of 33.3 GB in use.
 - With the free spares alone, the metal revision's spare distance is 27.97 um for the
   inverter and 35.02 um for the AO22 near the register port, where the metal ECO took five
   inverters and four AO22s: a second fix there would reach beyond 25 um for its spares.
@@ -142,8 +150,8 @@ Open:
 - The `sdc` check takes most of each sign-off run, single-threaded (the grade's took
   4,624 s of its first whole run and 3,840 s in run *Release 1.1*; the base's and the
   ECO's about 4,600 s there; the spare revision's 4,932 s and the metal revision's 4,261 s),
-  and no two runs fit in memory side by side, so `make signoff` of the five takes more
-  than six hours.
+  and no two runs fit in memory side by side, so `make signoff` of the five took 6 hours 39 minutes
+  in run *Release 1.2*.
 - The grade's tag stage meets 750 ps by cell choice alone (91 cells to SLVT), with 22.5 ps
   to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 8.2 ps of its 500 ps
   budget (the grade's worst path) and is the first that a later change would break.
