@@ -14,7 +14,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Test inputs
 set_case_analysis 1 [get_ports scan_en]   ;# the chains shift in this mode
-set_case_analysis 1 [get_ports scan_mode] ;# test mode bypasses the reset synchronizers
+set_case_analysis 1 [get_ports scan_mode] ;# test mode holds every root clock gate open
 
 source [file join [file dirname [info script]] mdc_common.tcl]
 

@@ -69,6 +69,7 @@ module mdc #(
   logic gclk_scrub;
   logic rst_clk;
   logic rst_cfg;
+  logic clk_reset_cfg;
 
   // clock-gate enables
   logic en_req_fe;
@@ -109,6 +110,11 @@ module mdc #(
   logic [63:0] op_cw;
   logic [7:0] op_cw_parity;
   logic [2:0] op_age;
+  logic op_early;
+  logic op_confirm;
+  logic [63:0] op_late_cw;
+  logic [7:0] op_late_cw_parity;
+  logic head_want;
   logic op_take;
 
   // check-word table writes
@@ -122,6 +128,7 @@ module mdc #(
   logic [1:0] cwt_fill_status;
 
   // data and metadata commands
+  logic dcmd_soon;
   logic dcmd_valid;
   logic dcmd_write;
   logic [29:0] dcmd_line;
@@ -292,7 +299,8 @@ module mdc #(
     .gclk_east(gclk_east),
     .gclk_scrub(gclk_scrub),
     .rst_clk(rst_clk),
-    .rst_cfg(rst_cfg)
+    .rst_cfg(rst_cfg),
+    .clk_reset_cfg(clk_reset_cfg)
   );
 
   // ---------------------------------------------------------------------
@@ -324,7 +332,12 @@ module mdc #(
     .op_cw(op_cw),
     .op_cw_parity(op_cw_parity),
     .op_age(op_age),
+    .op_early(op_early),
     .op_take(op_take),
+    .op_confirm(op_confirm),
+    .op_late_cw(op_late_cw),
+    .op_late_cw_parity(op_late_cw_parity),
+    .head_want(head_want),
     .cwt_wr_valid(cwt_wr_valid),
     .cwt_wr_slot(cwt_wr_slot),
     .cwt_wr_cw(cwt_wr_cw),
@@ -371,12 +384,19 @@ module mdc #(
     .op_cw(op_cw),
     .op_cw_parity(op_cw_parity),
     .op_age(op_age),
+    .op_early(op_early),
     .op_take(op_take),
+    .op_confirm(op_confirm),
+    .op_late_cw(op_late_cw),
+    .op_late_cw_parity(op_late_cw_parity),
+    .fe_ready(req_ready),
+    .head_want(head_want),
     .cwt_wr_valid(cwt_wr_valid),
     .cwt_wr_slot(cwt_wr_slot),
     .cwt_wr_cw(cwt_wr_cw),
     .cwt_wr_status(cwt_wr_status),
     .dcmd_valid(dcmd_valid),
+    .dcmd_soon(dcmd_soon),
     .dcmd_write(dcmd_write),
     .dcmd_line(dcmd_line),
     .dcmd_id(dcmd_id),
@@ -665,6 +685,7 @@ module mdc #(
     .gclk_east(gclk_east),
     .rst_clk(rst_clk),
     .dcmd_valid(dcmd_valid),
+    .dcmd_soon(dcmd_soon),
     .dcmd_write(dcmd_write),
     .dcmd_line(dcmd_line),
     .dcmd_id(dcmd_id),
@@ -712,6 +733,7 @@ module mdc #(
     .rst_clk(rst_clk),
     .cfg_clk(cfg_clk),
     .rst_cfg(rst_cfg),
+    .clk_reset_cfg(clk_reset_cfg),
     .reg_req(reg_req),
     .reg_ack(reg_ack),
     .reg_write(reg_write),

@@ -1,7 +1,8 @@
-// Root clock gates, reset synchronizers and the reset pipeline. The clk
-// reset is asserted at once and released four clk edges after rst_n rises,
-// the cfg reset two cfg_clk edges after cfg_rst_n rises. Every gate is open
-// while its domain is in reset, while clock gating is off, and in test mode.
+// Root clock gates and reset synchronizers. The clk reset is asserted at
+// once and released four clk edges after rst_n rises, the cfg reset two
+// cfg_clk edges after cfg_rst_n rises. The register port also sees rst_n on
+// cfg_clk, through a synchronizer of its own. Every gate is open while its
+// domain is in reset, while clock gating is off, and in test mode.
 module mdc_clk (
   input logic clk,
   input logic rst_n,
@@ -25,7 +26,8 @@ module mdc_clk (
   output logic gclk_east,
   output logic gclk_scrub,
   output logic rst_clk,
-  output logic rst_cfg
+  output logic rst_cfg,
+  output logic clk_reset_cfg
 );
 
   // resets
@@ -43,6 +45,15 @@ module mdc_clk (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
     .rst(rst_cfg)
+  );
+
+  // the clk reset as the register port sees it on cfg_clk
+  mdc_reset_sync #(
+    .STAGES(2)
+  ) u_rst_clk_cfg (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .rst(clk_reset_cfg)
   );
 
   // gate enables

@@ -10,6 +10,7 @@ module mdc_east (
 
   // data commands
   input logic dcmd_valid,
+  input logic dcmd_soon,
   input logic dcmd_write,
   input logic [29:0] dcmd_line,
   input logic [5:0] dcmd_id,
@@ -358,12 +359,13 @@ module mdc_east (
   // ---------------------------------------------------------------------
   // Gate enable
 
-  // The gate stays open for a few cycles after the last activity, so that
-  // only a command after a longer idle spell waits a cycle for it.
+  // The gate opens a cycle ahead of a pipeline command, and stays open for
+  // a few cycles after the last activity, so that only a tracker command
+  // after a longer idle spell waits a cycle for it.
   logic [2:0] linger;
   logic active;
 
-  assign active = dcmd_valid | mcmd_valid | (count_now != 3'd0) | accept | (line_count_now != 2'd0) | line_push;
+  assign active = dcmd_valid | dcmd_soon | mcmd_valid | (count_now != 3'd0) | accept | (line_count_now != 2'd0) | line_push;
 
   always_ff @(posedge clk) begin
     if (rst_clk) begin

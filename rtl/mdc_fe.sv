@@ -2,7 +2,9 @@
 // a read reserves a check-word table entry, and a write is collected from its
 // two beats into a write-buffer slot while eight encoders make its check word.
 // Requests are offered to the L1 head in order of acceptance, straight from
-// the pin registers when nothing is queued. A data return looks up its check
+// the pin registers when nothing is queued; a write is offered with its first
+// beat, so that it takes the same head slot as a read, and its check word
+// follows a cycle later with the second beat. A data return looks up its check
 // word by ID, is corrected by four decoders and leaves on the rsp_ registers
 // two cycles after it reaches the PHY pin registers.
 module mdc_fe
@@ -39,7 +41,12 @@ module mdc_fe
   output logic [63:0] op_cw,
   output logic [7:0] op_cw_parity,
   output logic [2:0] op_age,
+  output logic op_early,
   input logic op_take,
+  output logic op_confirm,
+  output logic [63:0] op_late_cw,
+  output logic [7:0] op_late_cw_parity,
+  input logic head_want,
 
   // check-word table writes
   input logic cwt_wr_valid,
@@ -167,13 +174,20 @@ module mdc_fe
 
   assign wbuf_release = dcmd_valid & dcmd_ready & dcmd_write;
 
+  // A write taken at the head with its first beat has its slot fixed then.
+  logic early_taken;
+  logic [1:0] early_slot;
+  logic [1:0] write_slot;
+
+  assign write_slot = early_taken ? early_slot : wbuf_free_slot;
+
   always_comb begin
     wbuf_valid_next = wbuf_valid;
     if (wbuf_release) begin
       wbuf_valid_next[dcmd_slot] = 1'b0;
     end
     if (second_beat && !assembly_meta) begin
-      wbuf_valid_next[wbuf_free_slot] = 1'b1;
+      wbuf_valid_next[write_slot] = 1'b1;
     end
   end
 
@@ -198,7 +212,7 @@ module mdc_fe
       assembly_parity <= beat_parity;
     end
     if (second_beat && !assembly_meta) begin
-      wbuf_data[wbuf_free_slot] <= {beat_data, assembly_data};
+      wbuf_data[write_slot] <= {beat_data, assembly_data};
     end
   end
 
@@ -217,7 +231,7 @@ module mdc_fe
   logic [63:0] incoming_cw;
   logic [7:0] incoming_parity;
 
-  assign incoming_valid = read_beat | (second_beat & !assembly_meta);
+  assign incoming_valid = read_beat | (second_beat & !assembly_meta & !early_taken);
   assign incoming_write = beat_write;
   assign incoming_meta = !beat_write & beat_meta;
   assign incoming_line = beat_write ? assembly_line : beat_addr;
@@ -307,13 +321,41 @@ module mdc_fe
     end
   end
 
+  // A write's first beat is offered only while req_ready lets its second
+  // beat be taken at the end of this cycle. The head drops the write in its
+  // tag stage if that beat did not come, and the write is offered again
+  // with its second beat.
+  logic early_offer;
+
+  assign early_offer = first_beat & !beat_meta & !queue_valid[0] & req_ready & !(&wbuf_valid);
+
+  always_ff @(posedge gclk_req) begin
+    if (rst_clk) begin
+      early_taken <= 1'b0;
+    end
+    else begin
+      early_taken <= early_offer & op_take;
+    end
+  end
+
+  always_ff @(posedge gclk_req) begin
+    if (early_offer) begin
+      early_slot <= wbuf_free_slot;
+    end
+  end
+
+  assign op_confirm = early_taken & second_beat;
+  assign op_late_cw = incoming_cw;
+  assign op_late_cw_parity = incoming_parity;
+
   // head offer
-  assign op_valid = queue_valid[0] | incoming_valid;
-  assign op_write = queue_valid[0] ? queue_write[0] : incoming_write;
+  assign op_valid = queue_valid[0] | incoming_valid | early_offer;
+  assign op_early = !queue_valid[0] & early_offer;
+  assign op_write = queue_valid[0] ? queue_write[0] : (early_offer | incoming_write);
   assign op_meta = queue_valid[0] ? queue_meta[0] : incoming_meta;
-  assign op_line = queue_valid[0] ? queue_line[0] : incoming_line;
-  assign op_id = queue_valid[0] ? queue_id[0] : incoming_id;
-  assign op_slot = queue_valid[0] ? queue_slot[0] : incoming_slot;
+  assign op_line = queue_valid[0] ? queue_line[0] : (early_offer ? beat_addr : incoming_line);
+  assign op_id = queue_valid[0] ? queue_id[0] : (early_offer ? beat_id : incoming_id);
+  assign op_slot = queue_valid[0] ? queue_slot[0] : (early_offer ? {4'b0000, wbuf_free_slot} : incoming_slot);
   assign op_cw = queue_valid[0] ? queue_cw[0] : incoming_cw;
   assign op_cw_parity = queue_valid[0] ? queue_parity[0] : incoming_parity;
   assign op_age = queue_valid[0] ? queue_age[0] : 3'd1;
@@ -539,21 +581,26 @@ module mdc_fe
     end
   end
 
-  // Room is counted for two more beats, since the beat in the pins now is
-  // not known here. The one pin term drops ready for the cycle after a read
-  // is taken, which paces reads at the head's rate of one every two cycles
-  // and still lets the two beats of a write pass on consecutive cycles.
+  // A request is taken only when it can reach the head in the cycle after,
+  // so that a read hit's check word is never late: nothing may be queued,
+  // and ready drops while the head is wanted for a fill, a scrub read or a
+  // replay, which then take the cycles that ready leaves free. The one pin
+  // term drops ready for the cycle after a beat is taken that will be
+  // offered to the head in the next cycle (a read, or a second write beat
+  // whose write did not go to the head with its first), which paces
+  // requests at the head's rate of one every two cycles and still lets the
+  // two beats of a write pass on consecutive cycles.
   logic room;
-  logic read_taken_now;
+  logic offer_taken_now;
   logic ready_next;
   logic req_busy;
   logic ret_busy;
 
-  assign room = !queue_valid_next[QUEUE_DEPTH-2]
+  assign room = !(|queue_valid_next)
               & ((cwt_count + {5'd0, read_beat}) < 6'(CWT_ENTRIES))
               & !(&wbuf_valid_next);
-  assign read_taken_now = req_valid & req_ready & !req_write;
-  assign ready_next = room & !quiet_next & !flush_busy & !read_taken_now;
+  assign offer_taken_now = req_valid & req_ready & (!req_write | (req_last & !(early_offer & op_take)));
+  assign ready_next = room & !quiet_next & !flush_busy & !offer_taken_now & !head_want;
 
   always_ff @(posedge clk) begin
     if (rst_clk) begin
@@ -602,12 +649,32 @@ module mdc_fe
     end
   end
 
+  // The cycle in which each read hit's check word reaches the table, counted
+  // from acceptance, printed for the run's log whenever a new worst is seen.
+  // The L1's assertion holds it to cycle 4 apart from the reads it leaves out.
+  longint cycle_count = 0;
+  longint reserved_at [CWT_ENTRIES];
+  longint hit_worst = 4;
+
+  always @(posedge clk) begin
+    cycle_count <= cycle_count + 1;
+    if (read_beat) begin
+      reserved_at[free_slot] <= cycle_count;
+    end
+    if (reset_seen && !rst_clk && cwt_wr_valid && (cwt_wr_status != STATUS_METADATA)
+        && (cycle_count - reserved_at[cwt_wr_slot] + 1 > hit_worst)) begin
+      hit_worst = cycle_count - reserved_at[cwt_wr_slot] + 1;
+      $display("read hit id %0d: check word in the table in cycle %0d after acceptance",
+               cwt_id[cwt_wr_slot], hit_worst);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset_seen && !rst_clk) begin
       no_read_before_check_word: assert (!read_command || read_command_ready);
       no_queue_overflow: assert (!push || !(&queue_valid) || pop);
       no_reserve_of_busy_entry: assert (!read_beat || !cwt_valid[free_slot]);
-      no_write_buffer_overflow: assert (!(second_beat && !assembly_meta) || !wbuf_valid[wbuf_free_slot]);
+      no_write_buffer_overflow: assert (!(second_beat && !assembly_meta) || !wbuf_valid[write_slot]);
       no_table_overflow: assert (!read_beat || (cwt_count != 6'(CWT_ENTRIES)));
       request_gate_open: assert (en_req_fe || !((queue_valid_next != queue_valid) || (wbuf_valid_next != wbuf_valid)
                                                 || first_beat || second_beat || op_valid));

@@ -26,7 +26,13 @@ module mdc_l1
   input logic [63:0] op_cw,
   input logic [7:0] op_cw_parity,
   input logic [2:0] op_age,
+  input logic op_early,
   output logic op_take,
+  input logic op_confirm,
+  input logic [63:0] op_late_cw,
+  input logic [7:0] op_late_cw_parity,
+  input logic fe_ready,
+  output logic head_want,
 
   // check-word table writes
   output logic cwt_wr_valid,
@@ -36,6 +42,7 @@ module mdc_l1
 
   // data commands, the tracker's merged in
   output logic dcmd_valid,
+  output logic dcmd_soon,
   output logic dcmd_write,
   output logic [29:0] dcmd_line,
   output logic [5:0] dcmd_id,
@@ -137,6 +144,8 @@ module mdc_l1
   logic [2:0] s2_seq;
   logic [2:0] s2_age;
   logic s2_from_rq;
+  logic s2_early;
+  logic s2_live;
   logic s2_rq_index;
   logic s2_fill_dirty;
   logic s2_conflict;
@@ -156,7 +165,6 @@ module mdc_l1
   logic [7:0] s3_cw_parity;
   logic [2:0] s3_seq;
   logic [2:0] s3_age;
-  logic s3_fresh;
   logic s3_hit;
   logic [3:0] s3_set_dirty;
   logic s3_victim;
@@ -200,7 +208,6 @@ module mdc_l1
   logic [7:0] s4_cw_parity;
   logic [2:0] s4_seq;
   logic [2:0] s4_age;
-  logic s4_fresh;
   logic s4_hit;
   logic s4_dirty;
   logic s4_victim;
@@ -318,25 +325,36 @@ module mdc_l1
   assign credit_ok = dq_count <= 4'd2;
   assign block_fe = rq_any | s5_replay | s3_push;
 
+  // The front end's request goes first. A fill or a scrub read starts only
+  // in a cycle where req_ready is low, because a request taken at the end of
+  // a cycle with req_ready high must find the head free in the next one. The
+  // front end lowers req_ready while head_want is up, and also while a fill
+  // or eviction is in the tag stage, so that the next request meets it past
+  // cycle 4 and is not replayed by its set.
+  logic others_ok;
+
+  assign others_ok = !fe_ready;
+  assign head_want = trk_op_valid
+                   | (scrub_l1_valid & (scrub_l1_forced | head_quiet))
+                   | rq_any | s3_push | s5_replay
+                   | (s2_valid & ((s2_kind == OP_FILL) | (s2_kind == OP_EVICT)));
+
   always_comb begin
     take_trk = 1'b0;
     take_rq = 1'b0;
     take_scrub = 1'b0;
     take_fe = 1'b0;
     if (head_free) begin
-      if (trk_op_valid) begin
+      if (op_valid && !block_fe && credit_ok) begin
+        take_fe = 1'b1;
+      end
+      else if (trk_op_valid && others_ok) begin
         take_trk = 1'b1;
       end
       else if (rq_ready && credit_ok) begin
         take_rq = 1'b1;
       end
-      else if (scrub_l1_valid && scrub_l1_forced) begin
-        take_scrub = 1'b1;
-      end
-      else if (op_valid && !block_fe && credit_ok) begin
-        take_fe = 1'b1;
-      end
-      else if (scrub_l1_valid && head_quiet) begin
+      else if (scrub_l1_valid && (scrub_l1_forced || head_quiet) && others_ok) begin
         take_scrub = 1'b1;
       end
     end
@@ -468,6 +486,7 @@ module mdc_l1
       s2_seq <= head_seq;
       s2_age <= (head_age == 3'd7) ? 3'd7 : head_age + 3'd1;
       s2_from_rq <= take_rq;
+      s2_early <= take_fe & op_early;
       s2_rq_index <= rq_oldest;
       s2_fill_dirty <= trk_op_dirty;
       s2_conflict <= head_conflict;
@@ -509,7 +528,10 @@ module mdc_l1
   assign way_valid = s2_way_valid;
   assign way_dirty = s2_way_dirty;
   assign set_plru = s2_set_plru;
-  assign s2_tags = s2_valid & (s2_kind != OP_META);
+  // A write taken with its first beat whose second beat did not follow
+  // leaves the tag stage with no effect.
+  assign s2_live = s2_valid & !(s2_early & !op_confirm);
+  assign s2_tags = s2_live & (s2_kind != OP_META);
 
   // Ways compare on the raw stored tags. The check bits of each tag are
   // compared in parallel and registered; a valid way whose check bits
@@ -523,7 +545,7 @@ module mdc_l1
   assign hit = |way_hit;
   assign hit_way = first4(way_hit);
   assign cancel = s2_conflict | (drop_q & s2_near4);
-  assign s2_req = s2_valid & ((s2_kind == OP_READ) | (s2_kind == OP_WRITE));
+  assign s2_req = s2_live & ((s2_kind == OP_READ) | (s2_kind == OP_WRITE));
 
   // victim: an empty way first, else the PLRU way, never a reserved one
   assign avail = ~lk_reserved;
@@ -610,11 +632,10 @@ module mdc_l1
       s3_way <= s2_req ? hit_way : s2_way;
       s3_id <= s2_id;
       s3_slot <= s2_slot;
-      s3_cw <= s2_cw;
-      s3_cw_parity <= s2_cw_parity;
+      s3_cw <= s2_early ? op_late_cw : s2_cw;
+      s3_cw_parity <= s2_early ? op_late_cw_parity : s2_cw_parity;
       s3_seq <= s2_seq;
       s3_age <= (s2_age == 3'd7) ? 3'd7 : s2_age + 3'd1;
-      s3_fresh <= !s2_from_rq & (s2_age == 3'd2);
       s3_hit <= req_hit;
       s3_set_dirty <= way_dirty;
       s3_victim <= victim_dirty;
@@ -749,7 +770,6 @@ module mdc_l1
       s4_cw_parity <= s3_cw_parity;
       s4_seq <= s3_seq;
       s4_age <= (s3_age == 3'd7) ? 3'd7 : s3_age + 3'd1;
-      s4_fresh <= s3_fresh;
       s4_hit <= s3_hit & !s3_repair;
       s4_dirty <= s3_set_dirty[s3_repair ? s3_repair_way : s3_way];
       s4_victim <= s3_repair ? s3_tag_lost[s3_repair_way] : s3_victim;
@@ -1200,17 +1220,27 @@ module mdc_l1
   end
 
   // ---------------------------------------------------------------------
-  // Data-command queue: pipeline commands in cycle 5, then the tracker's
+  // Data-command queue: pipeline commands in cycle 5, then the tracker's.
+  // A read command passes the empty queue straight to the east unit in
+  // cycle 5, which keeps a hit's read-to-response loop within the round
+  // trip plus ten cycles that the check-word table is sized for. Writes
+  // hold no table entry and always queue.
 
   logic l1_push;
+  logic l1_enqueue;
+  logic queued;
+  logic passing;
   logic pop;
   logic [1:0] push_count;
   logic [2:0] second_ptr;
 
   assign l1_push = s5_push;
-  assign pop = dcmd_valid & dcmd_ready;
-  assign push_count = 2'(l1_push) + 2'(trk_dcmd_push);
-  assign second_ptr = l1_push ? dq_wr_ptr + 3'd1 : dq_wr_ptr;
+  assign queued = dq_count != 4'd0;
+  assign passing = l1_push & !s5_write & !queued;
+  assign l1_enqueue = l1_push & !(passing & dcmd_ready);
+  assign pop = queued & dcmd_ready;
+  assign push_count = 2'(l1_enqueue) + 2'(trk_dcmd_push);
+  assign second_ptr = l1_enqueue ? dq_wr_ptr + 3'd1 : dq_wr_ptr;
 
   always_ff @(posedge gclk_req) begin
     if (rst_clk) begin
@@ -1228,7 +1258,7 @@ module mdc_l1
   end
 
   always_ff @(posedge gclk_req) begin
-    if (l1_push) begin
+    if (l1_enqueue) begin
       dq_write[dq_wr_ptr] <= s5_write;
       dq_line[dq_wr_ptr] <= s5_line;
       dq_id[dq_wr_ptr] <= s5_id;
@@ -1242,12 +1272,13 @@ module mdc_l1
     end
   end
 
-  assign dcmd_valid = dq_count != 4'd0;
-  assign dcmd_write = dq_write[dq_rd_ptr];
-  assign dcmd_line = dq_line[dq_rd_ptr];
-  assign dcmd_id = dq_id[dq_rd_ptr];
+  assign dcmd_valid = queued | passing;
+  assign dcmd_write = queued & dq_write[dq_rd_ptr];
+  assign dcmd_line = queued ? dq_line[dq_rd_ptr] : s5_line;
+  assign dcmd_id = queued ? dq_id[dq_rd_ptr] : s5_id;
   assign dcmd_slot = dq_slot[dq_rd_ptr];
   assign dcmd_credit = dq_count <= 4'd2;
+  assign dcmd_soon = s4_read | s4_write | s4_meta;
 
   // ---------------------------------------------------------------------
   // Flush walk: the first dirty line, found in two registered steps
@@ -1348,11 +1379,44 @@ module mdc_l1
     end
   end
 
-  // A read hit that met no stall has its check word in the table within
-  // five cycles of acceptance.
+  // Every read hit has its check word in the table by its cycle 4, counted
+  // from acceptance (age 1 at the head, saturating at 7). Left out are only
+  // reads that replayed, and reads that waited behind a replay or a full
+  // data-command queue, since the front end takes a request before either
+  // can be known.
+  logic fe_held;
+  logic s2_held;
+  logic s3_held;
+  logic s4_held;
+
+  always @(posedge clk) begin
+    if (rst_clk) begin
+      fe_held <= 1'b0;
+    end
+    else if (op_valid && head_free && !take_fe && (block_fe || !credit_ok)) begin
+      fe_held <= 1'b1;
+    end
+    else if (!op_valid) begin
+      fe_held <= 1'b0;
+    end
+  end
+
+  always @(posedge gclk_req) begin
+    if (take_any) begin
+      s2_held <= take_rq | (take_fe & fe_held);
+    end
+    if (s2_valid) begin
+      s3_held <= s2_held;
+    end
+    if (s3_valid) begin
+      s4_held <= s3_held;
+    end
+  end
+
   always_ff @(posedge gclk_req) begin
-    if (reset_seen && !rst_clk && cwt_wr_valid && s4_read && s4_fresh) begin
-      assert (s4_age <= 3'd4);
+    if (reset_seen && !rst_clk && cwt_wr_valid && s4_read && !s4_held) begin
+      hit_check_word_by_cycle_4: assert (s4_age <= 3'd4)
+        else $error("read hit id %0d: check word written at age %0d", s4_id, s4_age);
     end
   end
 
@@ -1360,7 +1424,7 @@ module mdc_l1
     if (reset_seen && !rst_clk) begin
       assert (!(s4_update && s3_apply));
       assert (!(s5_drop && s3_apply && (s5_set == s3_set)));
-      assert (!(s2_valid && (s4_update || s5_drop || s3_apply) && (s2_set == (s4_update ? s4_set : (s5_drop ? s5_set : s3_set))) && !cancel && (s2_kind != OP_META)));
+      assert (!(s2_live && (s4_update || s5_drop || s3_apply) && (s2_set == (s4_update ? s4_set : (s5_drop ? s5_set : s3_set))) && !cancel && (s2_kind != OP_META)));
       assert (!(push_second && !(rq_free[0] && rq_free[1])));
       assert (!(push_first && !(|rq_free)));
       assert (dq_count + 4'(push_count) <= 4'(QUEUE_DEPTH));

@@ -7,6 +7,7 @@ module mdc_reg (
   input logic rst_clk,
   input logic cfg_clk,
   input logic rst_cfg,
+  input logic clk_reset_cfg,
 
   // register port
   input logic reg_req,
@@ -66,16 +67,8 @@ module mdc_reg (
   logic [5:0] access_addr;
   logic [31:0] access_wdata;
   logic ack_cfg;
+  logic ack_taken;
   logic [31:0] read_hold;
-
-  always_ff @(posedge cfg_clk) begin
-    if (rst_cfg) begin
-      request <= 1'b0;
-    end
-    else begin
-      request <= reg_req;
-    end
-  end
 
   // held by the requester while the request is up
   always_ff @(posedge cfg_clk) begin
@@ -84,16 +77,29 @@ module mdc_reg (
     access_wdata <= reg_wdata;
   end
 
+  // The request to clk stays up from reg_req until reg_ack rises, and the
+  // next one waits until the last acknowledge has fallen. An acknowledge is
+  // not taken while the clk domain is in reset, which clk_reset_cfg shows
+  // from the moment rst_n falls: the clk side then carries the access out
+  // again once it leaves reset, and acknowledges it after that.
+  assign ack_taken = request & ack_cfg & !clk_reset_cfg;
+
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
+      request <= 1'b0;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end
-    else begin
-      reg_ack <= ack_cfg;
-      if (ack_cfg && !reg_ack) begin
-        reg_rdata <= read_hold;
-      end
+    else if (ack_taken) begin
+      request <= 1'b0;
+      reg_ack <= 1'b1;
+      reg_rdata <= read_hold;
+    end
+    else if (reg_ack) begin
+      reg_ack <= reg_req;
+    end
+    else if (reg_req && !ack_cfg) begin
+      request <= 1'b1;
     end
   end
 
@@ -113,7 +119,7 @@ module mdc_reg (
 
   mdc_sync u_ack_sync (
     .clk(cfg_clk),
-    .rst(rst_cfg),
+    .rst(rst_cfg | clk_reset_cfg),
     .d(ack_clk),
     .q(ack_cfg)
   );

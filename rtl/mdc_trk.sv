@@ -756,9 +756,13 @@ module mdc_trk
   assign return_entry = mret_tag[IW-1:0];
   assign return_mine = mret_valid & ((mret_tag[3:0] >> IW) == 4'd0) & (int'(return_entry) < DEPTH) & e_valid[return_entry];
   assign return_check = return_mine & (mret_tag[5:4] == TK_CHECK) & (e_state[return_entry] == E_RWAIT);
-  assign return_parent = return_mine & (mret_tag[5:4] == TK_PARENT) & (e_state[return_entry] == E_PRET);
+  // A parent line can come back before the entry's root-line read is taken,
+  // so its beats are kept from the moment its own read is taken.
+  assign return_parent = return_mine & (mret_tag[5:4] == TK_PARENT)
+                       & ((e_state[return_entry] == E_RREAD) | (e_state[return_entry] == E_PRET));
   assign return_root = return_mine & (mret_tag[5:4] == TK_ROOT) & (e_state[return_entry] == E_PRET);
-  assign return_wb_parent = mret_valid & (mret_tag == TAG_PARENT) & wb_head_valid & (wb_head_state == W_PRET);
+  assign return_wb_parent = mret_valid & (mret_tag == TAG_PARENT) & wb_head_valid
+                          & ((wb_head_state == W_RREAD) | (wb_head_state == W_PRET));
   assign return_wb_root = mret_valid & (mret_tag == TAG_ROOT) & wb_head_valid & (wb_head_state == W_PRET);
 
   // ---------------------------------------------------------------------
@@ -1234,6 +1238,9 @@ module mdc_trk
             end
           end
           E_RREAD: begin
+            if (parent_here) begin
+              e_got[i][{1'b0, mret_last}] <= 1'b1;
+            end
             if (m_taken && (m_kind == MK_ROOT) && (m_entry == IW'(i))) begin
               e_state[i] <= E_PRET;
             end
@@ -1410,6 +1417,9 @@ module mdc_trk
             end
           end
           W_RREAD: begin
+            if (return_wb_parent) begin
+              w_got[{1'b0, mret_last}] <= 1'b1;
+            end
             if (m_taken && (m_kind == MK_WB_ROOT)) begin
               w_state[wb_head] <= W_PRET;
             end

@@ -35,7 +35,7 @@ reason = "flops become scan flops after the floorplan and are stitched by locati
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset inputs, each released through its own reset synchronizer"
+reason = "asynchronous reset inputs, each released through a reset synchronizer in every domain that reads it (rst_n also reaches the register port on cfg_clk)"
 
 # Register port handshake
 [[crossing]]
