@@ -37,6 +37,12 @@ RTL_PACKAGES := $(wildcard rtl/mdc_pkg.sv) $(filter-out rtl/mdc_pkg.sv,$(wildcar
 RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/lib/*.sv rtl/*.sv))
 endif
 
+# Port tests, which every revision's copy of the testbench gets as a patch
+PORT_TB_PATCH := eco/port_tb.patch
+PORT_RUNS := fetch_order reg_reset hit_latency round_trip
+BASE_SRC := $(BUILD)/base_src
+BASE_DESIGN := $(BASE_SRC)/design.json
+
 # Tracker depth: empty keeps the RTL's own default
 TRK_DEPTH ?=
 RTL_PARAMETERS := $(if $(TRK_DEPTH),TRK_DEPTH=$(TRK_DEPTH))
@@ -161,10 +167,11 @@ $(BUILD)/final/final.gds: $(BUILD)/final/final.def flow/gds.py
 # A speed grade names its own sign-off configuration, whose build folder is the top one.
 PLACED_DEF := $(BUILD)/place/place.def
 SIGNOFF_CONFIG ?= signoff/mdc.toml
+SIGNOFF_DESIGN ?= $(BASE_DESIGN)
 SIGNOFF_BUILD ?= $(BUILD)
 TAG_BUDGET_PS ?= 800
 
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --early $(PLACED_DEF) --out $(BUILD)/test/early
 
 floorplan-check: $(PLACED_DEF)
@@ -229,7 +236,7 @@ base-signoff: final
 	$(MAKE) --no-print-directory base-own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
-base-signoff-run:
+base-signoff-run: $(BASE_DESIGN)
 	signoff run signoff/mdc.toml -D build=$(BUILD) $(SIGNOFF_CORES_FLAG) $(SIGNOFF_FLAGS)
 
 base-own-checks:
@@ -313,7 +320,7 @@ PLACED_CHECKS := early floorplan-check equivalence
 TEST_DIR := $(BUILD)/test
 TEST_THREADS ?= 7
 
-test-bench:
+test-bench: $(SIGNOFF_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --only $(QUICK_CHECKS) --out $(BUILD)/test/quick
 
 pytest:
@@ -477,6 +484,39 @@ $(HANDOFF_DIR)/g1067_metal/mdc_mask_changes.tsv: $(HANDOFF_DIR)/g1067_spare/mdc.
 handoff: handoff-base handoff-eco handoff-grade handoff-spare handoff-metal
 
 
+# Base revision's sources
+# The testbench is locked as released, so the port tests go in as a patch on a copy of the
+# sources, as the ECO and metal revisions' tests do, and every revision's copy gets it. The
+# base's sign-off reads the copy's design description; its RTL is the base's own.
+BENCH_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"] + d["macros"]))' 2>/dev/null) $(wildcard tb/*.svh tb/*.rst)
+
+KEY_FILES_base_src = $(RTL_FILES) $(BENCH_SOURCES) design.json $(PORT_TB_PATCH) eco/copy_design.py
+$(KEYS)/base_src.key: $(KEY_FILES_base_src)
+
+$(BASE_DESIGN): $(KEYS)/base_src.key
+	rm -rf $(BASE_SRC) && mkdir -p $(BASE_SRC)
+	cp -r rtl tb macros design.json $(BASE_SRC)/
+	patch -s -p1 -d $(BASE_SRC) < $(PORT_TB_PATCH)
+	$(PYTHON) eco/copy_design.py $(BASE_SRC)
+
+base-sources: $(BASE_DESIGN)
+
+# The base's bench with the port tests
+BASE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BASE_DESIGN)"))["bench"]["files"]))')
+BASE_BENCH_VARS = BENCH_DIR=$(BASE_SRC)/tb_build BENCH_INC=$(BASE_SRC)/tb BENCH_FILES="$(BASE_BENCH)" \
+	BENCH_SOURCES="$(BASE_BENCH) $(wildcard $(BASE_SRC)/tb/*.svh)" BENCH_RUNS="$(BENCH_RUNS) $(PORT_RUNS)"
+
+base-bench: $(BASE_DESIGN)
+	$(MAKE) --no-print-directory bench-verilator $(BASE_BENCH_VARS)
+
+base-bench-sim: $(BASE_DESIGN)
+	$(MAKE) --no-print-directory bench-sim $(BASE_BENCH_VARS)
+
+base-bench-run: $(BASE_DESIGN)
+	$(MAKE) --no-print-directory bench-run $(BASE_BENCH_VARS) RUN=$(RUN)
+
+.PHONY: base-sources base-bench base-bench-sim base-bench-run
+
 # ECO revision: the victim lock
 # The patches in eco/ go onto a copy of the sources, which is synthesized with the base's
 # script. The ECO itself is a script on the base's final database, joined to the base
@@ -490,9 +530,9 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/mdc.v
 ECO_NETS := $(ECO_DIR)/eco_nets.tcl
 LOCK_DIR := $(BUILD)/lock
-BENCH_SOURCES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["bench"]["files"] + d["macros"]))' 2>/dev/null) $(wildcard tb/*.svh tb/*.rst)
 
-KEY_FILES_eco_src = $(RTL_FILES) $(BENCH_SOURCES) design.json eco/rtl.patch eco/tb.patch eco/copy_design.py
+KEY_FILES_eco_src = $(RTL_FILES) $(BENCH_SOURCES) design.json eco/rtl.patch eco/tb.patch $(PORT_TB_PATCH) \
+	eco/copy_design.py
 $(KEYS)/eco_src.key: $(KEY_FILES_eco_src)
 
 $(ECO_DESIGN): $(KEYS)/eco_src.key
@@ -500,6 +540,7 @@ $(ECO_DESIGN): $(KEYS)/eco_src.key
 	cp -r rtl tb macros design.json $(ECO_SRC)/
 	patch -s -p1 -d $(ECO_SRC) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SRC) < eco/tb.patch
+	patch -s -p1 -d $(ECO_SRC) < $(PORT_TB_PATCH)
 	$(PYTHON) eco/copy_design.py $(ECO_SRC)
 
 eco-sources: $(ECO_DESIGN)
@@ -585,10 +626,10 @@ eco-idle-power: lock
 	$(MAKE) --no-print-directory idle-power POWER_NETLIST=$(LOCK_DIR)/lock.v POWER_SPEF=$(LOCK_DIR)/lock.spef \
 		POWER_DIR=$(ECO_DIR)/power POWER_BENCH="$(ECO_BENCH)" POWER_BENCH_INCLUDES=$(ECO_SRC)/tb
 
-# The patched testbench on the patched RTL: every base run and the lock run
+# The patched testbench on the patched RTL: every base run, the port tests and the lock run
 ECO_BENCH_VARS = BENCH_DIR=$(ECO_DIR)/tb BENCH_INC=$(ECO_SRC)/tb BENCH_FILES="$(ECO_BENCH)" \
-	BENCH_SOURCES="$(ECO_BENCH) $(ECO_SRC)/tb/mdc_tb_tests.svh" \
-	BENCH_RTL="$(ECO_RTL_FILES)" BENCH_RUNS="$(BENCH_RUNS) lock"
+	BENCH_SOURCES="$(ECO_BENCH) $(wildcard $(ECO_SRC)/tb/*.svh)" \
+	BENCH_RTL="$(ECO_RTL_FILES)" BENCH_RUNS="$(BENCH_RUNS) $(PORT_RUNS) lock"
 
 eco-bench: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench-verilator $(ECO_BENCH_VARS)
@@ -639,7 +680,7 @@ pin-table: $(BUILD)/final/final.def
 	$(PYTHON) flow/pin_table.py $< --out $(GRADE_PIN_TABLE) --source "release 1.0's final layout"
 
 KEY_FILES_grade_src = $(RTL_FILES) $(BENCH_SOURCES) design.json $(GRADE_RTL_PATCHES) eco/tb.patch \
-	eco/copy_design.py
+	$(PORT_TB_PATCH) eco/copy_design.py
 KEY_SETTINGS_grade_src = $(GRADE_PERIOD_NS) $(GRADE_SDC_FUNC)
 $(KEYS)/grade_src.key: $(KEY_FILES_grade_src)
 
@@ -648,6 +689,7 @@ $(GRADE_DESIGN): $(KEYS)/grade_src.key
 	cp -r rtl tb macros design.json $(GRADE_SRC)/
 	for patch in $(GRADE_RTL_PATCHES); do patch -s -p1 -d $(GRADE_SRC) < $$patch; done
 	patch -s -p1 -d $(GRADE_SRC) < eco/tb.patch
+	patch -s -p1 -d $(GRADE_SRC) < $(PORT_TB_PATCH)
 	$(PYTHON) eco/copy_design.py $(GRADE_SRC) --period clk=$(GRADE_PERIOD_NS) --sdc $(GRADE_SDC_FUNC)
 
 grade-sources: $(GRADE_DESIGN)
@@ -655,12 +697,12 @@ grade-sources: $(GRADE_DESIGN)
 GRADE_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["bench"]["files"]))')
 GRADE_VARIABLES = RTL_FILES="$(GRADE_RTL_FILES)" QUICK_CHECKS=$(GRADE_QUICK_CHECKS) \
 	SDC_FUNC=$(GRADE_SDC_FUNC) SDC_SHIFT=$(GRADE_SDC_SHIFT) SDC_SOURCED="$(SDC_FUNC) $(SDC_SHIFT)" \
-	PIN_TABLE=$(GRADE_PIN_TABLE) SIGNOFF_BUILD=$(BUILD) \
+	PIN_TABLE=$(GRADE_PIN_TABLE) SIGNOFF_BUILD=$(BUILD) SIGNOFF_DESIGN=$(GRADE_DESIGN) \
 	TAG_BUDGET_PS=750 NETSIM_RTL="$(GRADE_RTL_FILES) $(wildcard macros/*.v)" \
 	POWER_BENCH="$(GRADE_BENCH)" POWER_BENCH_INCLUDES=$(GRADE_SRC)/tb POWER_PERIOD_NS=$(GRADE_PERIOD_NS) \
 	BENCH_DIR=$(GRADE_DIR)/tb BENCH_INC=$(GRADE_SRC)/tb BENCH_FILES="$(GRADE_BENCH)" \
-	BENCH_SOURCES="$(GRADE_BENCH) $(GRADE_SRC)/tb/mdc_tb_tests.svh" BENCH_RTL="$(GRADE_RTL_FILES)" \
-	BENCH_RUNS="$(BENCH_RUNS) lock" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+	BENCH_SOURCES="$(GRADE_BENCH) $(wildcard $(GRADE_SRC)/tb/*.svh)" BENCH_RTL="$(GRADE_RTL_FILES)" \
+	BENCH_RUNS="$(BENCH_RUNS) $(PORT_RUNS) lock" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) FLOW_SETTINGS="$(wildcard grade/settings.tcl)" \
 	SIGNOFF_CONFIG=signoff/mdc_1067.toml $(GRADE_VARIABLES)
 
@@ -754,7 +796,7 @@ METAL_SRC := $(METAL_DIR)/src
 METAL_DESIGN := $(METAL_SRC)/design.json
 METAL_RTL_FILES := $(addprefix $(METAL_SRC)/,$(RTL_FILES))
 METAL_RTL_PATCHES := $(GRADE_RTL_PATCHES) eco/metal_rtl.patch
-METAL_TB_PATCHES := eco/tb.patch eco/metal_tb.patch
+METAL_TB_PATCHES := eco/tb.patch eco/metal_tb.patch $(PORT_TB_PATCH)
 
 KEY_FILES_metal_src = $(RTL_FILES) $(BENCH_SOURCES) design.json $(METAL_RTL_PATCHES) $(METAL_TB_PATCHES) \
 	eco/copy_design.py
@@ -780,7 +822,7 @@ metal-synth: $(METAL_DESIGN)
 METAL_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["bench"]["files"]))')
 METAL_BENCH_VARS = BENCH_DIR=$(METAL_DIR)/tb BENCH_INC=$(METAL_SRC)/tb BENCH_FILES="$(METAL_BENCH)" \
 	BENCH_SOURCES="$(METAL_BENCH) $(wildcard $(METAL_SRC)/tb/*.svh)" BENCH_RTL="$(METAL_RTL_FILES)" \
-	BENCH_RUNS="$(BENCH_RUNS) metal" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
+	BENCH_RUNS="$(BENCH_RUNS) $(PORT_RUNS) metal" BENCH_PERIOD_NS=$(GRADE_PERIOD_NS)
 
 metal-bench: $(METAL_DESIGN)
 	$(MAKE) --no-print-directory bench-verilator $(METAL_BENCH_VARS)

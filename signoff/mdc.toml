@@ -1,6 +1,6 @@
 # Laterite-MDC sign-off configuration
 include = ["signoff/mdc.limits.toml", "signoff/mdc_common.toml"]
-design = "design.json"
+design = "$build/base_src/design.json"
 
 # The build folder can be moved with -D build=FOLDER
 [vars]

@@ -17,6 +17,12 @@
       u_dram.latency_max = high;
     endtask
 
+    // The PHY's round trip of 80 ns in whole cycles of the clock under test: 80 at 1.0 ns,
+    // 86 at 937.5 ps
+    function automatic int round_trip_80ns();
+      return int'($ceil(80.0 / period_ns));
+    endfunction
+
     task inject(int target, int bit_index);
       write_register(REG_INJECT, {1'b1, 3'(target), 19'h0, 9'(bit_index)});
     endtask
@@ -141,7 +147,7 @@
       real gbps;
       bit [63:0] offered;
       void'($value$plusargs("hits=%d", hits));
-      set_latency(80, 80);
+      set_latency(round_trip_80ns(), round_trip_80ns());
 
       // warm-up misses
       for (int s = 0; s < 32; s++)
@@ -153,7 +159,7 @@
         for (int w = 0; w < 8; w++)
           lines.push_back(make_line(21'd1, 6'(s), 3'(w)));
 
-      // hit phase, three reads to one write, round trip 80 cycles
+      // hit phase, three reads to one write, round trip 80 ns
       load_phase(lines, hits, 4, gbps);
       $display("FIGURE hit_gbps %0.2f", gbps);
       if (gbps < 32.0)
@@ -180,7 +186,7 @@
       begin
         real read_gbps;
         real mixed_gbps;
-        set_latency(80, 80);
+        set_latency(round_trip_80ns(), round_trip_80ns());
         for (int s = 0; s < 32; s++)
           read_req(make_line(21'd0, 6'(s), 3'd0));
         wait_quiet();
