@@ -335,10 +335,11 @@ def main():
 
     # Bits of the looked-up line (lk_line[29:9]) that the tag compare needs.
     # The base compares them with the tracker's entry lines, so each reaches
-    # the lookup registers as the other input of a gate that takes an entry's
-    # line bit. Bit 10 is taken as the reference: its cone, fed with the
-    # registers of another bit, gives that bit, so every bit's net and its
-    # polarity against the reference follow by simulation.
+    # the lookup registers as another input of a gate that takes an entry's
+    # line bit (an XOR, or an AND-OR that takes both polarities). Bit 10 is
+    # taken as the reference: its cone, fed with the registers of another bit,
+    # gives that bit, so every bit's net and its polarity against the
+    # reference follow by simulation.
     lookup = []
     for name in sim.cells:
         if re.match(r"u_trk\.lk_(alloc_ok_q|pre_q|reserved_q)", name) and Simulator.is_register(sim.cells[name][0]):
@@ -352,11 +353,13 @@ def main():
         if net in sim.driver:
             register_name[net] = sim.driver[net][0]
     by_name = {name: register_output(sim, name) for name in sim.cells if Simulator.is_register(sim.cells[name][0])}
+    def holds_entry_line(net):
+        return any(re.match(r"u_trk\.e_line\[", register_name.get(origin, ""))
+                   for origin in support(sim, net, memo))
+
     partner = {}
     for cell in order_l:
         master, pins = sim.cells[cell]
-        if "XOR" not in master and "XNOR" not in master:
-            continue
         inputs = [net for pin, net in pins.items() if pin not in sim.functions[master]]
         for net in inputs:
             origin = support(sim, net, memo)
@@ -366,7 +369,7 @@ def main():
             match = re.match(r"u_trk\.e_line\[\d+\]\[(\d+)\]", source)
             if match:
                 for other in inputs:
-                    if other != net:
+                    if other != net and not holds_entry_line(other):
                         partner.setdefault(int(match.group(1)), other)
     reference_bit = 7
     if reference_bit not in partner:
