@@ -207,8 +207,10 @@ themselves.
 A clk reset empties both caches, and any dirty check or parent line in them is
 lost. Before a planned reset the SoC must flush the block:
 
-#. Write 1 to ``COMMAND[0]``. From then on the block takes no request until
-   the flush ends.
+#. Write 1 to ``COMMAND[0]`` once the second beat of the last write to keep
+   has been taken. A request taken after ``reg_req`` of that write rises can
+   fall after the flush, and none is taken while the flush runs (see
+   *Laterite-MDC interface*, section Flush).
 #. Poll ``STATUS`` until ``flush_done`` is 1.
 #. Issue no write between ``flush_done`` and the reset, because it would make
    a line dirty again. Reads may go on, but a read still outstanding at the

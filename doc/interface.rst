@@ -239,8 +239,9 @@ A beat is taken at a rising edge of ``clk`` where ``req_valid`` and
 is taken. A read is one beat with ``req_write`` 0 and ``req_last`` 1. A write
 is two beats with ``req_write`` 1, the first with ``req_last`` 0 and the
 address and ID, the second with ``req_last`` 1. ``req_ready`` can be low
-between the two beats of a write. The data of a read beat and the address and
-ID of a second write beat are ignored.
+between the two beats of a write. The requester may also leave cycles with
+``req_valid`` low between the two beats of a write. The data of a read beat
+and the address and ID of a second write beat are ignored.
 
 Writes are posted and get no response. A read gets one response of two beats.
 Its ID must not be reused by another read until the second beat of its
@@ -251,13 +252,16 @@ The 36-bit address space has a metadata region at its top, where
 of it is sent to DRAM but answered with zero data and status ``2'b11``. Both
 are counted in ``ADDR_ERR``.
 
-``req_ready`` is a registered output. A short burst of beats can be taken on
-consecutive cycles into the request queue, after which requests are taken at
-the pipeline's rate of one every two cycles. Under hits the block takes one
-64-byte request every two cycles without a gap (32 GB/s), as long as no fill,
-tag repair, flush or forced scrub read needs the pipeline, the check-word table
-has a free entry, and the scheduler takes commands and write beats when
-offered.
+``req_ready`` is a registered output. A request is taken only when it can
+enter the pipeline in the next cycle, so ``req_ready`` is low for the cycle
+after a read is taken, and after a write's second beat where the write could
+not start with its first. The two beats of a write can be taken on
+consecutive cycles. Under hits the block takes one 64-byte request every two
+cycles without a gap (32 GB/s), reads and writes mixed, as long as no fill,
+tag repair, flush or scrub read needs the pipeline, the check-word table has a
+free entry, and the scheduler takes commands and write beats when offered.
+A read hit's command is taken by a ready scheduler at the sixth rising edge
+of ``clk`` after the edge that took the read.
 
 Response channel
 ----------------
@@ -282,8 +286,10 @@ beat:
    * - ``2'b11``
      - address in the metadata region, data is zero
 
+A beat with a corrected word and an uncorrectable word reports ``2'b10``.
 With ``CTRL.correct`` at 0 the data passes as DRAM returned it and the status
-still reports what was found.
+still reports what was found. ``DATA_CE`` and ``DATA_UE`` count what is found
+whatever ``CTRL.correct``.
 
 DRAM scheduler channel
 ----------------------
@@ -319,7 +325,7 @@ dropped.
 
 The check-word table holds 48 outstanding data reads. Full read rate on hits
 is kept while the round trip, from the cycle a read command is taken to the
-cycle its first beat returns, is at most 80 cycles. Longer round trips still
+cycle its first beat returns, is at most 86 cycles. Longer round trips still
 work, at a lower rate. The scheduler and PHY are reset by ``rst_n`` with the
 block, and must not return a read taken before a reset later than 128 cycles
 after ``rst_n`` rises.
@@ -331,12 +337,14 @@ The register port runs on ``cfg_clk`` with a four-phase handshake. The
 requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises
 ``reg_req`` and holds all four until ``reg_ack`` rises. ``reg_rdata`` is valid
 while ``reg_ack`` is high. The requester then lowers ``reg_req``, and the block
-lowers ``reg_ack``. A new access may start once ``reg_ack`` is low. An access
+lowers ``reg_ack`` at the first rising edge of ``cfg_clk`` that samples
+``reg_req`` low. ``reg_ack`` rises once for each access and never while
+``reg_req`` is low. A new access may start once ``reg_ack`` is low. An access
 takes about four ``cfg_clk`` cycles and a few ``clk`` cycles.
 
-The registers live in the ``clk`` domain. Unmapped addresses read 0 and ignore
-writes. Counters are 16 bits, saturate at ``0xFFFF``, and are cleared by any
-write.
+The registers live in the ``clk`` domain. Unmapped addresses, and bits that a
+row does not list, read 0 and ignore writes. Counters are 16 bits, saturate at
+``0xFFFF``, and are cleared by any write.
 
 .. list-table::
    :header-rows: 1
@@ -370,12 +378,12 @@ write.
      - ``SCRUB_INTERVAL``
      - RW
      - 1024
-     - [15:0] cycles between scrub reads; values below 16 act as 16
+     - [15:0] cycles between scrub reads; values below 16 act as 16; reads back the value written, below 16 too
    * - 0x05
      - ``SCRUB_PTR``
      - RW
      - 0
-     - [8:0] next row to scrub: 0-255 are L1 rows (set x 4 + way), 256-383 are L2 rows (256 + set x 2 + way); a write of 384 or more stores 0
+     - [8:0] next row to scrub: 0-255 are L1 rows (set x 4 + way), 256-383 are L2 rows (256 + set x 2 + way); a write whose 32-bit value is 384 or more stores 0
    * - 0x06
      - ``INJECT``
      - RW
@@ -395,22 +403,22 @@ write.
      - ``CL_CE``
      - RW1C
      - 0
-     - single-bit errors corrected in check lines at fill (one count per word)
+     - single-bit errors corrected in check lines at fill (one count per word), counted when the line is verified
    * - 0x13
      - ``CL_UE``
      - RW1C
      - 0
-     - uncorrectable check-line words at fill
+     - uncorrectable check-line words at fill, counted when the line is verified
    * - 0x14
      - ``PL_CE``
      - RW1C
      - 0
-     - single-bit errors corrected in parent lines at fill, root word errors included
+     - single-bit errors corrected in parent lines at fill, root word errors included, counted when the line is verified
    * - 0x15
      - ``PL_UE``
      - RW1C
      - 0
-     - uncorrectable parent-line words at fill
+     - uncorrectable parent-line words at fill, counted when the line is verified
    * - 0x16
      - ``PARITY``
      - RW1C
@@ -437,9 +445,12 @@ write.
      - 0
      - requests to the metadata region
 
-RW1C here means that any write clears the counter. The injection targets are 0
-L1 data (bit 0-511 of the line), 1 L1 parity (bit 0-63), 2 L1 tag (bit 0-27), 3
-L2 data (bit 0-511 of the parent line), 4 L2 parity (bit 0-63) and 5 L2 tag (bit
+RW1C here means that any write clears the counter. The verification of a
+check or parent line can wait behind other lines' fills and writebacks, which
+wait in turn for the scheduler and DRAM, so no bound in cycles is given from a
+line's second return beat to its count. The injection targets are 0 L1 data
+(bit 0-511 of the line), 1 L1 parity (bit 0-63), 2 L1 tag (bit 0-27), 3 L2
+data (bit 0-511 of the parent line), 4 L2 parity (bit 0-63) and 5 L2 tag (bit
 0-27). The flip is applied to the next write of that array that writes the
 macro holding the bit, so a fill, a write hit, a parent update or a tag write
 can carry it. Other target values are never applied.
@@ -599,9 +610,12 @@ reset value. Reads that were outstanding get no response, and their returns
 are dropped. Dirty check and parent lines are lost, so the metadata region no
 longer matches the data unless a flush completed before the reset. A register
 access in flight waits, with ``reg_ack`` low, and is carried out once the clk
-logic leaves reset.
+logic leaves reset. An access is in flight until its ``reg_ack`` rises: one
+whose ``reg_ack`` had not risen when ``rst_n`` fell takes effect after the
+reset, even if it was carried out before it, and is acknowledged once.
 
-While ``cfg_rst_n`` is low, ``reg_ack`` is low and ``reg_rdata`` is 0. A cfg
+From the first rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls until the
+port leaves reset, ``reg_ack`` is low and ``reg_rdata`` is 0. A cfg
 reset alone changes no register in the ``clk`` domain and nothing in the
 request, response, scheduler or PHY traffic. An access in flight when the cfg
 reset is asserted is abandoned: a write may or may not have taken effect, and
@@ -620,9 +634,15 @@ Flush
 -----
 
 Writing 1 to ``COMMAND[0]`` starts a flush. While it runs, ``STATUS.flush_busy``
-is 1 and no request is taken. The block first lets every request already taken
+is 1 and no request is taken. Requests taken before ``reg_req`` of the
+``COMMAND`` write rises are part of the flush. Those taken after it, until the
+flush starts, fall before it or after it, in their order of acceptance. A
+write with only its first beat taken before the flush has its second beat
+taken after the flush ends. The block first lets every request already taken
 finish, fills included. It then writes back every dirty L1 line, which updates
 its parent word in L2, then every dirty L2 line with its root word, and waits
 until ``sch_wr_drained``, seen through its pin register, is 1 at least two
-cycles after its last write beat was taken. It then clears ``flush_busy`` and sets ``flush_done``. The lines
-stay cached and clean. A clk reset after ``flush_done`` loses nothing.
+cycles after its last write beat was taken. It then clears ``flush_busy`` and
+sets ``flush_done``. A flush with nothing to write back can end before the
+next register access. The lines stay cached and clean. A clk reset after
+``flush_done`` loses nothing.

@@ -218,7 +218,7 @@ Units
      - background parity scrub of L1 and L2 rows
    * - ``u_clk``
      - ``mdc_clk``
-     - root clock gates, reset synchronizers and reset pipeline
+     - root clock gates and reset synchronizers
 
 ``TRK_DEPTH`` is a parameter of ``mdc`` (6 to 12). It sets how many check-line
 misses overlap and does not change hit throughput.
@@ -273,7 +273,7 @@ scrub reads. Counting from the cycle in which a read is taken:
      - request taken and registered
    * - 1
      - head
-     - operation chosen, set index presented to the four tag macros
+     - operation chosen, set index presented to the four tag macros (a write enters here with its first beat)
    * - 2
      - tag
      - tags read, ways compared, tag syndromes checked, victim selected, hit, miss or replay decided and registered
@@ -285,7 +285,7 @@ scrub reads. Counting from the cycle in which a read is taken:
      - word and parity selected, parity regenerated and compared, check word written to the check-word table; a write hit or fill writes its macros
    * - 5
      - east
-     - check word ready; the read's command is queued east, unless a parity error in a clean line dropped it
+     - check word ready; the read's command passes to the east unit, unless a parity error in a clean line dropped it, and is on ``sch_cmd_`` from the fifth edge after the one that took the request, so that a ready scheduler takes it at the sixth
 
 The checks that need only the address (set matches with cycles 3 and 4, the
 tracker's attach match, the writeback-buffer match, set-busy and reservations)
@@ -303,11 +303,31 @@ cycle. A read hit's
 check word is in the table in cycle 4, within the five cycles of the
 requirements.
 
-The head takes, in this order: a tracker operation (fill, or eviction for a
-flush), a replayed operation, a scrub read that has waited 4,096 cycles, the
-front end's request, then any other scrub read. A fill that is ready
-therefore takes the head at its next slot, at most two cycles later, and
-never starves behind a stream of hits.
+A write enters the head in the cycle its first beat is in the pin registers,
+which is its cycle 1, so that it takes the same head slot as a read taken in
+the cycle of its first beat. Its second beat is in the pin registers in
+cycle 2, where the tag stage completes the check word from it. The front end
+offers a write this way only while ``req_ready`` lets its second beat be
+taken at once. If that beat still does not come, the tag stage lets the write
+pass with no effect, and the front end offers it again with its second beat.
+
+A request is taken only when it can enter the head in the next cycle. The
+front end holds nothing in its queue when it raises ``req_ready``, and lowers
+it for the cycle after a read, or a write's second beat that did not enter
+with the first, is taken, so requests come at the head's rate. Stalls cost
+acceptance instead of latency.
+
+The head takes, in this order: the front end's request, a tracker operation
+(fill, or eviction for a flush), a replayed operation, a scrub read that has
+waited 4,096 cycles, then any other scrub read once no request has been
+offered for four cycles. A tracker operation and a scrub read start only in a
+cycle in which ``req_ready`` is low, because a request taken at the end of a
+cycle with ``req_ready`` high must find the head free in the next. The front
+end lowers ``req_ready`` while one of them or a replay waits, and in the
+cycle after a fill or eviction enters the head, so that the next request
+meets it past its cycle 4 and is not replayed by its set. A fill that is ready
+therefore takes the head within four cycles, and never starves behind a
+stream of hits.
 
 The tag stage replays an operation (sends it back to the head, where it goes
 before newer requests) when its set matches a fill, eviction, tag repair or
@@ -325,7 +345,12 @@ most one operation is younger than the one in cycle 4, because of the two-cycle
 cadence. Replays wait in a queue of two entries and re-enter oldest first,
 ahead of the front end's next request, so requests keep their order of
 acceptance. A read that drops its line replays itself, and so goes back ahead
-of the younger operation it squashed.
+of the younger operation it squashed. A request taken in the cycle in which an
+older one is sent back to be replayed waits behind it, so its check word is
+later than cycle 4. The same holds for a request that waits because the
+data-command queue is full, which happens only while the scheduler holds
+commands back. These are the only cases in which a read hit's check word is
+late, and the RTL's assertion on the table write leaves out only them.
 
 A replaying request holds up the requests behind it, so a request that cannot
 attach, finds the tracker full or finds its set busy stalls the request
@@ -351,9 +376,13 @@ waiting requests (step 4 below), a new request for its check line is replayed
 until the fill has passed cycle 4, and then hits. An entry keeps up to four waiting
 requests in order of acceptance. A write that would attach behind a waiting
 read of the same data line is replayed until that read's command has gone
-east. At allocation the victim way is chosen and reserved: an invalid way if
-there is one, otherwise the PLRU way, and never a reserved way. When all four
-ways of the set are reserved the request is replayed.
+east. At allocation the victim way is chosen and reserved: the lowest-numbered
+invalid way that is not reserved, otherwise the way the PLRU tree points at,
+taking the other pair or way where the tree meets one with no way available,
+and never a reserved way. When all four ways of the set are reserved the
+request is replayed. Hits and fills move the L1 PLRU, and every L2 lookup or
+parent update that hits, and every install that writes its line, moves the L2
+LRU bit.
 
 A tracker entry then:
 
@@ -361,8 +390,10 @@ A tracker entry then:
    its root line, verifies the parent line against the root word (correcting
    single errors), and installs it in L2. There is one fetch at a time for
    each parent line, matched by address, and a second miss under the same
-   parent waits for it. The L2 victim way is reserved when the fetch starts,
-   and a line already in L2 is never installed again,
+   parent waits for it. The parent line's beats are kept from the cycle its
+   read is taken, so they may come back before or after the root line's. The
+   L2 way is chosen at install (an empty way, otherwise the LRU way, never a
+   pinned one), and a line already in L2 is never installed again,
 #. issues the check-line read east (``sch_cmd_id = {1, tag}``) once the parent
    word is on chip, so a miss that also misses L2 takes two round trips,
 #. verifies the returned check line against the parent word with the codec's
@@ -385,9 +416,11 @@ and its reserved way is released. Its waiting reads are queued east with
 status ``2'b10`` in their table entry, its waiting writes lose their check word
 (their data still goes to DRAM), and ``CL_UE`` counts the words. An
 uncorrectable parent line likewise is not installed, and the child fill that
-needed it is treated as uncorrectable. A dirty L1 writeback whose parent line
-is uncorrectable still writes the check line to DRAM, but its parent update is
-dropped and counted in ``PL_UE`` and ``LOST``.
+needed it is treated as uncorrectable. Its check line is not read, and only
+the parent line's words are counted (``PL_UE``, and ``PL_CE`` for its
+corrected words). A dirty L1 writeback whose parent line is uncorrectable
+still writes the check line to DRAM, but its parent update is dropped and
+counted in ``PL_UE`` and ``LOST``.
 
 The block has no write path into the metadata region, so an uncorrectable
 metadata line stays so in DRAM, and the data lines under it keep reading with
@@ -577,7 +610,10 @@ Errors
      - line dropped (valid cleared), the read replays and refetches it, ``PARITY``
    * - parity of a dirty cached line
      - read hit, victim read or scrub
-     - a read of it goes east with table status ``2'b10``; ``PARITY`` and ``LOST`` at each detection; the line stays
+     - a read of it goes east with table status ``2'b10``; ``PARITY`` and ``LOST`` at each detection; the line stays; a write hit is still merged
+   * - parity of the parent word being updated
+     - not checked by the parent update
+     - the word is rewritten with its new value and parity; nothing is counted
    * - merge prediction
      - write hit or fill merge
      - ``MERGE``
@@ -599,8 +635,9 @@ A parity error in a parent word of a dirty L2 line makes the child fill
 uncorrectable.
 
 Error injection (``INJECT``) flips one bit of the next array write that
-writes the macro holding the chosen bit, so every detection path above can be
-driven from the ports. DRAM errors are driven by the testbench's DRAM model.
+writes the macro holding the chosen bit, so every detection path above except
+the merge prediction can be driven from the ports. DRAM errors are driven by
+the testbench's DRAM model.
 
 Scrub
 -----
@@ -620,14 +657,15 @@ Check-word table
 
 The table holds the check word, status and ``req_id`` of every outstanding
 data read, from the read's entry into the queue until the second beat of its
-response leaves. An entry lives about the round trip plus ten cycles. At one
+response leaves. An entry is held for the round trip plus ten cycles (section *Sizes*). At one
 read every two cycles, 48 entries sustain full rate for a round trip of up to
-86 cycles; the interface promises 80. A return whose ID has no valid entry is
+86 cycles. A return whose ID has no valid entry is
 dropped.
 
 The return path registers the PHY beat, corrects its four words with four
 decoders using bytes 0-3 or 4-7 of the check word, and registers the result on
-``rsp_``. A beat leaves two cycles after it arrives.
+``rsp_``. A PHY beat taken at rising edge ``n`` of ``clk`` is on ``rsp_`` for
+the requester to take at edge ``n + 3``.
 
 Clocks and resets
 -----------------
@@ -674,19 +712,26 @@ full below. The enables are only OR-ed beside the gate bank, with the inverse of
      - scrub row logic
      - a scrub read due, a scrub-pointer write
    * - free
-     - pin registers, handshakes, enables, counters of the scrub interval, reset pipeline, registers
+     - pin registers, handshakes, enables, counters of the scrub interval, reset synchronizers, registers
      - never gated
 
 Each domain has a reset synchronizer (asynchronous assertion, synchronous
-release) whose output is pipelined to the units as a synchronous reset,
-because ASAP7's scan flip-flops have no asynchronous reset. The clk reset
-reaches the units within four cycles of ``rst_n`` falling and lasts four
-cycles past its release. The quiet period of 128
+release) whose last stage drives the units' synchronous reset, because
+ASAP7's scan flip-flops have no asynchronous reset. The clk reset reaches the
+units within four cycles of ``rst_n`` falling and lasts four cycles past its
+release. The quiet period of 128
 cycles then holds ``req_ready`` low, longer than any read's round trip that the
 scheduler may still answer, and returns with IDs that are not outstanding are
 dropped. Register accesses cross from ``cfg_clk`` to ``clk`` by a four-phase
 request and acknowledge, each through a two-flop synchronizer, with the
-address and data held stable by the protocol while the request is up.
+address and data held stable by the protocol while the request is up. The
+request to ``clk`` stays up until ``reg_ack`` rises, and ``reg_ack`` falls
+once ``reg_req`` is low. The register port also takes ``rst_n`` through a
+reset synchronizer of its own on ``cfg_clk``, which shows a clk reset to it
+at once. While that is up, the port takes no acknowledge. An access whose
+request is up across a clk reset is therefore carried out once more after
+the reset and acknowledged only then, even when the clk side had carried it
+out just before.
 
 Modes and scan
 --------------
@@ -812,10 +857,15 @@ These names are the RTL's. Signals inside the core (between ``u_l1``,
 Sizes
 -----
 
-The check-word table depth: an entry lives from cycle 1 (reservation) to
-about ten cycles past the first return beat, so at round trip ``T`` it lives
-``T + 10`` cycles, and at one read every two cycles ``(T + 10) / 2`` entries are
-busy. 48 entries cover ``T`` up to 86.
+The check-word table depth: a read taken at edge 0 has its command taken at
+edge 6, its first beat back at edge ``6 + T`` for a round trip ``T``, its
+second at ``7 + T``, and its response on ``rsp_`` for the requester at
+``10 + T``. Its entry frees in time for a read taken at that edge, so each
+read holds the table's credit for ``T + 10`` cycles, and at one read every
+two cycles ``(T + 10) / 2`` entries are busy. 48 entries cover ``T`` up to 86.
+A hit read's command passes the data-command queue when it is empty, which
+keeps the loop at ``T + 10``; through the queue it would be one cycle longer
+and cover only 85.
 
 Write-buffer slots: a write holds its slot from its second beat until east
 takes its command, at most about six cycles while the scheduler keeps up, so
