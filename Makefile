@@ -37,7 +37,9 @@ RTL_PACKAGES := $(wildcard rtl/mdc_pkg.sv) $(filter-out rtl/mdc_pkg.sv,$(wildcar
 RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard rtl/lib/*.sv rtl/*.sv))
 endif
 
-# Port tests, which every revision's copy of the testbench gets as a patch
+# Port tests, which every revision's copy of the testbench gets as a patch. The design
+# description runs them after the protocol run (+test=protocol +ports), since the sign-off
+# takes at most 12 runs; the local benches run each alone.
 PORT_TB_PATCH := eco/port_tb.patch
 PORT_RUNS := fetch_order reg_reset hit_latency round_trip
 BASE_SRC := $(BUILD)/base_src

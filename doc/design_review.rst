@@ -15,6 +15,10 @@ limits, before any work on the grade. The grade needed no RTL change (run
 come from the same kind of review of the plan's section *Spare cells and a
 metal-only ECO*, before any work on the spare or metal revision. Their covering
 tests and runs are in runs *Spare revision and metal ECO* and *Release 1.2*; SP-4 is not met.
+Rows PM-1 to PM-5 come from a review of the mended pipeline, register handshake
+and check-word table loop (the specification's sections *Pipeline*, *Sizes* and
+*Clocks and resets*), made on the changed RTL before its layouts; the review
+ran its cases in a testbench of its own.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +269,28 @@ tests and runs are in runs *Spare revision and metal ECO* and *Release 1.2*; SP-
      - minor
      - The budgets are read from the spare revision's final layout. The spare plan is fixed and signed off before the ECO is designed. A rebuild is recorded as a miss of the spare plan and may change the count, mix or spacing over the whole block only.
      - the worst paths by class and the tag stage on the spare revision's final layout, against the grade's (``make spare-path-classes-final``, ``make spare-tag-path-final``); the metal revision's paths against those budgets (``make metal-path-classes``: the lookup into ``lk_alloc_ok_q`` at +47.3 ps of its +90.7 ps); the spare plan did not change with the ECO, and its final layout, the ECO's start, has SIGNOFF PASS (run *Spare revision and metal ECO*)
+   * - PM-1
+     - Read hits every two cycles to one check line while the scheduler holds ``sch_cmd_ready`` low for 30 cycles. The data-command queue reaches three, ``req_ready`` stays high, and read 18 is taken, then refused at the head for command credit and queued; its check word reaches the table in cycle 23.
+     - serious
+     - The front end takes no request while the queue holds more than two commands, and the head takes an operation while it holds five or fewer of its eight. The assertion on the table write no longer leaves out requests held for credit.
+     - ``test=protocol +ports`` (hit latency, phase (e): 30-cycle holds in every 200 cycles); with the old credit rule the assertion fails there (check word at age 7)
+   * - PM-2
+     - ``clk_reset_cfg`` rises asynchronously and fed the D inputs of ``request``, ``reg_ack`` and the 32 ``reg_rdata`` flops. With ``rst_n`` falling inside the setup window of the acknowledge edge, the flops resolve apart: ``reg_ack`` high while the request stays up, and a ghost access after the reset with whatever the pins then hold.
+     - serious
+     - Only ``reg_ack`` samples ``clk_reset_cfg``. The request clears a cycle after ``reg_ack`` rises, and ``reg_rdata`` loads on the synchronized acknowledge alone. The interface states that an acknowledge at the first ``cfg_clk`` edge after ``rst_n`` falls can belong to an access that the reset undoes.
+     - the RTL itself: only ``reg_ack`` reads ``clk_reset_cfg``, which a reading of ``mdc_reg.sv`` shows; no simulation shows a metastable sample, and the sign-off's ``crossings`` check is not known to judge this case. ``test=protocol +ports`` sweeps the access across a clk reset
+   * - PM-3
+     - Hits with a miss every sixth request: the tracker offers a parent-line read in a read's cycle 5, the arbiter grants it, and the read's command is taken at the seventh edge, which the interface did not allow.
+     - minor
+     - The interface gives the sixth edge, a cycle later for each metadata or earlier data command offered ahead of it.
+     - ``test=protocol +ports`` (hit latency, phases (c) and (d))
+   * - PM-4
+     - ``reg_req`` now feeds the handshake registers through gates, while the interface said every port meets its register with no logic between.
+     - minor
+     - The interface and the specification list the inputs that reach a register through a gate, ``reg_req`` among them; the 5 ns budget leaves room.
+     - the sign-off's ``sdc`` and ``slack`` checks on the register port
+   * - PM-5
+     - At 937.5 ps the 80 ns round trip brings the first beat back at the 86th edge, so the loop needs (86 + 10) / 2 = 48.0 entries, not 47.7.
+     - minor
+     - The specification and the interface say that the grade needs all 48 entries and has none to spare.
+     - the grade's workload (``seq_gbps`` with the DRAM round trip at 86 cycles) and ``test=protocol +ports`` (round trip 86)

@@ -12,8 +12,11 @@ Ports
 -----
 
 Every port name starts with its interface's prefix. All ports are synchronous
-to the clock in the table and are registered right beside the pin, with no
-logic between the pin and its register.
+to the clock in the table and are registered right beside the pin. A few
+inputs also reach a register through a gate or two: ``req_valid``,
+``req_write`` and ``req_last`` that of ``req_ready``, the scheduler's ready
+inputs the load enables of their output registers, and ``reg_req`` those of
+the register handshake.
 
 .. list-table::
    :header-rows: 1
@@ -261,7 +264,8 @@ cycles without a gap (32 GB/s), reads and writes mixed, as long as no fill,
 tag repair, flush or scrub read needs the pipeline, the check-word table has a
 free entry, and the scheduler takes commands and write beats when offered.
 A read hit's command is taken by a ready scheduler at the sixth rising edge
-of ``clk`` after the edge that took the read.
+of ``clk`` after the edge that took the read, and a cycle later for each
+metadata command or earlier data command that the block offers ahead of it.
 
 Response channel
 ----------------
@@ -553,9 +557,9 @@ each cycle now 937.5 ps long; hit throughput is 34.13 GB/s at one request
 every two cycles. The budgets that the neighbours get stay in picoseconds
 (400 ps west, 450 ps scheduler, 500 ps PHY, 5 ns register port). ``cfg_clk``
 and scan shift stay at 100 MHz. The PHY's round trip of 80 ns, 80 cycles at 1.0 GHz, is
-85.3 cycles at the new clock; the 48 entries of the check-word table keep
-full read rate on hits up to 86 cycles, so the grade keeps it for the same
-80 ns. The 128-cycle bound on returns after a reset is counted in cycles and
+85.3 cycles at the new clock, so its first beat comes back at the 86th edge;
+the 48 entries of the check-word table keep full read rate on hits up to 86
+cycles, so the grade keeps it for the same 80 ns, with no entry to spare. The 128-cycle bound on returns after a reset is counted in cycles and
 is unchanged.
 
 Spare and metal revisions
@@ -612,7 +616,10 @@ longer matches the data unless a flush completed before the reset. A register
 access in flight waits, with ``reg_ack`` low, and is carried out once the clk
 logic leaves reset. An access is in flight until its ``reg_ack`` rises: one
 whose ``reg_ack`` had not risen when ``rst_n`` fell takes effect after the
-reset, even if it was carried out before it, and is acknowledged once.
+reset, even if it was carried out before it, and is acknowledged once. An
+acknowledge that rises at the first rising edge of ``cfg_clk`` after ``rst_n``
+falls can belong to an access carried out before the reset, which the reset
+then undoes.
 
 From the first rising edge of ``cfg_clk`` after ``cfg_rst_n`` falls until the
 port leaves reset, ``reg_ack`` is low and ``reg_rdata`` is 0. A cfg

@@ -239,15 +239,20 @@ to the L1 head.
 more beats, so a beat taken while it was already committed high always has a
 place. It is low during reset, the quiet period after a clk reset, and a
 flush. A read taken in cycle 0 is offered to the head in cycle 1. A write whose
-second beat is taken in cycle ``t`` is offered in cycle ``t+1``, with its check
-word computed in that cycle from the beat registers.
+first beat is taken in cycle 0 is offered in cycle 1 too, and its check word is
+completed in cycle 2 from the second beat's registers. If its second beat is
+not taken at the end of cycle 1, the write is offered again in the cycle after
+that beat is taken, with its check word computed then.
 
 The ready inputs ``sch_cmd_ready`` and ``sch_wr_ready`` drive the load enables
 of their output registers directly, so a command or beat can be offered in
 every cycle, and ``req_valid``, ``req_write`` and ``req_last`` feed the
-register of ``req_ready`` through one gate, so that ``req_ready`` drops in the
+register of ``req_ready`` through a few gates, so that ``req_ready`` drops in the
 cycle after a read is taken and a read never waits in the queue behind the
-two-cycle cadence. ``req_valid`` and ``phy_rd_valid`` are also the load
+two-cycle cadence. ``reg_req`` feeds the registers of the request to ``clk`` and
+of ``reg_ack`` through a gate each, so that ``reg_ack`` falls at the first edge
+that samples ``reg_req`` low and a new request waits for the last acknowledge
+to fall. ``req_valid`` and ``phy_rd_valid`` are also the load
 enables of their channels' address, ID and data registers, so that an idle bus
 costs no power behind its pins.
 These are the only gates between a pin and its register. A pin that enables
@@ -347,10 +352,16 @@ ahead of the front end's next request, so requests keep their order of
 acceptance. A read that drops its line replays itself, and so goes back ahead
 of the younger operation it squashed. A request taken in the cycle in which an
 older one is sent back to be replayed waits behind it, so its check word is
-later than cycle 4. The same holds for a request that waits because the
-data-command queue is full, which happens only while the scheduler holds
-commands back. These are the only cases in which a read hit's check word is
-late, and the RTL's assertion on the table write leaves out only them.
+later than cycle 4. This is the only case in which a read hit's check word is
+late, and the RTL's assertion on the table write leaves out only it and the
+replayed reads themselves. A request that misses and finds the tracker full
+keeps replaying, so the hits behind it can wait for as long as that lasts.
+
+The data-command queue holds eight commands. The front end takes no request
+while it holds more than two, and the head takes an operation while it holds
+five or fewer, which leaves room for the three operations that can be past
+the head. A request taken therefore never waits at the head for the queue,
+however long the scheduler holds commands back.
 
 A replaying request holds up the requests behind it, so a request that cannot
 attach, finds the tracker full or finds its set busy stalls the request
@@ -980,7 +991,7 @@ loses.
      - counted in cycles, so the RTL's assertion holds it unchanged
    * - check-word table
      - 48 entries for 86 cycles of round trip
-     - 48 entries; the 80 ns round trip is 85.3 cycles and needs 47.7
+     - 48 entries; the 80 ns round trip is 85.3 cycles, whose first beat comes back at the 86th edge, so all 48 are needed and none is spare
      - section *Sizes*
    * - hit throughput
      - 32.00 GB/s

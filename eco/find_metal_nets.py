@@ -146,7 +146,10 @@ def main():
     # looked-up line and the entry's valid bit, and joins them. The compare is
     # the net that depends on those six line bits and on no other bit of the
     # buffer, is true in about one pattern of 64, and, with the valid bit,
-    # locks the entry's way in the reserved mask.
+    # locks the entry's way in the reserved mask. Where synthesis merged the
+    # compare with the valid bit as well, the net that depends on the six line
+    # bits and the valid bit alone, true in about one pattern of 128, serves
+    # in its place, since the change joins it with the valid bit again.
     valid_names = [register(r"u_trk\.w_valid\[%d\]\$\S*" % e) for e in range(2)]
     line_names = [[register(r"u_trk\.w_line\[%d\]\[%d\]\$\S*" % (e, k)) for k in range(27)] for e in range(2)]
     ways = [[register(r"u_trk\.w_way\[%d\]\[%d\]\$\S*" % (e, k)) for k in range(2)] for e in range(2)]
@@ -171,13 +174,16 @@ def main():
             locked_reserved |= selected & reserved_d[index]
         wanted_support = {output(name) for name in line_names[e][:6]}
         compare = None
-        for net in reversed(nets):
-            if support(sim, net, memo) & watched != wanted_support:
-                continue
-            for polarity, true in ((1, values[net]), (0, mask & ~values[net])):
-                rate = bin(true).count("1") / PATTERNS
-                if 0.011 < rate < 0.021 and true & valid & ~locked_reserved & ~in_reset & mask == 0:
-                    compare = (net, polarity)
+        for extra, low, high in ((set(), 0.011, 0.021), ({output(valid_names[e])}, 0.004, 0.011)):
+            for net in reversed(nets):
+                if support(sim, net, memo) & watched != wanted_support | extra:
+                    continue
+                for polarity, true in ((1, values[net]), (0, mask & ~values[net])):
+                    rate = bin(true).count("1") / PATTERNS
+                    if low < rate < high and true & valid & ~locked_reserved & ~in_reset & mask == 0:
+                        compare = (net, polarity)
+                        break
+                if compare:
                     break
             if compare:
                 break

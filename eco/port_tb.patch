@@ -1,21 +1,19 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -65,6 +65,10 @@
-     "timescale": "1ns/1ps",
-     "plusargs": [
+@@ -67,7 +67,7 @@
        "+test=workload",
-+      "+test=fetch_order",
-+      "+test=reg_reset",
-+      "+test=hit_latency",
-+      "+test=round_trip",
        "+test=misses",
        "+test=ordering",
-       "+test=protocol",
+-      "+test=protocol",
++      "+test=protocol +ports",
+       "+test=errors",
+       "+test=resets",
+       "+test=registers",
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -228,3 +228,38 @@
+@@ -228,3 +228,45 @@
         read writes no line and dirties none, and the pipeline orders it against an
         eviction of its set either way, so only the cycle of the walk's first write can
         move. The interface gives no settle time to check that against.
@@ -24,13 +22,16 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +----------
 +
 +Every revision's copy of the testbench also gets ``mdc_tb_ports.svh``, whose
-+runs follow. They come as a patch, since the testbench itself is locked as
-+released, and each first fails on the RTL of release 1.2.
++tests follow. They come as a patch, since the testbench itself is locked as
++released, and each fails on the RTL of release 1.2. The design description
++runs all four after the protocol run (``+test=protocol +ports``), which keeps
++the sign-off's count of runs within its bar; each also runs alone by its own
++``+test=`` value.
 +
 +.. list-table::
 +   :header-rows: 1
 +
-+   * - Plusargs
++   * - Test
 +     - Covers
 +   * - ``+test=fetch_order``
 +     - a parent line that returns before its entry's root-line read is taken: a
@@ -38,7 +39,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       0, taken two cycles apart with a round trip of 10 cycles, in six rounds
 +       behind two to five earlier misses (which move the tracker's command order),
 +       then 360 random requests under 20 parent lines in two L2 sets with a round
-+       trip of one cycle; every read answered and a flush that ends, each time
++       trip of one cycle, then a write under a cold parent of each of the 64 L2
++       sets; every read answered and a flush that ends, each time, and DRAM's
++       levels in agreement after it
 +   * - ``+test=reg_reset``
 +     - a register write, then a read, with ``rst_n`` falling 0 to 60 ns after
 +       ``reg_req`` rises (87 steps) and held low for 4 to 12 cycles: one ``reg_ack``
@@ -50,7 +53,9 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       without scrub, with scrub, with one cold read in 33, and with both; every hit
 +       read's command taken by the sixth edge after its acceptance (up to two edges
 +       more behind the commands of a metadata or cold read) and full rate without
-+       cold reads; isolated hits too
++       cold reads; isolated hits too; then hits and writes while the scheduler holds
++       commands back for 30 cycles in every 200, judged by the RTL's assertion on
++       the check word's cycle
 +   * - ``+test=round_trip``
 +     - reads of 16 hot lines every cycle with the DRAM answering exactly 80, 85 and
 +       86 cycles after each command: full rate, one read every two cycles, at each
@@ -94,7 +99,24 @@ diff -ruN a/tb/mdc_tb.sv b/tb/mdc_tb.sv
        "misses": bench.test_misses();
        "ordering": bench.test_ordering();
        "errors": bench.test_errors();
-@@ -739,4 +762,6 @@
+@@ -730,6 +753,16 @@
+       default: bench_fail($sformatf("unknown test %s", test_name));
+     endcase
+ 
++    // +ports runs the port tests after the run's own test, so that they add no run
++    if ($test$plusargs("ports")) begin
++      port_tests port_bench;
++      port_bench = new();
++      port_bench.test_fetch_order();
++      port_bench.test_reg_reset();
++      port_bench.test_hit_latency();
++      port_bench.test_round_trip();
++    end
++
+     bench.wait_quiet();
+     if (!u_sb.idle())
+       bench_fail("scoreboard not empty at the end");
+@@ -739,4 +772,6 @@
      $finish;
    end
  
@@ -104,7 +126,7 @@ diff -ruN a/tb/mdc_tb.sv b/tb/mdc_tb.sv
 diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 --- a/tb/mdc_tb_ports.svh
 +++ b/tb/mdc_tb_ports.svh
-@@ -0,0 +1,797 @@
+@@ -0,0 +1,843 @@
 +// Port tests: parent-line fetch order, register access across a clk reset, hit latency
 +// in mixed streams, and read rate at long round trips
 +
@@ -264,6 +286,20 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +        check_metadata("fetch order, random");
 +        read_back_all();
 +        check_counters("fetch order, random");
++      end else begin
++        recover();
++      end
++
++      // A write under a cold parent of every L2 set, then a flush, so that every set's
++      // dirty bits carry a parent update out to DRAM, where the flush's check compares it.
++      set_latency(10, 10);
++      for (int s = 0; s < 64; s++)
++        void'(write_random(line_under({18'(18'h7C0 + s), 6'(s)}, 3'(s % 8), 3'(s / 8))));
++      wait_answers(8 * FETCH_ANSWER_CYCLES, "fetch order, every L2 set", answered);
++      flush_within(3 * FETCH_FLUSH_POLLS, "fetch order, every L2 set", finished);
++      if (answered && finished) begin
++        wait_quiet();
++        check_metadata("fetch order, every L2 set");
 +      end else begin
 +        recover();
 +      end
@@ -820,6 +856,38 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +      set_ctrl(4'b1011);
 +      show_scrub_pointer("(d) scrub and cold reads");
 +      expect_hot_cached("(d) scrub and cold reads");
++
++      // (e) the scheduler holds commands back for 30 cycles in every 200. Commands then
++      // wait at the scheduler, so their edges are not judged; the RTL's assertion holds
++      // every hit's check word to its cycle 4, since requests are taken only while the
++      // data-command queue has room.
++      begin
++        bit stop_holds;
++        int holds;
++        stop_holds = 0;
++        holds = 0;
++        fork
++          while (!stop_holds) begin
++            repeat (170) @(tick);
++            u_dram.cmd_hold = 1;
++            holds++;
++            repeat (30) @(tick);
++            u_dram.cmd_hold = 0;
++          end
++        join_none
++        for (int i = 0; i < count / 3; i++) begin
++          if (random_below(4) == 0)
++            void'(write_random(hot_line(), 0));
++          else
++            read_req(hot_line(), 0);
++        end
++        wait_requests();
++        stop_holds = 1;
++        u_dram.cmd_hold = 0;
++        wait_quiet();
++        $display("(e) scheduler holds: %0d requests under %0d holds of 30 cycles", count / 3, holds);
++        expect_hot_cached("(e) scheduler holds");
++      end
 +
 +      finish_section("hit latency");
 +    endtask

@@ -322,21 +322,28 @@ module mdc_l1
   // (from cycle 3, or from cycle 5 after dropping its line) must not be
   // passed at the head by a newer one.
   assign head_free = !s2_valid & !(s4_valid & ((s4_kind == OP_FILL) | (s4_kind == OP_REPAIR)));
-  assign credit_ok = dq_count <= 4'd2;
   assign block_fe = rq_any | s5_replay | s3_push;
+
+  // The data-command queue of eight takes the commands of at most three
+  // operations past the head on top of five, and the tracker pushes only
+  // while it holds two or fewer. The front end takes no request while it
+  // holds more than two, so a request taken finds the head's credit.
+  assign credit_ok = dq_count <= 4'd5;
 
   // The front end's request goes first. A fill or a scrub read starts only
   // in a cycle where req_ready is low, because a request taken at the end of
   // a cycle with req_ready high must find the head free in the next one. The
-  // front end lowers req_ready while head_want is up, and also while a fill
-  // or eviction is in the tag stage, so that the next request meets it past
-  // cycle 4 and is not replayed by its set.
+  // front end lowers req_ready while head_want is up: while one of them or
+  // a replay waits, while the data-command queue is over its credit, and
+  // while a fill or eviction is in the tag stage, so that the next request
+  // meets it past cycle 4 and is not replayed by its set.
   logic others_ok;
 
   assign others_ok = !fe_ready;
   assign head_want = trk_op_valid
                    | (scrub_l1_valid & (scrub_l1_forced | head_quiet))
                    | rq_any | s3_push | s5_replay
+                   | !dcmd_credit
                    | (s2_valid & ((s2_kind == OP_FILL) | (s2_kind == OP_EVICT)));
 
   always_comb begin
@@ -1381,9 +1388,8 @@ module mdc_l1
 
   // Every read hit has its check word in the table by its cycle 4, counted
   // from acceptance (age 1 at the head, saturating at 7). Left out are only
-  // reads that replayed, and reads that waited behind a replay or a full
-  // data-command queue, since the front end takes a request before either
-  // can be known.
+  // reads that replayed and reads that waited behind a replay, since the
+  // front end takes a request before a replay can be known.
   logic fe_held;
   logic s2_held;
   logic s3_held;
@@ -1393,7 +1399,7 @@ module mdc_l1
     if (rst_clk) begin
       fe_held <= 1'b0;
     end
-    else if (op_valid && head_free && !take_fe && (block_fe || !credit_ok)) begin
+    else if (op_valid && head_free && !take_fe && block_fe) begin
       fe_held <= 1'b1;
     end
     else if (!op_valid) begin

@@ -81,8 +81,10 @@ module mdc_reg (
   // next one waits until the last acknowledge has fallen. An acknowledge is
   // not taken while the clk domain is in reset, which clk_reset_cfg shows
   // from the moment rst_n falls: the clk side then carries the access out
-  // again once it leaves reset, and acknowledges it after that.
-  assign ack_taken = request & ack_cfg & !clk_reset_cfg;
+  // again once it leaves reset, and acknowledges it after that. Only reg_ack
+  // samples clk_reset_cfg, which rises at any time; the request clears a
+  // cycle after it.
+  assign ack_taken = request & ack_cfg & !reg_ack;
 
   always_ff @(posedge cfg_clk) begin
     if (rst_cfg) begin
@@ -90,16 +92,20 @@ module mdc_reg (
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end
-    else if (ack_taken) begin
-      request <= 1'b0;
-      reg_ack <= 1'b1;
-      reg_rdata <= read_hold;
-    end
-    else if (reg_ack) begin
-      reg_ack <= reg_req;
-    end
-    else if (reg_req && !ack_cfg) begin
-      request <= 1'b1;
+    else begin
+      if (reg_ack) begin
+        request <= 1'b0;
+        reg_ack <= reg_req;
+      end
+      else begin
+        reg_ack <= ack_taken & !clk_reset_cfg;
+        if (!request && reg_req && !ack_cfg) begin
+          request <= 1'b1;
+        end
+      end
+      if (ack_taken) begin
+        reg_rdata <= read_hold;
+      end
     end
   end
 
