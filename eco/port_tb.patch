@@ -126,7 +126,7 @@ diff -ruN a/tb/mdc_tb.sv b/tb/mdc_tb.sv
 diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 --- a/tb/mdc_tb_ports.svh
 +++ b/tb/mdc_tb_ports.svh
-@@ -0,0 +1,843 @@
+@@ -0,0 +1,864 @@
 +// Port tests: parent-line fetch order, register access across a clk reset, hit latency
 +// in mixed streams, and read rate at long round trips
 +
@@ -142,6 +142,16 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +    localparam int RESET_STEPS = 87;
 +    localparam real RESET_STEP_NS = 0.7;
 +    localparam int PIN_ACK_LIMIT = 300;
++
++    // The scheduler and PHY as every port test wants them, whatever the run before left
++    task port_settings();
++      u_dram.cmd_ready_percent = 100;
++      u_dram.wr_ready_percent = 100;
++      u_dram.cmd_hold = 0;
++      u_dram.wr_hold = 0;
++      u_dram.drained_lag = 0;
++      u_dram.keep_reads_on_reset = 0;
++    endtask
 +
 +    // ---------------------------------------------------------------------------------------
 +    // fetch order
@@ -254,6 +264,7 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +      // with its round.
 +      saved_timeout = u_sb.read_timeout;
 +      u_sb.read_timeout = FETCH_ANSWER_CYCLES + 200;
++      port_settings();
 +
 +      // directed rounds, scrub off so that no scrub read moves the pipeline's slots
 +      set_ctrl(4'b1011);
@@ -455,6 +466,7 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +      fork
 +        watch_handshake();
 +      join_none
++      port_settings();
 +
 +      // write of SCRUB_INTERVAL with a clk reset starting at each step after reg_req rises
 +      early = 0;
@@ -826,6 +838,7 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +      set_latency(20, 20);
 +      set_ctrl(4'b1011);
 +      warm_lines(1);
++      port_settings();
 +
 +      // isolated hits, each after 40 idle cycles
 +      timed_stream("isolated", 16, 0, 0, 40, 0, 0);
@@ -863,16 +876,23 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +      // data-command queue has room.
 +      begin
 +        bit stop_holds;
++        bit holds_done;
 +        int holds;
 +        stop_holds = 0;
++        holds_done = 0;
 +        holds = 0;
 +        fork
-+          while (!stop_holds) begin
-+            repeat (170) @(tick);
-+            u_dram.cmd_hold = 1;
-+            holds++;
-+            repeat (30) @(tick);
-+            u_dram.cmd_hold = 0;
++          begin
++            while (!stop_holds) begin
++              repeat (170) @(tick);
++              if (!stop_holds) begin
++                u_dram.cmd_hold = 1;
++                holds++;
++                repeat (30) @(tick);
++                u_dram.cmd_hold = 0;
++              end
++            end
++            holds_done = 1;
 +          end
 +        join_none
 +        for (int i = 0; i < count / 3; i++) begin
@@ -883,7 +903,7 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +        end
 +        wait_requests();
 +        stop_holds = 1;
-+        u_dram.cmd_hold = 0;
++        wait (holds_done);
 +        wait_quiet();
 +        $display("(e) scheduler holds: %0d requests under %0d holds of 30 cycles", count / 3, holds);
 +        expect_hot_cached("(e) scheduler holds");
@@ -951,6 +971,7 @@ diff -ruN a/tb/mdc_tb_ports.svh b/tb/mdc_tb_ports.svh
 +      window = 6000;
 +      void'($value$plusargs("rate_window=%d", window));
 +      choose_sets();
++      port_settings();
 +
 +      // Forced scrub reads may take head slots, so the scrub is off.
 +      set_latency(20, 20);
