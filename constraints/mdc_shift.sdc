@@ -18,15 +18,21 @@ set_case_analysis 1 [get_ports scan_mode] ;# test mode holds every root clock ga
 
 source [file join [file dirname [info script]] mdc_common.tcl]
 
+# rst_n reaches only reset synchronizers, one on each clock, so it is bounded like a
+# crossing, as in the functional mode, rather than timed against one of the two clocks.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
+# Removal is the synchronizers' job, since the reset asserts at any time.
+set_false_path -hold -from [get_ports rst_n]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set clk_edge [at_mean_arrival clk]
 set cfg_edge [at_mean_arrival cfg_clk]
 
-# clk: data ports, the channel reset and chains 0 to 14
+# clk: data ports and chains 0 to 14
 set clk_inputs [get_ports -filter "direction == input" {req_* sch_* phy_*}]
 set clk_outputs [get_ports -filter "direction == output" {req_* rsp_* sch_*}]
-lappend clk_inputs {*}[get_ports {rst_n scan_en scan_mode}]
+lappend clk_inputs {*}[get_ports {scan_en scan_mode}]
 for {set chain 0} {$chain < 15} {incr chain} {
     lappend clk_inputs {*}[get_ports "scan_in\[$chain\]"]
     lappend clk_outputs {*}[get_ports "scan_out\[$chain\]"]

@@ -13,8 +13,12 @@ source $::env(ECO_NETS)
 set db [ord::get_db]
 
 # Hold repair pads only the paths that fail, so that the base's paths, which
-# meet hold, get no buffers.
+# meet hold, get no buffers. Setup repair keeps a margin on the paths that the
+# change touched: on the mended RTL the lookup into lk_alloc_ok_q came out of
+# an unmargined repair at +0.7 ps by the flow's own extraction, closer than
+# the sign-off's timing can be trusted to agree.
 set eco_hold_margin 2
+set eco_setup_margin 15
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
@@ -544,7 +548,7 @@ report_worst_slack -max
 report_worst_slack -min
 set before [net_shapes]
 global_route -start_incremental
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 legalize
 route_changes $before repaired
