@@ -1,0 +1,163 @@
+Faults at the ports
+===================
+
+Four faults showed at the ports of release 1.2, in RTL that every revision
+shares. Each is mended at its cause, each has a port test that fails on the
+RTL of release 1.2 and passes on the mended RTL, and all five revisions were
+laid out again from the mended RTL (the base, the grade and the spare revision
+as new runs, the ECO revision and the metal revision by their ECO stages on
+the new databases).
+
+Causes and fixes
+----------------
+
+*A parent line back before its root-line read is taken.* A tracker entry (and
+the writeback buffer's head) took parent-line beats only once its root-line
+read had been taken. With other fetches' commands ahead of the root-line read,
+the parent line came back first and was dropped, and the entry waited for
+ever. Parent beats are now kept from the cycle the parent read is taken. The
+message model already sent both reads at once and took their returns in any
+order, so it needed no change; the RTL had split the fetch into two states
+that the model did not have.
+
+*A register access across a clk reset.* The clk reset cleared the request
+synchronizer and the acknowledge while the cfg side still held the request,
+so an acknowledge on its way was cut into a pulse, and the access was carried
+out and acknowledged again with ``reg_req`` low. The request to ``clk`` now
+stays up until ``reg_ack`` rises, ``reg_ack`` falls at the first edge that
+samples ``reg_req`` low, and a reset synchronizer of ``rst_n`` on ``cfg_clk``
+keeps the port from taking an acknowledge while the clk domain is in reset.
+Only ``reg_ack`` samples that synchronizer's output (review item PM-2).
+
+*A hit's check word late in a full-rate stream.* ``req_ready`` was high while
+the request queue had room for two beats, so a head slot lost to a fill, a
+scrub read or a replay left requests queued behind it for as long as the
+stream ran. A second cause showed with no slot lost: a write entered the head
+with its second beat, one cycle later than a read taken in the cycle of its
+first beat, so every read behind a write slipped a cycle. Now a request is
+taken only when it reaches the head in the next cycle, the front end's request
+goes first, fills and scrub reads take the cycles that ``req_ready`` leaves
+free, a write enters the head with its first beat, and no request is taken
+while the data-command queue is over its credit (review item PM-1).
+
+*Full read rate ending at a round trip of 85 cycles.* A read held the table's
+credit from its acceptance to its response, the round trip plus eleven cycles,
+and the testbench counts reads outstanding over the same span. A hit read's
+command now passes the empty data-command queue in its cycle 5, and the east
+clock gate opens a cycle ahead, so the command is taken at the sixth edge and
+the loop is the round trip plus ten cycles: 48 entries cover 86 cycles.
+
+The check-word assertion now judges every read hit's table write. It leaves
+out only reads that replayed and reads that waited behind a replay. On the
+first versions of the change it fired in the workload, resets, registers,
+stalls and random runs (check word at age 5), and with the old credit rule it
+fires in the hit-latency test's scheduler-hold phase (age 7).
+
+Tests
+-----
+
+The four tests are the port patch's (``eco/port_tb.patch``). On the RTL of
+release 1.2 (commit bcc1586) with the patch, in Verilator:
+
+::
+
+    fetch_order  BENCH FAIL at 1415.0 ns: fetch order, round 0, 2 misses before it: read 1c of
+                 line 298e1018 (address a63840600) not answered after 1000 cycles
+    reg_reset    BENCH FAIL at 5259.5 ns: write fe2f to SCRUB_INTERVAL, rst_n low 14.7 ns after
+                 reg_req rose for 10 cycles: reg_ack fell while reg_req was high
+    hit_latency  BENCH FAIL at 1484.0 ns: isolated: 16 of 16 hit reads after an idle gap had
+                 their command taken more than 6 cycles after acceptance, worst 8
+    round_trip   BENCH FAIL at 22341.0 ns: round trip 86: 2969 reads taken in 6000 cycles
+                 (0.4948 a cycle), full rate is 3000
+
+On the mended RTL every run of every revision's bench passes in Verilator,
+and the base's in the simulator too (15 of 15 runs each). The worst read hit
+that waited behind a replay had its check word in the table 655 cycles after
+acceptance (the errors run of the base's bench, behind a miss that kept
+replaying); in the hit-latency and round-trip tests no read hit was past cycle
+4.
+
+.. list-table:: Workload figures with the DRAM round trip at 80 ns (86 cycles at 937.5 ps)
+   :header-rows: 1
+
+   * - Revision
+     - ``hit_gbps``
+     - ``seq_gbps``
+     - ``load_gbps``
+   * - base (release 1.2's RTL, 80 cycles)
+     - 32.00
+     - 32.00
+     - 32.00
+   * - base (mended)
+     - 32.00
+     - 32.00
+     - 32.00
+   * - grade (release 1.2's RTL, locked test at 86 cycles)
+     - 34.13
+     - 33.74
+     - 34.13
+   * - grade (mended)
+     - 34.13
+     - 34.13
+     - 34.13
+
+The sign-off's ``mutants`` group on the base with the port tests first caught
+25 of 30 (under the bar of 26): a dirty bit of L2 set 58 stuck clear survived.
+The fetch-order test now ends with a write under a cold parent of each of the
+64 L2 sets and a flush, and catches it: 26 of 30 (survivors 8, 16, 23 and 28,
+the last the queue's second position, which the new ``req_ready`` rule never
+fills).
+
+Layouts
+-------
+
+All five layouts were rebuilt from synthesis or by their ECO stages, with the
+flow's own timing at the slow corner for setup and the fast one for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Cells after synthesis
+     - Setup (ps)
+     - Hold (ps)
+     - Stage figures
+   * - base
+     - 90,632 (89,654 in release 1.2)
+     - +44.9
+     - +12.1
+     - 0 routing violations
+   * - ECO revision
+     - 90,533 (patched RTL)
+     - +15.8
+     - +12.1
+     - 97 logic cells added, 0 removed, 70 resized; setup repair with a 15 ps margin
+   * - grade
+     - 90,280 (90,307)
+     - +22.4
+     - +12.5
+     - 0 routing violations; tag stage 726.0 ps of 750
+   * - spare revision
+     - the grade's, and the spares
+     - +39.0
+     - +12.3
+     - 0 routing violations
+   * - metal revision
+     - 90,873 (patched RTL)
+     - +5.9
+     - +12.3
+     - 0 cells added, 20 spares used
+
+Two ECO scripts needed a change to find their nets in the new netlists. The
+victim-lock ECO found the looked-up line bits only beside XOR gates, and
+synthesis now compares them in AND-OR gates that take both polarities. The
+metal ECO found no net carrying the set compare of writeback entry 1 alone,
+because synthesis merged it with the entry's valid bit; the merged net serves,
+since the change joins it with the valid bit again. Without a setup margin,
+the victim-lock ECO's repair left the lookup into ``lk_alloc_ok_q`` at +0.7
+ps, so its repair now keeps 15 ps.
+
+The metal revision's worst path, ``u_l1.rq_seq`` into ``lk_reserved_q``, lost
+33 ps against the spare revision, whose final layout gives +39.0 ps: the
+metal stage joins a spare's input to the set-compare net of entry 1 on that
+path.
