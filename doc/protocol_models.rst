@@ -138,8 +138,8 @@ One rule firing is one clock cycle. The pipeline registers hold the operation
 in each of cycles 1 to 5, and the tables are the tag macros, the data rows,
 the valid, dirty, reserved and LRU flip-flops, the tracker entries, the
 writeback buffer and a two-entry replay queue. The model follows the
-design specification's Pipeline and Misses and fills sections: head
-priority (fill, replay, request, scrub), the two-cycle cadence, address
+design specification's Pipeline and Misses and fills sections: the head
+order and ``req_ready`` rule (below), the two-cycle cadence, address
 checks made in the head cycle and registered, the tag stage's replays (set
 match with a fill, scrub read or tag repair in cycles 3 and 4, set busy,
 writeback-buffer match, no entry or way, late attach, write behind a waiting
@@ -147,11 +147,27 @@ read), parity drops in cycle 4 for read and write hits and scrub reads, tag
 repair, the fill's victim read in cycle 3 and row and tag write in cycle 4,
 and the empty head in that cycle.
 
-In every cycle the environment may take a request, have the tracker verify
-an entry and apply its waiters, complete the writeback (check line written
-and parent word updated in one step), raise a parity error in cycle 4 or an
-uncorrectable tag in the tag stage, and make a scrub read due. Below the
-tracker the model keeps one DRAM image and one parent word per check line.
+The head takes the front end's request first, unless a replay waits or is
+pushed in the same cycle. Otherwise it takes a fill, a replay and a scrub read
+in that order, the fill and the scrub read only in a cycle with ``req_ready``
+low. ``req_ready`` is high in a cycle in which no fill, replay or scrub read
+wants the head, no operation enters it, no fill is in the tag stage and the
+front end holds no request. A request taken in such a cycle therefore reaches
+the head in the next one, unless a replay pushed meanwhile holds it in the
+front end. The model takes ``req_ready`` from the state of its own cycle, so
+it needs no state for it, and it reacts one cycle sooner than the RTL's
+register. It may therefore take a request in the cycle after a replay or scrub
+read has entered the head, which the RTL does not, and it never takes one in
+the first cycle in which another operation wants the head, which the RTL may.
+
+In every cycle the environment may take a request while ``req_ready`` is
+high, have the tracker verify an entry and apply its waiters, complete the
+writeback (check line written and parent word updated in one step), raise a
+parity error in cycle 4 or an uncorrectable tag in the tag stage, and make a
+scrub read due. A write taken while no other operation wants the head may
+come without its second beat. Its head slot then passes the tag stage with
+no effect, and the write enters at the next free slot. Below the tracker the
+model keeps one DRAM image and one parent word per check line.
 
 .. list-table::
    :header-rows: 1
@@ -184,17 +200,22 @@ tracker the model keeps one DRAM image and one parent word per check line.
 All three runs have one set, two tracker entries with two waiting requests
 each and one writeback line. The model leaves out L2, DRAM order (covered by
 the protocol model), the flush, dirty-line parity errors, correctable tag
-errors (which rewrite the same tag), back-pressure from east and the check-word
-table. The scrub is limited to its own run because it multiplied the first
-run's states by four and its time past the limit.
+errors (which rewrite the same tag), back-pressure from east with the
+data-command credit that the front end and the head wait for, and the
+check-word table. A scrub read may be due in any cycle, without the quiet
+period of an unforced one, and a write's second beat is never later than the
+next free head slot. The scrub is limited to its own run because it multiplied
+the first run's states by four and its time past the limit.
 
 Results
 -------
 
-The runs below are one ``make model`` run (``murphi/run.sh``) on the work
-tree with Rumur 2025.02.02 and ``MODEL_THREADS=6``, on the shared 15-core
-build machine. It ended with 31 passed and 0 failed, the designs and every
-rule removal included. Times depend on the machine's load, and earlier runs
+The runs below are the run of the mended pipeline, one ``murphi/run.sh`` run
+on the work tree with Rumur 2025.02.02 and ``MODEL_THREADS=4``, on the shared
+15-core build machine with a load average between about 1 and 10. It ended
+with 37 passed and 0 failed, the designs and every rule removal included.
+The new head order and ``req_ready`` rule raised the states of every pipeline
+run by 8 to 12 percent. Times depend on the machine's load, and earlier runs
 took up to three times longer under heavy load. The lock runs are described
 in *Victim-lock revision* below, and the runs with a free lock control bit in
 *Lock control bit (metal revision)*.
@@ -209,27 +230,27 @@ in *Victim-lock revision* below, and the runs with a free lock control bit in
    * - ``protocol``
      - no error
      - 4,551,557
-     - 72
+     - 88
    * - ``pipeline``
      - no error
-     - 140,806
-     - 16
+     - 154,674
+     - 23
    * - ``pipeline_2way``
      - no error
-     - 115,471
-     - 19
+     - 124,567
+     - 29
    * - ``pipeline_scrub``
      - no error
-     - 59,347
-     - 14
+     - 66,132
+     - 20
    * - ``protocol_lock``
      - no error
      - 10,437,508
-     - 214
+     - 253
    * - ``pipeline_lock``
      - no error
-     - 205,174
-     - 70
+     - 224,617
+     - 105
 
 Counterexamples found
 ---------------------
@@ -328,16 +349,16 @@ Rule removals
 -------------
 
 ``murphi/run.sh`` builds each model once more with one rule removed (the
-``VARIANT`` constant) and requires the checker to fail with the message
-given. With several threads the first counterexample found can differ between
-runs, so a few removals accept more than one message. This is the project's
-check that the models can fail, and it shows which rules the design needs. Removing the set-busy stall alone, the seeded
-bug that was tried first, was not caught: the models passed (protocol
-4,902,627 states, pipeline 147,140 states), because the writeback-buffer
-address compare covers every case. Removing the compare alone also passes
-(4,551,557 and 140,806 states). Removing both fails at once, so either
-stall holds the rule at these sizes, and the compare is the one that
-survives the victim-lock change.
+``VARIANT`` constant) and requires the checker to fail with the message given.
+With several threads the first counterexample found can differ between runs,
+so a few removals accept more than one message. This is the project's check
+that the models can fail, and it shows which rules the design needs. Removing
+the set-busy stall alone, the seeded bug that was tried first, was not caught:
+the models passed (protocol 4,902,627 states, pipeline 161,930 states),
+because the writeback-buffer address compare covers every case. Removing the
+compare alone also passes (4,551,557 and 154,674 states). Removing both fails
+at once, so either stall holds the rule at these sizes, and the compare is the
+one that survives the victim-lock change.
 
 .. list-table::
    :header-rows: 1
@@ -625,15 +646,15 @@ Results and removals
 ~~~~~~~~~~~~~~~~~~~~
 
 Both lock runs pass (see Results), so no counterexample was found in the
-revision itself. ``protocol_lock`` is the longest run, at 214 s, of which the
-proof of the liveness property after the search takes about 140 s on one
+revision itself. ``protocol_lock`` is the longest run, at 253 s, of which the
+proof of the liveness property after the search takes about 150 s on one
 thread. Should it pass the time limit on a loaded machine, the cut is three
 requests and one writeback line (451,691 states, 6 s), which loses the two
 evictions of one set in the buffer.
 
 Removing the writeback-buffer compare now fails on its own, where the base
 design's set stall hid it (see Rule removals). Each removal below fails
-within 4 s at the lock runs' sizes.
+within 8 s at the lock runs' sizes.
 
 .. list-table::
    :header-rows: 1
@@ -775,8 +796,9 @@ What the writer had to decide
   before the line is captured and its way written, as ``w_valid`` does. A
   request looked up in that window is replayed by the set match anyway.
 * The hold is a device of the check, not of the design, and it is made only
-  where the bit matters, for the reason given above. Holding it in any state
-  gave 423,210 pipeline states instead of 237,117, and about twice the time.
+  where the bit matters, for the reason given above. Before the mended
+  pipeline, holding it in any state gave 423,210 pipeline states instead of
+  237,117, and about twice the time.
 * In the pipeline model the bit shares the clock rule's victim parameter
   ``pick``, because the head and the tag stage never hold an operation in the
   same cycle. A parameter of its own doubled the rules, and with the liveness
@@ -804,15 +826,15 @@ Results, removals and cases
 Both free-bit runs pass, so no counterexample was found with the bit as
 specified. Ownership, data, order and the lock's invariant hold at either
 value and across every change, and a run can finish with the bit left at 0 or
-at 1 from any state. The figures below are from one ``murphi/run.sh`` run
-with ``MODEL_THREADS=4`` on the shared build machine (load average about 4 to
-7). That run gave 36 passed and 1 failed, and the base runs and
-``pipeline_lock`` gave their earlier state counts. The failure was ``protocol_lock``, which ran past the
-300 s limit with 4 threads. Let run to the end it passes, with its 10,437,508
-states in 305 s (293 s with Rumur's state packing off), so it needs more
-threads or a cut. A cut to the free-bit runs' start and three requests would
-keep two lines of one set in the buffer, at 571,574 states and 15 s, and its
-three removals still fail there. The run is left as it is here.
+at 1 from any state. The figures below are from the run of the mended pipeline
+(see Results). ``protocol_lock`` passed there in 253 s with 4 threads, but it
+is close to the 300 s limit at that count. In an earlier run with 4 threads
+(load average about 4 to 7) it ran past the limit, and let run to the end it
+passed with its 10,437,508 states in 305 s (293 s with Rumur's state packing
+off), so it may need more threads or a cut. A cut to the free-bit runs' start
+and three requests would keep two lines of one set in the buffer, at 571,574
+states and 15 s, and its three removals still fail there. The run is left as
+it is here.
 
 .. list-table::
    :header-rows: 1
@@ -825,27 +847,27 @@ three removals still fail there. The run is left as it is here.
    * - ``protocol_lock_free``
      - no error
      - 1,283,790
-     - 49
+     - 36
    * - ``pipeline_lock_free``
      - no error
-     - 237,117
-     - 101
+     - 256,918
+     - 105
    * - ``protocol_lock_free_v14``
      - fails as expected
-     - 13,153
+     - 25,502
      - 0
    * - ``protocol_lock_free_v15``
      - fails as expected
      - 1,093,511
-     - 41
+     - 35
    * - ``pipeline_lock_free_v15``
      - fails as expected
-     - 20,418
+     - 18,854
      - 1
    * - ``pipeline_lock_free_v16``
      - fails as expected
-     - 210,794
-     - 103
+     - 227,180
+     - 116
 
 A liveness failure is found only after the whole proof, so the two removals
 that break it take as long as their runs. ``murphi/run.sh`` takes a liveness
@@ -871,11 +893,13 @@ way. Line 0 is dirty in way 0 and line 1 clean in way 1. A miss to line 2
 takes way 0, and its fill moves line 0 into the buffer and locks way 0. A read
 of line 2 hits in way 0, finds a parity error in cycle 4 and drops the clean
 line. It is replayed, looked up with the bit at 0, and allocates way 0 while
-line 0 still waits in the buffer. In the pipeline model that is 16 cycles
-from the first request, with the drop in cycle 14 and the refetch looked up
-in cycle 15. The second removal fails in both models with the bit held at 0
-after a line has entered the buffer. The buffer drains, and the next miss
-into the set, to line 0 in both traces, replays for ever.
+line 0 still waits in the buffer. In the pipeline model that is 17 cycles from
+the first request, with the drop in cycle 15 and the refetch looked up in
+cycle 16. The fill enters the head one cycle after it is ready, as
+``req_ready`` is still high in that cycle. The second removal fails in both
+models with the bit held at 0 after a line has entered the buffer. The buffer
+drains, and the next miss into the set, to line 0 in both traces, replays for
+ever.
 
 Each counterexample is a directed test of the metal revision's testbench, in
 the terms of *Cases for the victim lock*. ``CTRL.lock`` is written with the

@@ -56,7 +56,9 @@ type
     sent: boolean;
   end;
 
-  OpKind: enum { OP_NONE, OP_REQ, OP_FILL, OP_SCRUB, OP_REPAIR };
+  -- OP_LATE is the head slot of a write whose second beat did not follow
+  -- its first. The tag stage drops it with no effect.
+  OpKind: enum { OP_NONE, OP_REQ, OP_FILL, OP_SCRUB, OP_REPAIR, OP_LATE };
 
   -- The checks that need only the address are made in the head cycle and
   -- registered with the operation (match, open, setMatch, setBusy, wbMatch).
@@ -361,6 +363,17 @@ begin
   endalias;
 end;
 
+-- req_ready of this cycle, low while a fill, a replay or a scrub read wants
+-- the head or is in it, while a fill is in the tag stage and while the front
+-- end holds a request. It is taken from this cycle's state, one cycle sooner
+-- than the RTL's register.
+function ReqReady(): boolean;
+begin
+  return offer = 0 & replays = 0 & scrubWay = 0 & pipe[1].kind = OP_NONE
+    & pipe[2].kind != OP_FILL
+    & forall t: TrkIndex do trk[t].state != T_APPLIED endforall;
+end;
+
 function PipeEmpty(): boolean;
 begin
   return forall k: Stage do pipe[k].kind = OP_NONE endforall;
@@ -428,8 +441,9 @@ begin
 end;
 
 -- One firing is one clock cycle. The parameters are what the environment
--- does in the cycle: a request taken at the pins, a tracker entry whose
--- check line has been verified, a writeback that completes, a parity
+-- does in the cycle: a request taken at the pins (a read or write of each
+-- data line, or a write whose second beat comes late), a tracker entry
+-- whose check line has been verified, a writeback that completes, a parity
 -- error in cycle 4, an uncorrectable tag in the tag stage, a scrub read
 -- becoming due, and which of two data commands queued east in one cycle
 -- goes first. In the lock run pick is the victim way of a request in the tag
@@ -438,17 +452,18 @@ end;
 -- same cycle as the tag stage. A second parameter would double the rules
 -- and the liveness proof's time.
 
-ruleset arrive: 0..2 * CHECK_LINES + 2; apply: 0..TRK_DEPTH; wbDone: boolean;
+ruleset arrive: 0..3 * CHECK_LINES + 3; apply: 0..TRK_DEPTH; wbDone: boolean;
         drop: boolean; tagFault: 0..WAYS; scrub: 0..WAYS * SCRUBS;
         trackerFirst: boolean; pick: 0..(WAYS - 1) * LOCK do
 rule "clock"
-  (arrive != 0 -> offer = 0 & accepted < REQUESTS)
+  (arrive != 0 -> accepted < REQUESTS & ReqReady())
   & (apply != 0 -> trk[apply - 1].state = T_FETCH)
   & (wbDone -> wb[0].valid & wb[0].captured)
   & (drop -> drops < DROPS
        & ((pipe[4].kind = OP_REQ & pipe[4].hit) | pipe[4].kind = OP_SCRUB)
        & !l1.dirty[pipe[4].way])
   & (tagFault != 0 -> drops < DROPS & !drop & pipe[2].kind != OP_NONE
+       & pipe[2].kind != OP_LATE
        & l1.valid[tagFault - 1] & !l1.dirty[tagFault - 1])
   & (scrub != 0 -> scrubs < SCRUBS & scrubWay = 0)
   & (trackerFirst -> VARIANT = 9 & apply != 0 & pipe[5].kind = OP_REQ)
@@ -469,7 +484,11 @@ var
   t: 0..TRK_DEPTH;
   s: Seq;
   lockOn: boolean;
+  ready: boolean;
+  late: boolean;
 begin
+  ready := ReqReady();
+  late := arrive > 2 * CHECK_LINES + 2;
   pre := l1;
   preTrk := trk;
   preWb := wb;
@@ -581,7 +600,7 @@ begin
   -- cycle 2: tag stage
   alias op: pipe[2] do
   replayTag := dropped & VARIANT != 4;
-  if op.kind != OP_NONE & VARIANT != 5 then
+  if op.kind != OP_NONE & op.kind != OP_LATE & VARIANT != 5 then
     replayTag := replayTag | op.setMatch;
   endif;
 
@@ -717,7 +736,9 @@ begin
   -- cycle 1: head; tag macros and address checks see the state before
   -- this edge
   alias op: pipe[1] do
-  if op.kind != OP_NONE then
+  if op.kind = OP_LATE then
+    next[2] := op;
+  elsif op.kind != OP_NONE then
     op.tags := pre.tag;
     op.setMatch := false;
     for k: Stage do
@@ -811,8 +832,13 @@ begin
     accepted := s;
     offer := s;
     request[s].state := R_OFFER;
-    request[s].write := (arrive % 2 = 0);
-    request[s].line := (arrive - 1) / 2;
+    if late then
+      request[s].write := true;
+      request[s].line := arrive - 2 * CHECK_LINES - 3;
+    else
+      request[s].write := (arrive % 2 = 0);
+      request[s].line := (arrive - 1) / 2;
+    endif;
     request[s].merged := false;
     request[s].sent := false;
     if request[s].write then
@@ -826,16 +852,30 @@ begin
     scrubWay := scrub;
   endif;
 
-  -- head arbitration for the next cycle: tracker, replay, request, scrub.
-  -- Entries are two cycles apart, and the head is empty while a fill or
-  -- tag repair writes its tag macro.
+  -- head arbitration for the next cycle: the front end's request unless a
+  -- replay waits, then a fill, a replay, a scrub read. A fill or scrub read
+  -- starts only in a cycle with req_ready low, so that a request taken in a
+  -- cycle with req_ready high finds the head free. Entries are two cycles
+  -- apart, and the head is empty while a fill or tag repair writes its tag
+  -- macro.
   if next[2].kind = OP_NONE
      & (VARIANT = 11 | (next[4].kind != OP_FILL & next[4].kind != OP_REPAIR)) then
     t := TRK_DEPTH;
     for u: TrkIndex do
       if t = TRK_DEPTH & trk[u].state = T_APPLIED then t := u; endif;
     endfor;
-    if t != TRK_DEPTH then
+    if offer != 0 & replays = 0 then
+      -- A write comes with its first beat only while no other operation
+      -- wants the head, since req_ready must let its second beat in.
+      if late & t = TRK_DEPTH & scrubWay = 0 then
+        next[1].kind := OP_LATE;
+      else
+        next[1].kind := OP_REQ;
+        next[1].seq := offer;
+        request[offer].state := R_PIPE;
+        offer := 0;
+      endif;
+    elsif t != TRK_DEPTH & !ready then
       next[1].kind := OP_FILL;
       next[1].entry := t;
       trk[t].state := T_PIPE;
@@ -844,12 +884,7 @@ begin
       next[1].seq := replay[0];
       request[replay[0]].state := R_PIPE;
       PopReplay();
-    elsif offer != 0 then
-      next[1].kind := OP_REQ;
-      next[1].seq := offer;
-      request[offer].state := R_PIPE;
-      offer := 0;
-    elsif scrubWay != 0 then
+    elsif scrubWay != 0 & !ready then
       next[1].kind := OP_SCRUB;
       next[1].way := scrubWay - 1;
       scrubWay := 0;
@@ -968,6 +1003,10 @@ cover "victim select skips a reserved LRU way"
               & pipe[2].kind = OP_REQ);
 cover "two requests replayed by one drop"
   replays = 1 & pipe[1].kind = OP_REQ & pipe[1].seq < replay[0];
+cover "write dropped in the tag stage without its second beat"
+  pipe[2].kind = OP_LATE;
+cover "request held in the front end behind a replay"
+  offer != 0 & replays > 0;
 
 -- lock run
 cover "hit to a locked way"
