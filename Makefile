@@ -56,9 +56,10 @@ SDC_SOURCED ?=
 SDC_FILES := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SOURCED) constraints/mdc_common.tcl
 
 # Layout settings of a speed grade, read after flow/settings.tcl by every layout step, and
-# the pin table that its floorplan keeps
+# the pin table that the floorplan keeps: release 1.0's pins, since every later layout of
+# any revision takes that layout's place in the SoC
 FLOW_SETTINGS ?=
-PIN_TABLE ?=
+PIN_TABLE ?= constraints/mdc_pins.tsv
 export FLOW_SETTINGS PIN_TABLE
 
 # Kit views

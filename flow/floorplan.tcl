@@ -277,8 +277,8 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
     -exclude top:[to_um $x_l2_start]-[to_um $die_width] \
     -exclude right:[to_um $l2_tags_bottom]-[to_um $die_height]
 
-# A speed grade takes the place of a released layout in the SoC, so every
-# signal pin goes where that layout's pin table (PIN_TABLE) puts it.
+# Every layout after release 1.0 takes that layout's place in the SoC, so
+# every signal pin goes where its pin table (PIN_TABLE) puts it.
 set pin_table [env_or PIN_TABLE ""]
 if {$pin_table ne ""} {
     set handle [open $pin_table]
