@@ -374,6 +374,51 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 27,105
+   * - `port-faults`_ (base, mended RTL, release 1.0's pins)
+     - final
+     - 90,632
+     - +29.7
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 26,949
+   * - `port-faults`_ (ECO stage on that base, setup margin 15 ps)
+     - final
+     - 90,533 (patched RTL)
+     - +20.2
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 26,962
+   * - `port-faults`_ (grade, mended RTL)
+     - final
+     - 90,280
+     - +22.4
+     - 0
+     - +12.5
+     - 
+     - 0
+     - 27,066
+   * - `port-faults`_ (spare revision, mended RTL)
+     - final
+     - 90,280
+     - +39.0
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 26,987
+   * - `port-faults`_ (metal stage on that spare revision)
+     - final
+     - 90,873 (patched RTL)
+     - +5.9
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 26,987
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -407,3 +452,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _release-1-1: release_1_1.rst
 .. _spare-and-metal: spare_and_metal.rst
 .. _release-1-2: release_1_2.rst
+.. _port-faults: port_faults.rst

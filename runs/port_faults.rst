@@ -124,14 +124,14 @@ flow's own timing at the slow corner for setup and the fast one for hold:
      - Stage figures
    * - base
      - 90,632 (89,654 in release 1.2)
-     - +44.9
+     - +29.7
      - +12.1
-     - 0 routing violations
+     - 0 routing violations; release 1.0's pins
    * - ECO revision
      - 90,533 (patched RTL)
-     - +15.8
+     - +20.2
      - +12.1
-     - 97 logic cells added, 0 removed, 70 resized; setup repair with a 15 ps margin
+     - 95 logic cells added, 0 removed, 75 resized; setup repair with a 15 ps margin
    * - grade
      - 90,280 (90,307)
      - +22.4
@@ -156,6 +156,12 @@ because synthesis merged it with the entry's valid bit; the merged net serves,
 since the change joins it with the valid bit again. Without a setup margin,
 the victim-lock ECO's repair left the lookup into ``lk_alloc_ok_q`` at +0.7
 ps, so its repair now keeps 15 ps.
+
+The base's first new run placed its pins by the floorplan's own rule, which
+moved 1,248 of them from release 1.0's, and the grade's sign-off run failed
+its frozen check on pins and pin order against that layout (1,248 and 1,221
+changes). The base, like every later layout, now keeps release 1.0's pins from
+the pin table, and its flow timing went from +44.9 ps to +29.7 ps with them.
 
 The metal revision's worst path, ``u_l1.rq_seq`` into ``lk_reserved_q``, lost
 33 ps against the spare revision, whose final layout gives +39.0 ps: the

@@ -8,19 +8,19 @@ mdc,bench_load_gbps,32
 mdc,bench_load_start_ns,7971
 mdc,bench_miss_gbps,3.12
 mdc,bench_seq_gbps,32
-mdc,cell_area_um2,16868.8
+mdc,cell_area_um2,16676.2
 mdc,core_area_um2,44681.9
 mdc,die_area_um2,46579.6
 mdc,excepted_endpoints,1088
 mdc,exceptions,12
-mdc,hold_slack_ns,0.01171
+mdc,hold_slack_ns,0.012033
 mdc,max_delays_ns,1
 mdc,period_ns,1
-mdc,power_mw,124.861
-mdc,setup_slack_ns,0.06249
+mdc,power_mw,124.805
+mdc,setup_slack_ns,0.030551
 mdc,synth_cells,90612
 mdc,timed_endpoints,86121
-mdc,wire_length_um,1.43669e+06
+mdc,wire_length_um,1.38194e+06
 mdc-eco,bench_cycles,37655
 mdc-eco,bench_hit_gbps,32
 mdc-eco,bench_idle_end_ns,7972
