@@ -13,10 +13,10 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/README.rst b/tb/README.rst
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -228,3 +228,45 @@
-        read writes no line and dirties none, and the pipeline orders it against an
-        eviction of its set either way, so only the cycle of the walk's first write can
-        move. The interface gives no settle time to check that against.
+@@ -237,3 +237,45 @@
+        error, and its stored number decides the order only against a second request in
+        the replay queue at the same time. No run drives that, and no test for it has
+        been added.
 +
 +Port cases
 +----------
