@@ -43,28 +43,28 @@ mdc-eco,setup_slack_ns,0.023135
 mdc-eco,synth_cells,89752
 mdc-eco,timed_endpoints,86115
 mdc-eco,wire_length_um,1.3595e+06
-mdc_1067,bench_cycles,37655
+mdc_1067,bench_cycles,37719
 mdc_1067,bench_hit_gbps,34.13
-mdc_1067,bench_idle_end_ns,7477.7
-mdc_1067,bench_idle_start_ns,4194.7
-mdc_1067,bench_load_end_ns,10290.8
+mdc_1067,bench_idle_end_ns,7538.7
+mdc_1067,bench_idle_start_ns,4255.7
+mdc_1067,bench_load_end_ns,10352.7
 mdc_1067,bench_load_gbps,34.13
-mdc_1067,bench_load_start_ns,7477.7
-mdc_1067,bench_miss_gbps,3.27
+mdc_1067,bench_load_start_ns,7538.7
+mdc_1067,bench_miss_gbps,3.4
 mdc_1067,bench_seq_gbps,34.13
-mdc_1067,cell_area_um2,16613.7
+mdc_1067,cell_area_um2,16793.2
 mdc_1067,core_area_um2,44681.9
 mdc_1067,die_area_um2,46579.6
-mdc_1067,excepted_endpoints,1072
-mdc_1067,exceptions,10
-mdc_1067,hold_slack_ns,0.011454
+mdc_1067,excepted_endpoints,1088
+mdc_1067,exceptions,12
+mdc_1067,hold_slack_ns,0.01239
 mdc_1067,max_delays_ns,0.9375
 mdc_1067,period_ns,0.9375
-mdc_1067,power_mw,134.389
-mdc_1067,setup_slack_ns,0.00823
-mdc_1067,synth_cells,90287
-mdc_1067,timed_endpoints,86115
-mdc_1067,wire_length_um,1.36507e+06
+mdc_1067,power_mw,133.123
+mdc_1067,setup_slack_ns,0.019425
+mdc_1067,synth_cells,90260
+mdc_1067,timed_endpoints,86137
+mdc_1067,wire_length_um,1.34621e+06
 mdc_1067_metal,bench_cycles,37655
 mdc_1067_metal,bench_hit_gbps,34.13
 mdc_1067_metal,bench_idle_end_ns,7477.7
