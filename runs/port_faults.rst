@@ -162,8 +162,54 @@ moved 1,248 of them from release 1.0's, and the grade's sign-off run failed
 its frozen check on pins and pin order against that layout (1,248 and 1,221
 changes). The base, like every later layout, now keeps release 1.0's pins from
 the pin table, and its flow timing went from +44.9 ps to +29.7 ps with them.
+On the base's first new layout, the first sign-off run failed its recovery
+check in shift mode, where ``rst_n`` now also reaches the register port's
+synchronizer on ``cfg_clk`` (-4.47 ns at SS against the clk budget that the
+shift constraints gave ``rst_n``), and was stopped there. The shift
+constraints now bound ``rst_n`` like a crossing, as the functional ones did,
+and the next run on that layout passed (SIGNOFF PASS, 28 passed, setup +62.5
+ps).
 
 The metal revision's worst path, ``u_l1.rq_seq`` into ``lk_reserved_q``, lost
 33 ps against the spare revision, whose final layout gives +39.0 ps: the
 metal stage joins a spare's input to the set-compare net of entry 1 on that
 path.
+
+Sign-off
+--------
+
+Each new layout was signed off with ``signoff run --record`` at ``-j 9``, one run
+at a time, with the own checks beside the runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Verdict
+     - Figures
+     - Own checks
+   * - base
+     - SIGNOFF PASS, 28 passed (02:39 to 03:17)
+     - setup +30.6 ps (func, SS), +365.6 ps (shift, SS); hold +12.0 ps (FF); IR
+       drop 1.73%; 32.00 GB/s on all three streams; coverage 99.6% and 99.2%;
+       mutants 26 of 30 and 18 of 20
+     - all passed: tag stage 779.3 ps, gate-to-leaf 230.8 ps, SLVT 7.0%,
+       utilization 52.12%, scan shift 16 of 16, idle 11.1% (4.51 of 40.57 mW)
+   * - grade
+     - SIGNOFF PASS, 29 passed (03:17 to 03:55)
+     - setup +19.4 ps (func, SS), +252.7 ps (shift, SS); hold +12.4 ps (FF); IR
+       drop 1.84%; 34.13 GB/s on hits, sequential lines and the sustained load
+       with the DRAM round trip at 86 cycles; frozen 4 of 4 against the base;
+       mutants 26 of 30 and 18 of 20
+     - all passed: equivalence EQUIVALENT, tag stage 726.0 ps of 750,
+       gate-to-leaf 231.2 ps, SLVT 7.9%, utilization 52.11%, scan shift 16 of
+       16, idle 11.2% (4.91 of 43.66 mW)
+   * - ECO revision
+     - SIGNOFF PASS, 29 passed (03:55 to 04:31)
+     - setup +30.7 ps (func, SS), +365.6 ps (shift, SS); hold +12.1 ps (FF); IR
+       drop 1.73%; goals 4 of 4 (95 cells added, 0 removed, 0 moved, 11 resized
+       by the sign-off's count); frozen 6 of 6 against the base; mutants 26 of 30
+       and 18 of 20
+     - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 779.4
+       ps, gate-to-leaf 230.8 ps, SLVT 7.0%, utilization 52.12%, scan shift 16 of
+       16 (longest 1,364), idle 11.1% (4.51 of 40.58 mW)

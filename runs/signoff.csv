@@ -21,28 +21,28 @@ mdc,setup_slack_ns,0.030551
 mdc,synth_cells,90612
 mdc,timed_endpoints,86121
 mdc,wire_length_um,1.38194e+06
-mdc-eco,bench_cycles,37655
+mdc-eco,bench_cycles,37155
 mdc-eco,bench_hit_gbps,32
-mdc-eco,bench_idle_end_ns,7972
-mdc-eco,bench_idle_start_ns,4472
+mdc-eco,bench_idle_end_ns,7971
+mdc-eco,bench_idle_start_ns,4471
 mdc-eco,bench_load_end_ns,10971
 mdc-eco,bench_load_gbps,32
-mdc-eco,bench_load_start_ns,7972
-mdc-eco,bench_miss_gbps,3.07
+mdc-eco,bench_load_start_ns,7971
+mdc-eco,bench_miss_gbps,3.09
 mdc-eco,bench_seq_gbps,32
-mdc-eco,cell_area_um2,16663.4
+mdc-eco,cell_area_um2,16689.2
 mdc-eco,core_area_um2,44681.9
 mdc-eco,die_area_um2,46579.6
-mdc-eco,excepted_endpoints,1072
-mdc-eco,exceptions,10
-mdc-eco,hold_slack_ns,0.01134
+mdc-eco,excepted_endpoints,1088
+mdc-eco,exceptions,12
+mdc-eco,hold_slack_ns,0.012098
 mdc-eco,max_delays_ns,1
 mdc-eco,period_ns,1
-mdc-eco,power_mw,125.395
-mdc-eco,setup_slack_ns,0.023135
-mdc-eco,synth_cells,89752
-mdc-eco,timed_endpoints,86115
-mdc-eco,wire_length_um,1.3595e+06
+mdc-eco,power_mw,124.816
+mdc-eco,setup_slack_ns,0.030669
+mdc-eco,synth_cells,90513
+mdc-eco,timed_endpoints,86137
+mdc-eco,wire_length_um,1.38397e+06
 mdc_1067,bench_cycles,37719
 mdc_1067,bench_hit_gbps,34.13
 mdc_1067,bench_idle_end_ns,7538.7
