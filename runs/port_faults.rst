@@ -213,3 +213,25 @@ at a time, with the own checks beside the runs.
      - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 779.4
        ps, gate-to-leaf 230.8 ps, SLVT 7.0%, utilization 52.12%, scan shift 16 of
        16 (longest 1,364), idle 11.1% (4.51 of 40.58 mW)
+   * - spare revision
+     - SIGNOFF PASS, 29 passed (04:31 to 05:10)
+     - setup +39.2 ps (func, SS), +242.7 ps (shift, SS); hold +11.8 ps (FF); IR
+       drop 1.83%; 34.13 GB/s on all three streams; frozen 4 of 4 against the
+       base; goals 4 of 4; mutants 26 of 30 and 18 of 20
+     - all passed: equivalence EQUIVALENT, tag stage 729.5 ps of 750,
+       gate-to-leaf 211.7 ps, SLVT 6.3%, utilization 52.44% with the spares,
+       scan shift 16 of 16 (longest 1,371), idle 11.8% (5.15 of 43.59 mW),
+       spare distance within 25 um
+   * - metal revision
+     - not run: the chain was stopped after the spare revision's run, at the
+       end of the session's time
+     - the metal stage: 0 cells added, removed, moved or resized, 20 spares
+       used, setup +5.9 ps and hold +12.3 ps by the flow's timing
+     - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 729.5
+       ps, SLVT 6.3%, scan shift 16 of 16, idle 11.4% (4.96 of 43.40 mW),
+       spare distance within 25 um; with the free spares alone 26.6 um
+       (inverter), 26.8 um (NAND2) and 35.7 um (AO22)
+
+Not run: the metal revision's sign-off, ``make handoff`` on the new layouts,
+and a release run from a clean checkout.
+

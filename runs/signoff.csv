@@ -90,25 +90,25 @@ mdc_1067_metal,setup_slack_ns,0.03638
 mdc_1067_metal,synth_cells,89873
 mdc_1067_metal,timed_endpoints,86451
 mdc_1067_metal,wire_length_um,1.34676e+06
-mdc_1067_spare,bench_cycles,37655
+mdc_1067_spare,bench_cycles,37719
 mdc_1067_spare,bench_hit_gbps,34.13
-mdc_1067_spare,bench_idle_end_ns,7477.7
-mdc_1067_spare,bench_idle_start_ns,4194.7
-mdc_1067_spare,bench_load_end_ns,10290.8
+mdc_1067_spare,bench_idle_end_ns,7538.7
+mdc_1067_spare,bench_idle_start_ns,4255.7
+mdc_1067_spare,bench_load_end_ns,10352.7
 mdc_1067_spare,bench_load_gbps,34.13
-mdc_1067_spare,bench_load_start_ns,7477.7
-mdc_1067_spare,bench_miss_gbps,3.27
+mdc_1067_spare,bench_load_start_ns,7538.7
+mdc_1067_spare,bench_miss_gbps,3.4
 mdc_1067_spare,bench_seq_gbps,34.13
-mdc_1067_spare,cell_area_um2,16832.2
+mdc_1067_spare,cell_area_um2,16714.6
 mdc_1067_spare,core_area_um2,44681.9
 mdc_1067_spare,die_area_um2,46579.6
-mdc_1067_spare,excepted_endpoints,1072
-mdc_1067_spare,exceptions,10
-mdc_1067_spare,hold_slack_ns,0.011358
+mdc_1067_spare,excepted_endpoints,1088
+mdc_1067_spare,exceptions,12
+mdc_1067_spare,hold_slack_ns,0.011825
 mdc_1067_spare,max_delays_ns,0.9375
 mdc_1067_spare,period_ns,0.9375
-mdc_1067_spare,power_mw,134.943
-mdc_1067_spare,setup_slack_ns,0.036224
-mdc_1067_spare,synth_cells,90287
-mdc_1067_spare,timed_endpoints,86447
-mdc_1067_spare,wire_length_um,1.34615e+06
+mdc_1067_spare,power_mw,133.337
+mdc_1067_spare,setup_slack_ns,0.039209
+mdc_1067_spare,synth_cells,90260
+mdc_1067_spare,timed_endpoints,86469
+mdc_1067_spare,wire_length_um,1.31918e+06

@@ -30,7 +30,13 @@ spare revision as new runs, the ECO revision and the metal revision by their ECO
 the new databases (run *Faults at the ports*). Release 1.2 rebuilds from commit bcc1586,
 whose RTL carries the faults.
 
-@STATUS_TABLE@
+| Revision | Layout of the mended RTL | Sign-off of that layout | Own checks |
+|---|---|---|---|
+| base | new run, release 1.0's pins | SIGNOFF PASS, 28 passed (`--record`) | all passed |
+| ECO | victim-lock ECO stage on the new base, 95 logic cells added | SIGNOFF PASS, 29 passed (`--record`), goals 4 of 4, frozen 6 of 6 | all passed, equivalence with the patched RTL EQUIVALENT |
+| grade 1067 | new run at 937.5 ps | SIGNOFF PASS, 29 passed (`--record`), 34.13 GB/s on all three streams with the 80 ns round trip | all passed |
+| spare revision | new run, forked from the grade's global placement | SIGNOFF PASS, 29 passed (`--record`), frozen 4 of 4 against the base | all passed, spare distance within 25 um |
+| metal revision | metal-only stage on the new spare revision, 0 cells added, 20 spares | not run: the session ended with the spare revision's run | all passed, equivalence with the patched RTL EQUIVALENT |
 
 ## Release 1.2
 
@@ -98,19 +104,19 @@ and *Spare revision and metal ECO*.
 
 | Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
 |---|---|---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +30.6 ps (func, SS), +365.6 ps (shift, SS); hold +12.0 ps (FF) | setup +30.7 ps (func, SS), +365.6 ps (shift, SS); hold +12.1 ps (FF) | setup +19.4 ps (func, SS), +252.7 ps (shift, SS); hold +12.4 ps (FF) | @SPARE_CLOCK@ | not signed off since the change; setup +5.9 ps, hold +12.3 ps by the flow's timing |
-| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | @SPARE_PORTS@ | not signed off since the change |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +30.6 ps (func, SS), +365.6 ps (shift, SS); hold +12.0 ps (FF) | setup +30.7 ps (func, SS), +365.6 ps (shift, SS); hold +12.1 ps (FF) | setup +19.4 ps (func, SS), +252.7 ps (shift, SS); hold +12.4 ps (FF) | setup +39.2 ps (func, SS), +242.7 ps (shift, SS); hold +11.8 ps (FF) | not signed off since the change; setup +5.9 ps, hold +12.3 ps by the flow's timing |
+| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | met | not signed off since the change |
 | Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (patched testbench in Verilator) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | the grade's RTL and testbench | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset; 34.13 GB/s with `CTRL.lock` at 0 (reported only), in Verilator |
 | Check word of a hit | within 5 cycles of acceptance | an RTL assertion on every read hit's table write, held in every testbench run; left out are only the reads that replayed and those that waited behind a replay, whose check word was at worst 655 cycles late (listed in `tb/pending`) | the same | the same | the same | the same |
 | Tag stage | within 800 ps; the grade within 750 ps | 779.3 ps routed | 779.4 ps routed | 726.0 ps routed | 729.5 ps routed | 729.5 ps routed |
 | SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.9% | 6.3% | 6.3% |
 | Idle standard-cell power | at most 15% of full load | 11.1% (4.51 of 40.57 mW) | 11.1% (4.51 of 40.58 mW) | 11.2% (4.91 of 43.66 mW) | 11.8% (5.15 of 43.59 mW) | 11.4% (4.96 of 43.40 mW) |
 | Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.12%, release 1.0's pins | unchanged, 52.12% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.11% of at most 53% | unchanged, 52.44% with spares of at most 53% | unchanged, the spare revision's cells |
-| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | @SPARE_ROUTING@ | not signed off since the change |
-| Static IR drop | at most 3% per rail | 1.73% | 1.73% | 1.84% | @SPARE_IR@ | not signed off since the change |
+| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | not signed off since the change |
+| Static IR drop | at most 3% per rail | 1.73% | 1.73% | 1.84% | 1.83% | not signed off since the change |
 | Gate-to-leaf insertion | at most 300 ps | 230.8 ps worst branch | 230.8 ps worst branch | 231.2 ps worst branch | 211.7 ps worst branch | 211.7 ps worst branch, clock tree untouched |
 | Scan | 16 chains, 0 to 14 within 5% | shift passes on all 16 | longest 1,364 flops; shift passes on all 16 | longest 1,360 flops; shift passes on all 16 | longest 1,371 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20; the survivors listed in `tb/pending` | @SPARE_MUTANTS@ | not signed off since the change |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20; the survivors listed in `tb/pending` | 99.6% and 99.2%; 26 of 30 and 18 of 20 (the grade's RTL and testbench) | not signed off since the change |
 | ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 75 resized by the ECO stage; the sign-off's goals: 95 added, 0 removed, 0 moved (11 resized by its count); frozen clock tree, ports, pins, pin order and outline | | | 0 cells added, removed, moved or resized by the metal stage; 20 spares rewired |
 | Equivalence | the final netlist equal to its RTL | sign-off `equiv` passed | EQUIVALENT to the patched RTL (`make eco-equivalence`) | EQUIVALENT (`make grade-equivalence-final`) | EQUIVALENT | EQUIVALENT to the patched RTL, the two spare flops named as their registers |
 | Size | about 89,700 cells (corrected plan) | 90,632 after synthesis | 90,533 after synthesis of the patched RTL | 90,280 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.7 um2) | the spare revision's cells; 90,873 after synthesis of the patched RTL |
@@ -132,7 +138,10 @@ each revision's new layout stands.
 
 Open:
 
-- @OPEN_SIGNOFF@
+- The metal revision's new layout is not signed off: its sign-off run did not fit in the
+  session after the other four. Its own checks pass on it. `make handoff` has not been run
+  on the new layouts, and no release run (`make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout) of the mended design has been made.
 - A read hit taken in the cycle in which an older request is sent back to be replayed waits
   behind the replay, and the hits behind a miss that keeps replaying wait as long as it
   does: its check word can be late, at worst 655 cycles after acceptance in the base's
@@ -169,14 +178,16 @@ Open:
   so neither check covers the whole die.
 - Four mutants of the base survive (26 of 30 caught, the bar is 26): the three of release
   1.2 and the request queue's second position, which the new `req_ready` rule never
-  fills; *Testbench* gives the reason for the first three. The sign-off's `rtl` check leaves 79 of 64,198 compare points of the base (77 of
-  64,207 of the ECO, 81 of 64,207 of the grade) to random cycles.
+  fills; *Testbench* gives the reason for each. The sign-off's `rtl` check leaves 96 of
+  64,216 compare points of the base (94 of 64,225 of the ECO, 97 of 64,225 of the grade)
+  to random cycles.
 - The slow and fast SPEF of the hand-off carry the same wires, because the kit's
   extraction rules have one model.
 - The ECO stage repeats the net-shape procedure of the base's repair stage
   (`flow/eco.tcl`); sharing it would change every base layout step's inputs.
-- The grade's four surviving mutants (the base's four, in the same RTL) are listed in
-  `tb/pending`: the testbench is locked as released, so no better test was added.
+- The grade's surviving mutants (the base's, in the same RTL) are listed in `tb/pending`
+  with their reasons; no test was added for survivor 99 of the control draw, the order of
+  a replay from cycle 5 against a second request in the replay queue.
 - The `sdc` check takes most of each sign-off run, single-threaded (the grade's took
   4,624 s of its first whole run and 3,840 s in run *Release 1.1*; the base's and the
   ECO's about 4,600 s there; the spare revision's 4,932 s and the metal revision's 4,261 s),
@@ -199,11 +210,11 @@ revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `
 `bench` groups of its configuration, its flow through placement, and the early run, the
 floorplan check and equivalence on that placement; then the spare revision's fork from the
 grade's global placement (spare step, stitching, detailed placement) and the same three
-checks on it. It took 18 minutes 34 seconds at
-commit 29554f0 from an empty `build/`, with an empty home folder, alone on the 15-core
-build machine (19 minutes 1 second at commit 63747f0 while another run's single-threaded
-`sdc` audit shared it, and 21 minutes 18 seconds at commit 5c2e357 while a whole sign-off
-run was in its timing phase).
+checks on it. It took 10 minutes 19 seconds at
+commit 00c5219 from a fresh clone with an empty `build/` and an empty home folder, alone on
+the 15-core build machine (18 minutes 34 seconds at commit 29554f0, before the mended RTL).
+The bench runs the port tests after its protocol run, so the quick groups keep the
+sign-off's bar of at most 12 runs.
 
 Other targets:
 
@@ -214,7 +225,8 @@ Other targets:
 | `make signoff` | every revision rebuilt and signed off with its own checks, in two lanes side by side: the base layout, then the five sign-off runs one after another on `SIGNOFF_CORES` cores (default 7); beside them the other layouts (grade, spare revision, metal stage, ECO revision) and each revision's own checks. Logs, the run time and the memory in use go to `build/signoff_logs`; `SIGNOFF_FLAGS=--release` holds all five to the release bars. `make REVISION-signoff` does one revision (`base`, `eco`, `grade`, `spare`, `metal`), and `REVISION-signoff-run` and `REVISION-own-checks` one half of it on a layout already built |
 | `make grade-final`, `make grade-STEP` | the speed grade's build in `build/g1067`, or any step or check of the base run on the grade (`grade-place`, `grade-tag-path-final`, `grade-idle-power` and so on) |
 | `make path-classes-place`, `make path-classes-final` | the worst setup paths by class of the placed or final layout (`grade-` in front for the grade) |
-| `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 12 runs, or one |
+| `make base-bench`, `make base-bench-run RUN=fetch_order` | the base's copy of the testbench, with the port tests, in Verilator: all 15 runs (the four port tests each alone), or one |
+| `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 16 runs, or one |
 | `make spare-final`, `make spare-STEP` | the spare revision's build in `build/g1067_spare`, from the grade's global placement, or any step or check of the base run on it (`spare-place`, `spare-tag-path-final` and so on) |
 | `make spare-distance` | the distance from every logic cell to the nearest spare of each function (`SPARE_DROPPED='spare_ch*'` leaves the channel clusters out, and the check then fails) |
 | `make metal` | the metal revision: its patched copy and synthesis, and the metal stage on the spare revision's final database, in `build/g1067_metal` |
