@@ -419,6 +419,42 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0
      - 26,987
+   * - `port-faults`_ (base, ``--record``)
+     - sign-off
+     - 90,632
+     - +30.6
+     - 0
+     - +12.0
+     - 
+     - 0 (deck)
+     - 
+   * - `port-faults`_ (ECO, ``--record``)
+     - sign-off
+     - 90,533 (patched RTL)
+     - +30.7
+     - 0
+     - +12.1
+     - 
+     - 0 (deck)
+     - 
+   * - `port-faults`_ (grade, ``--record``)
+     - sign-off
+     - 90,280
+     - +19.4
+     - 0
+     - +12.4
+     - 
+     - 0 (deck)
+     - 
+   * - `port-faults`_ (spare revision, ``--record``)
+     - sign-off
+     - 90,280
+     - +39.2
+     - 0
+     - +11.8
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
