@@ -455,6 +455,15 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `port-faults`_ (metal revision, ``--record``)
+     - sign-off
+     - 90,873 (patched RTL)
+     - +20.6
+     - 0
+     - +11.9
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff

@@ -223,15 +223,90 @@ at a time, with the own checks beside the runs.
        scan shift 16 of 16 (longest 1,371), idle 11.8% (5.15 of 43.59 mW),
        spare distance within 25 um
    * - metal revision
-     - not run: the chain was stopped after the spare revision's run, at the
-       end of the session's time
-     - the metal stage: 0 cells added, removed, moved or resized, 20 spares
-       used, setup +5.9 ps and hold +12.3 ps by the flow's timing
+     - SIGNOFF PASS, 29 passed (05:22 to 06:05, the next session)
+     - setup +20.6 ps (func, SS), +173.1 ps (shift, SS); hold +11.9 ps (FF); IR
+       drop 1.83%; 34.13 GB/s on all three streams with ``CTRL`` at reset and
+       with ``CTRL.lock`` at 0; goals 8 of 8 (0 cells added, removed, moved or
+       resized, 40 nets routed again); frozen 7 of 7 against the spare
+       revision; mutants 26 of 30 and 18 of 20
      - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 729.5
        ps, SLVT 6.3%, scan shift 16 of 16, idle 11.4% (4.96 of 43.40 mW),
        spare distance within 25 um; with the free spares alone 26.6 um
        (inverter), 26.8 um (NAND2) and 35.7 um (AO22)
 
-Not run: the metal revision's sign-off, ``make handoff`` on the new layouts,
-and a release run from a clean checkout.
+The metal revision's run was made in the session after the other four, on
+the same build. Thirty minutes into it, ``make handoff`` (below) found the
+metal revision's copy of the sources out of date against the testbench notes
+changed since it was made, and copied it again from the same committed files;
+the 35 inputs whose SHA-256 the run's report holds equal the files after the
+copy. A make that copies a revision's sources should not run beside that
+revision's sign-off, and none did after this.
+
+The flow gave the metal stage +5.9 ps of setup; the sign-off gives +20.6 ps on
+the extracted layout. Its survivors in the control draw are numbered 97 and
+98 in this run; they are the two listed in ``tb/pending`` as 98 and 99 (the
+``s2_valid | s3_valid`` term of ``l1_busy`` and the replay's stored sequence
+number).
+
+.. image:: ../doc/images/mdc_1067_metal_mended.png
+   :width: 350
+
+The new metal revision's ECO area, x 20 to 80 um and y 80 to 170 um of
+``metal.def``: the 20 spares that the metal stage used (clusters c35, c47, c58,
+c59, c70 and c71) and ``u_trk.lk_alloc_ok_q`` in black
+(``checks/layout_picture.py --zoom 20,80,80,170 --highlight`` with the names of
+``reports/spares_used.txt`` and ``u_trk.lk_alloc_ok_q*``).
+
+Sign-off lines of the metal revision's run (``signoff run
+signoff/mdc_1067_metal.toml --record -j 9``), notes left out:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 479 s
+    PASS  equiv        6 of 6 items passed, 592 s
+    PASS  slack        45 of 45 items passed, 643 s
+    PASS  lvs          7 of 7 items passed, 753 s
+    PASS  routing      6 of 6 items passed, 1286 s
+    PASS  gatesim      24 of 24 items passed, 1366 s
+    PASS  rtl          7 of 7 items passed, 1700 s
+    PASS  drc          3 of 3 items passed, 1723 s
+    PASS  ir           2 of 2 items passed, 1737 s
+    PASS  mutants      2 of 2 items passed, 1833 s
+    PASS  sdc          21 of 21 items passed, 2551 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS mdc_1067_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Hand-off views
+--------------
+
+``make handoff THREADS=4`` (05:46 to 06:00) wrote the views of all five new
+layouts, each corner's timing model and SPEF in a session of its own, and the
+hand-off check passed on each (all hand-off checks passed, five times):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SPEF (slow)
+     - Largest clock-to-output, fast against slow
+   * - base
+     - 117,019 nets, 271.182 pF
+     - ``scan_out[8]``: 465.6 against 912.4 ps
+   * - ECO revision
+     - 117,114 nets, 271.595 pF
+     - ``scan_out[8]``: 465.6 against 912.4 ps
+   * - grade
+     - 117,601 nets, 265.404 pF
+     - ``rsp_data[66]``: 460.8 against 923.8 ps
+   * - spare revision
+     - 115,977 nets, 258.398 pF
+     - ``sch_wr_data[20]``: 452.5 against 887.2 ps
+   * - metal revision
+     - 115,995 nets, 258.543 pF
+     - ``sch_wr_data[20]``: 452.5 against 887.2 ps
+
+The metal revision's mask changes against the spare revision (KLayout XOR,
+layer by layer): M2 to M7 and V1 to V6 change, every other layer is the same.
+
+Not run in this record: a release run from a clean checkout.
 

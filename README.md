@@ -36,7 +36,7 @@ whose RTL carries the faults.
 | ECO | victim-lock ECO stage on the new base, 95 logic cells added | SIGNOFF PASS, 29 passed (`--record`), goals 4 of 4, frozen 6 of 6 | all passed, equivalence with the patched RTL EQUIVALENT |
 | grade 1067 | new run at 937.5 ps | SIGNOFF PASS, 29 passed (`--record`), 34.13 GB/s on all three streams with the 80 ns round trip | all passed |
 | spare revision | new run, forked from the grade's global placement | SIGNOFF PASS, 29 passed (`--record`), frozen 4 of 4 against the base | all passed, spare distance within 25 um |
-| metal revision | metal-only stage on the new spare revision, 0 cells added, 20 spares | not run: the session ended with the spare revision's run | all passed, equivalence with the patched RTL EQUIVALENT |
+| metal revision | metal-only stage on the new spare revision, 0 cells added, 20 spares | SIGNOFF PASS, 29 passed (`--record`), goals 8 of 8, frozen 7 of 7 against the spare revision | all passed, equivalence with the patched RTL EQUIVALENT |
 
 ## Release 1.2
 
@@ -104,20 +104,20 @@ and *Spare revision and metal ECO*.
 
 | Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
 |---|---|---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +30.6 ps (func, SS), +365.6 ps (shift, SS); hold +12.0 ps (FF) | setup +30.7 ps (func, SS), +365.6 ps (shift, SS); hold +12.1 ps (FF) | setup +19.4 ps (func, SS), +252.7 ps (shift, SS); hold +12.4 ps (FF) | setup +39.2 ps (func, SS), +242.7 ps (shift, SS); hold +11.8 ps (FF) | not signed off since the change; setup +5.9 ps, hold +12.3 ps by the flow's timing |
-| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | met | not signed off since the change |
-| Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (patched testbench in Verilator) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | the grade's RTL and testbench | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset; 34.13 GB/s with `CTRL.lock` at 0 (reported only), in Verilator |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +30.6 ps (func, SS), +365.6 ps (shift, SS); hold +12.0 ps (FF) | setup +30.7 ps (func, SS), +365.6 ps (shift, SS); hold +12.1 ps (FF) | setup +19.4 ps (func, SS), +252.7 ps (shift, SS); hold +12.4 ps (FF) | setup +39.2 ps (func, SS), +242.7 ps (shift, SS); hold +11.8 ps (FF) | setup +20.6 ps (func, SS), +173.1 ps (shift, SS); hold +11.9 ps (FF) |
+| Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | met | met |
+| Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (patched testbench in Verilator) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | the grade's RTL and testbench | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset, and the same with `CTRL.lock` at 0 (reported only), sign-off bench |
 | Check word of a hit | within 5 cycles of acceptance | an RTL assertion on every read hit's table write, held in every testbench run; left out are only the reads that replayed and those that waited behind a replay, whose check word was at worst 655 cycles late (listed in `tb/pending`) | the same | the same | the same | the same |
 | Tag stage | within 800 ps; the grade within 750 ps | 779.3 ps routed | 779.4 ps routed | 726.0 ps routed | 729.5 ps routed | 729.5 ps routed |
 | SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.9% | 6.3% | 6.3% |
 | Idle standard-cell power | at most 15% of full load | 11.1% (4.51 of 40.57 mW) | 11.1% (4.51 of 40.58 mW) | 11.2% (4.91 of 43.66 mW) | 11.8% (5.15 of 43.59 mW) | 11.4% (4.96 of 43.40 mW) |
 | Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.12%, release 1.0's pins | unchanged, 52.12% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.11% of at most 53% | unchanged, 52.44% with spares of at most 53% | unchanged, the spare revision's cells |
-| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | not signed off since the change |
-| Static IR drop | at most 3% per rail | 1.73% | 1.73% | 1.84% | 1.83% | not signed off since the change |
+| Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | routing check passed |
+| Static IR drop | at most 3% per rail | 1.73% | 1.73% | 1.84% | 1.83% | 1.83% |
 | Gate-to-leaf insertion | at most 300 ps | 230.8 ps worst branch | 230.8 ps worst branch | 231.2 ps worst branch | 211.7 ps worst branch | 211.7 ps worst branch, clock tree untouched |
 | Scan | 16 chains, 0 to 14 within 5% | shift passes on all 16 | longest 1,364 flops; shift passes on all 16 | longest 1,360 flops; shift passes on all 16 | longest 1,371 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20; the survivors listed in `tb/pending` | 99.6% and 99.2%; 26 of 30 and 18 of 20 (the grade's RTL and testbench) | not signed off since the change |
-| ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 75 resized by the ECO stage; the sign-off's goals: 95 added, 0 removed, 0 moved (11 resized by its count); frozen clock tree, ports, pins, pin order and outline | | | 0 cells added, removed, moved or resized by the metal stage; 20 spares rewired |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20; the survivors listed in `tb/pending` | 99.6% and 99.2%; 26 of 30 and 18 of 20 (the grade's RTL and testbench) | 99.6% and 99.2%; 26 of 30 and 18 of 20 (patched RTL and testbench) |
+| ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 75 resized by the ECO stage; the sign-off's goals: 95 added, 0 removed, 0 moved (11 resized by its count); frozen clock tree, ports, pins, pin order and outline | | | 0 cells added, removed, moved or resized by the metal stage; 20 spares rewired; the sign-off's goals: 0 added, removed, moved and resized, 40 nets routed again |
 | Equivalence | the final netlist equal to its RTL | sign-off `equiv` passed | EQUIVALENT to the patched RTL (`make eco-equivalence`) | EQUIVALENT (`make grade-equivalence-final`) | EQUIVALENT | EQUIVALENT to the patched RTL, the two spare flops named as their registers |
 | Size | about 89,700 cells (corrected plan) | 90,632 after synthesis | 90,533 after synthesis of the patched RTL | 90,280 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.7 um2) | the spare revision's cells; 90,873 after synthesis of the patched RTL |
 
@@ -138,10 +138,9 @@ each revision's new layout stands.
 
 Open:
 
-- The metal revision's new layout is not signed off: its sign-off run did not fit in the
-  session after the other four. Its own checks pass on it. `make handoff` has not been run
-  on the new layouts, and no release run (`make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout) of the mended design has been made.
+- No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) of the
+  mended design has ended yet; the five new layouts are signed off with `--record` on one
+  build, and `make handoff` passed its check on all five (run *Faults at the ports*).
 - A read hit taken in the cycle in which an older request is sent back to be replayed waits
   behind the replay, and the hits behind a miss that keeps replaying wait as long as it
   does: its check word can be late, at worst 655 cycles after acceptance in the base's
@@ -149,7 +148,8 @@ Open:
   `tb/pending` (`hit_check_word`).
 - The metal stage on the new spare revision keeps +5.9 ps of setup by the flow's timing,
   on `u_l1.rq_seq` into `lk_reserved_q`, where it joins a spare to the set compare of
-  writeback entry 1 (the spare revision's layout keeps +39.0 ps there).
+  writeback entry 1 (the spare revision's layout keeps +39.0 ps there); the sign-off gives
+  the metal revision +20.6 ps.
 
 - The plan asks for the five sign-off runs side by side within about four hours (review
   item SP-4); that is not met. One run holds a main process of 13 to 15 GB and about
