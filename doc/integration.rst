@@ -320,8 +320,8 @@ are left out of the models, which concerns only the clock crossings inside the
 block.
 
 The kit's extraction rules have a single model, so the slow (maximum RC) and
-the fast (minimum RC) SPEF carry the same wires: 116,722 nets and 269.2 pF in
-the base revision. The two files are written so that the top reads one at
+the fast (minimum RC) SPEF carry the same wires: 117,019 nets and 271.2 pF in
+the base revision (hand-off of run *Faults at the ports*). The two files are written so that the top reads one at
 each corner, as sign-off does. With rules that had separate models, only the
 model number for each corner in ``flow/handoff/corner.tcl`` would change.
 
@@ -340,7 +340,8 @@ The port budgets in the table under Connections count from the mean clock
 arrival at the block's registers, not from the clock pin. The corner sessions
 report that arrival at the registers beside the ports
 (``reports/port_registers_CORNER.tsv`` of each hand-off folder). For the base
-revision, measured from the block's clock pin with the 5% derates:
+revision, measured from the block's clock pin with the 5% derates (hand-off of
+run *Faults at the ports*):
 
 .. list-table::
    :header-rows: 1
@@ -353,40 +354,44 @@ revision, measured from the block's clock pin with the 5% derates:
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 234 to 289, mean 263
-     - 157 to 184, mean 170
+     - 222 to 270, mean 244
+     - 142 to 173, mean 158
    * - ``sch_``
      - ``clk``
      - 304
-     - 239 to 294, mean 265
-     - 156 to 194, mean 175
+     - 225 to 272, mean 249
+     - 143 to 178, mean 160
    * - ``phy_``
      - ``clk``
      - 265
-     - 237 to 286, mean 264
-     - 158 to 189, mean 174
+     - 228 to 273, mean 251
+     - 145 to 174, mean 161
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 229 to 290, mean 259
-     - 150 to 190, mean 169
+     - 219 to 275, mean 246
+     - 144 to 179, mean 161
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
      - 64
-     - 40 to 47, mean 43
-     - 28 to 33, mean 31
+     - 37 to 45, mean 41
+     - 26 to 32, mean 29
 
 The top's registers that talk to the block must be clocked at that mean
 arrival. Its clock tree must therefore reach the block's ``clk`` pin about
-265 ps (slow) or 172 ps (fast) ahead of them, and ``cfg_clk`` about 43 ps or
-31 ps ahead. The models carry this insertion as the clock-tree delay of each
+247 ps (slow) or 159 ps (fast) ahead of them, and ``cfg_clk`` about 41 ps or
+29 ps ahead. The models carry this insertion as the clock-tree delay of each
 clock pin, which a tree builder that reads Liberty balances against. A top
 that clocks the block's pin at the same time as its own registers loses the
 whole insertion from every output budget, and must pad every input for hold.
 
-Counted from the mean arrival, the west outputs leave well inside their
-budget: ``rsp_valid`` has 406.7 ps of slack at the slow corner, and the
-tightest output, ``sch_cmd_addr[33]``, 135.2 ps (run *Worst paths by class*).
+Counted from the mean arrival, the outputs leave well inside their budgets:
+the tightest, ``sch_wr_data[18]``, has 124.1 ps of slack at the slow corner
+(``make path-classes-final`` on the base's layout of run *Faults at the ports*,
+the router's timer with the flow's constraints). The worst setup paths of the
+whole block are inputs, ``phy_rd_valid`` and ``sch_wr_ready`` through their
+enable trees, with 30.6 ps at the slow corner in the sign-off run of that
+layout.
 In shift every port has 5 ns, and the shift SDC gives the budgets of that
 mode.
 
@@ -400,14 +405,14 @@ later flop takes the output of the one before, and the output of the last
 flop drives ``scan_out[i]``, with only buffers and hold delay cells between. The order follows the
 placement: each ``clk`` chain covers a stripe of the core, climbs its west
 half and comes back down the east half, so that both ends lie near the south
-edge, where the scan ports are. In the base revision chain 0 holds 1,360
-flops, chains 1 to 14 hold 1,359 and chain 15 holds 64.
+edge, where the scan ports are. In the base revision chains 0 to 4 hold 1,360
+flops, chains 5 to 14 hold 1,359 and chain 15 holds 64.
 
 The kit's scan flops have only an inverting output (``QN``), so a bit is
 inverted at every flop it passes. What leaves ``scan_out[i]`` is the bit that
 entered ``scan_in[i]`` a chain length earlier, inverted once for each flop: a
-chain of odd length (chains 1 to 14 in the base revision) returns it
-inverted, and one of even length (chains 0 and 15) returns it unchanged. ATPG
+chain of odd length (chains 5 to 14 in the base revision) returns it
+inverted, and one of even length (chains 0 to 4 and 15) returns it unchanged. ATPG
 that reads the netlist allows for this by itself, but a hand-written shift
 pattern must invert the bit meant for every second flop. The lengths can
 change with any new layout, so take them from the order file of the revision
@@ -434,12 +439,13 @@ What changes for the top in the ECO revision:
   ECO's sign-off holds them frozen), so the abstract and the clock latency
   table above stand for both revisions.
 - The four new flops ``u_trk.w_way[0][1:0]`` and ``u_trk.w_way[1][1:0]`` are
-  in chain 1, after its position 927, which grows to 1,363 flops. The chain
-  stays odd, so it still returns a bit inverted. Take the order from the ECO's
-  ``mdc_scan_chains.tsv``.
+  in chain 2, at its positions 919 to 922, and the chain grows to 1,364 flops.
+  The chain stays even, so it still returns a bit unchanged. Take the order
+  from the ECO's ``mdc_scan_chains.tsv``.
 - The timing models of the ECO revision are written afresh. Their
-  clock-to-output arcs differ from the base's by 3.3 ps at most (the largest
-  table entry of ``rsp_data[77]`` at the slow corner), from wires routed
+  clock-to-output arcs differ from the base's by 2.1 ps at most (a table entry
+  of ``reg_rdata[29]`` at the slow corner, hand-off of run *Faults at the
+  ports*), from wires routed
   again beside those paths, because the change itself lies inside the
   tracker's lookup.
 
@@ -454,9 +460,10 @@ constraints (``constraints/mdc_1067_func.sdc`` and
 ``constraints/mdc_1067_shift.sdc``), which give ``clk`` 937.5 ps and the
 base's port budgets; each model is again written in a session with one
 corner loaded. The scan order is the one that the grade's placement writes
-(``build/g1067/place/scan_chains.tsv``): chains 0 to 4 hold 1,360 flops,
-chains 5 to 14 1,359 and chain 15 64, so chains 5 to 14 return a bit
-inverted. The SPEF carries 116,058 nets and 268.5 pF.
+(``build/g1067/place/scan_chains.tsv``): chains 0 to 8 hold 1,360 flops,
+chains 9 to 14 1,359 and chain 15 64, so chains 9 to 14 return a bit
+inverted. The SPEF carries 117,601 nets and 265.4 pF (hand-off of run *Faults
+at the ports*).
 
 What changes for the top in the grade:
 
@@ -468,8 +475,8 @@ What changes for the top in the grade:
   the same place and the top's routes to it stand. The cells, wires and
   clock tree inside are new, so take the models, SPEF and scan order from
   the grade's folder.
-- The tightest port paths are the two enable fan-outs from the pins (see
-  below); every other port keeps more of its budget.
+- The tightest port paths are the enable fan-outs from ``sch_cmd_ready`` and
+  ``phy_rd_valid`` (see below); every other port keeps more of its budget.
 
 The clock latency at the registers beside the ports of the grade, measured
 from the block's clock pin with the 5% derates in the grade's corner sessions
@@ -486,44 +493,46 @@ from the block's clock pin with the 5% derates in the grade's corner sessions
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 230 to 300, mean 255
-     - 152 to 197, mean 165
+     - 231 to 274, mean 252
+     - 151 to 179, mean 165
    * - ``sch_``
      - ``clk``
      - 304
-     - 236 to 289, mean 258
-     - 152 to 185, mean 166
+     - 233 to 293, mean 258
+     - 152 to 189, mean 167
    * - ``phy_``
      - ``clk``
      - 265
-     - 237 to 285, mean 260
-     - 153 to 183, mean 166
+     - 237 to 290, mean 263
+     - 154 to 186, mean 168
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 229 to 289, mean 256
-     - 148 to 184, mean 165
+     - 231 to 295, mean 260
+     - 145 to 197, mean 169
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
      - 64
-     - 36 to 43, mean 40
-     - 25 to 30, mean 28
+     - 37 to 45, mean 41
+     - 26 to 31, mean 29
 
-The top's tree must therefore reach the grade's ``clk`` pin about 257 ps
-(slow) or 166 ps (fast) ahead of the registers that talk to it, 8 ps less
-than for release 1.0, and ``cfg_clk`` about 40 ps or 28 ps ahead.
+The top's tree must therefore reach the grade's ``clk`` pin about 256 ps
+(slow) or 166 ps (fast) ahead of the registers that talk to it, 9 ps (slow)
+or 7 ps (fast) more than for the base, and ``cfg_clk`` about 41 ps or 29 ps
+ahead.
 
-Port timing of the grade, from its sign-off run (run *Speed grade 1067*), with
-the budgets counted from the mean arrival as above: the worst setup path of
-the whole block is an input, ``phy_rd_valid`` to ``u_east.return_data[161]``
-through the enable tree to the 256 return-data registers, with 8.2 ps to spare
-at the slow corner; the tightest output, ``sch_wr_data[34]``, has 120.4 ps;
-and the worst hold path, also at a port, ``reg_wdata[1]``, has 11.5 ps at the
-fast corner. The worst paths by class on the final layout (``make
-grade-path-classes-final``, the router's timer with the flow's constraints)
-rank ``sch_wr_ready`` to the write-beat registers next among the inputs, at
-36.4 ps. A top that takes more than its budget from ``phy_rd_valid`` breaks
-the grade first there.
+Port timing of the grade, from the sign-off run of its layout (run *Faults at
+the ports*), with the budgets counted from the mean arrival as above: the
+worst setup paths of the whole block are inputs, ``sch_cmd_ready`` into the
+command address registers (``u_east.sch_cmd_addr[8]``, 19.4 ps at the slow
+corner) and ``phy_rd_valid`` through the enable tree to the 256 return-data
+registers (21.9 ps); the worst hold path, 12.4 ps at the fast corner, lies
+inside the register block. The worst paths by class on the final layout
+(``make grade-path-classes-final``, the router's timer with the flow's
+constraints) give the tightest output, ``sch_wr_data[186]``, 82.4 ps, and
+``sch_wr_ready`` to the write-beat registers 35.5 ps. A top that takes more
+than its budget from ``sch_cmd_ready`` or ``phy_rd_valid`` breaks the grade
+first there.
 
 Spare and metal revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -543,17 +552,20 @@ What the top must know:
   them frozen), so the abstract takes the same place as the grade's.
 - The spare revision behaves exactly as the grade at every port and register.
   Its 166 spare flops join the ``clk`` tree and chains 0 to 14, which then
-  hold 1,370 or 1,371 flops (chains 0 to 5 at 1,371 return a bit inverted).
+  hold 1,370 or 1,371 flops (chains 0 to 9 at 1,371 return a bit inverted, in
+  the layout of run *Faults at the ports*).
   The cells, wires and clock tree are new, so take the models, SPEF, clock
   latency and scan order from its own folder.
 - The metal revision changes only metal and via layers: M2 to M7 and V1 to V6
   differ from the spare revision, and every front-end layer, M1, M8 and M9 are
-  the same (run *Spare revision and metal ECO*). It is a new set of those
-  masks on the spare revision's base masks.
+  the same (runs *Spare revision and metal ECO* and *Faults at the ports*). It
+  is a new set of those masks on the spare revision's base masks.
 - In the metal revision ``ID`` reads ``0x4D444302`` and ``CTRL`` reads
   ``0x0000001F`` after reset. Software tells the revisions apart by ``ID``,
   and can write ``CTRL.lock`` to 0 to bring the base's set stall back. Every
-  earlier revision reads ``0x4D444301`` and ``0x0000000F``.
+  earlier revision reads ``0x4D444301`` and ``0x0000000F``. The layouts of
+  the mended RTL (run *Faults at the ports*) keep these values, so ``ID``
+  does not tell them from the same revision of release 1.2.
 - The metal stage moves no cell and keeps the clock tree and scan order, so the
   metal revision's scan order is the spare revision's, two of whose spare
   flops now hold ``CTRL.lock`` and its copy in the tracker. Their timing

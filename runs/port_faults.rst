@@ -308,5 +308,27 @@ hand-off check passed on each (all hand-off checks passed, five times):
 The metal revision's mask changes against the spare revision (KLayout XOR,
 layer by layer): M2 to M7 and V1 to V6 change, every other layer is the same.
 
+Mean clock arrival at the registers beside the ports, from the corner
+sessions' ``reports/port_registers_CORNER.tsv``, over the 1,161 ``clk``
+registers and the 64 ``cfg_clk`` registers: base 246.8 ps slow and 159.2 ps
+fast on ``clk``, 40.9 and 28.7 ps on ``cfg_clk``; grade 256.4 and 166.1 ps,
+41.1 and 28.8 ps. The scan order files give the base chains 0 to 4 at 1,360
+flops and 5 to 14 at 1,359; the ECO revision's chain 2 holds the four
+``w_way`` flops at positions 919 to 922 (1,364 flops); the grade's chains 0 to
+8 hold 1,360 and 9 to 14 1,359; the spare and metal revisions' chains 0 to 9
+hold 1,371 and 10 to 14 1,370; chain 15 holds 64 in all. The ECO revision's
+slow model differs from the base's by 2.1 ps at most in a clock-to-output
+table entry (``reg_rdata[29]``).
+
+``make path-classes-final`` and ``make grade-path-classes-final`` (the
+router's timer with the flow's constraints, on the final layouts) give the
+tightest outputs ``sch_wr_data[18]`` at 124.1 ps (base) and
+``sch_wr_data[186]`` at 82.4 ps (grade), and ``sch_wr_ready`` to the
+write-beat registers at 35.5 ps in the grade. In the sign-off runs the worst
+setup paths are inputs: the base's ``phy_rd_valid`` and ``sch_wr_ready`` at
+30.6 ps, the grade's ``sch_cmd_ready`` into ``u_east.sch_cmd_addr[8]`` at
+19.4 ps and ``phy_rd_valid`` at 21.9 ps; the grade's worst hold path, 12.4 ps,
+lies inside the register block.
+
 Not run in this record: a release run from a clean checkout.
 

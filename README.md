@@ -193,9 +193,11 @@ Open:
   ECO's about 4,600 s there; the spare revision's 4,932 s and the metal revision's 4,261 s),
   and no two runs fit in memory side by side, so `make signoff` of the five took 6 hours 39 minutes
   in run *Release 1.2*.
-- The grade's tag stage meets 750 ps by cell choice alone (91 cells to SLVT), with 22.5 ps
-  to spare on the routed layout; `phy_rd_valid`'s fan-out keeps 8.2 ps of its 500 ps
-  budget (the grade's worst path) and is the first that a later change would break.
+- The grade's tag stage meets 750 ps by cell choice alone (74 cells to SLVT: 55 after
+  placement, 19 after routing), with 24.0 ps to spare on the routed layout; the enable
+  fan-outs from `sch_cmd_ready` (19.4 ps, the grade's worst path) and `phy_rd_valid`
+  (21.9 ps) are the first that a later change would break (sign-off of the grade's layout,
+  run *Faults at the ports*).
 
 ## Test
 
@@ -251,8 +253,8 @@ cell), the netlist `mdc.v`, `mdc_slow.spef` and `mdc_fast.spef`, the flat constr
 integration notes say what each holds and what the top must allow for, and give each
 one's clock latency. The metal revision's folder also holds `mdc_mask_changes.tsv`, the
 masks that differ from the spare revision's by a KLayout XOR layer by layer: M2 to M7 and
-V1 to V6. The grade's idle power is 12.3% of full load (5.53 of 44.93 mW of
-standard cells, `make grade-idle-power`, run *Speed grade 1067*).
+V1 to V6. The grade's idle power is 11.2% of full load (4.91 of 43.66 mW of
+standard cells, `make grade-idle-power`, run *Faults at the ports*).
 
 ## Needed tools
 
