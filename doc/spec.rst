@@ -257,8 +257,8 @@ enables of their channels' address, ID and data registers, so that an idle bus
 costs no power behind its pins.
 These are the only gates between a pin and its register. A pin that enables
 up to 290 registers reaches them through a buffer tree, so these ports keep the
-least slack of all: +60.7 ps at ``phy_rd_valid`` and +64.8 ps at
-``sch_wr_ready`` at the slow corner (run *Worst paths by class*).
+least slack of all: +30.6 ps at ``phy_rd_valid`` and at ``sch_wr_ready`` at the
+slow corner in the base's sign-off (run *Faults at the ports*).
 
 Pipeline
 --------
