@@ -464,6 +464,51 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `release-1-3`_ (base, ``--release``, clean checkout of 36c3e36, at 218954b)
+     - sign-off
+     - 90,632
+     - +30.6
+     - 0
+     - +12.0
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-3`_ (ECO, ``--release``, clean checkout of 36c3e36, at 218954b)
+     - sign-off
+     - 90,533 (patched RTL)
+     - +30.7
+     - 0
+     - +12.1
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-3`_ (grade, ``--release``, clean checkout of 36c3e36, at 218954b)
+     - sign-off
+     - 90,280
+     - +19.4
+     - 0
+     - +12.4
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-3`_ (spare revision, ``--release``, clean checkout of 36c3e36, at 218954b)
+     - sign-off
+     - 90,280
+     - +39.2
+     - 0
+     - +11.8
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-3`_ (metal revision, ``--release``, clean checkout of 36c3e36, at 218954b)
+     - sign-off
+     - 90,873 (patched RTL)
+     - +20.6
+     - 0
+     - +11.9
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -474,7 +519,11 @@ for the base, the ECO revision and the speed grade 1067, with every own check pa
 (`release-1-1`_). The spare and metal revisions of the grade are signed off with
 ``--record`` (`spare-and-metal`_); ``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout of commit 7d03d98 gave SIGNOFF PASS at the release bars for all five, with every
-own check passed (`release-1-2`_).
+own check passed (`release-1-2`_). With the four faults at the ports mended
+(`port-faults`_), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 36c3e36, brought forward to 218954b during the base's run, gave SIGNOFF PASS at the
+release bars for all five, with every own check passed, in 3 hours 15 minutes
+(`release-1-3`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``
@@ -498,3 +547,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _spare-and-metal: spare_and_metal.rst
 .. _release-1-2: release_1_2.rst
 .. _port-faults: port_faults.rst
+.. _release-1-3: release_1_3.rst

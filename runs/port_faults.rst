@@ -223,7 +223,7 @@ at a time, with the own checks beside the runs.
        scan shift 16 of 16 (longest 1,371), idle 11.8% (5.15 of 43.59 mW),
        spare distance within 25 um
    * - metal revision
-     - SIGNOFF PASS, 29 passed (05:22 to 06:05, the next session)
+     - SIGNOFF PASS, 29 passed (05:22 to 06:05)
      - setup +20.6 ps (func, SS), +173.1 ps (shift, SS); hold +11.9 ps (FF); IR
        drop 1.83%; 34.13 GB/s on all three streams with ``CTRL`` at reset and
        with ``CTRL.lock`` at 0; goals 8 of 8 (0 cells added, removed, moved or
@@ -234,7 +234,7 @@ at a time, with the own checks beside the runs.
        spare distance within 25 um; with the free spares alone 26.6 um
        (inverter), 26.8 um (NAND2) and 35.7 um (AO22)
 
-The metal revision's run was made in the session after the other four, on
+The metal revision's run was made after the other four had ended, on
 the same build. Thirty minutes into it, ``make handoff`` (below) found the
 metal revision's copy of the sources out of date against the testbench notes
 changed since it was made, and copied it again from the same committed files;
@@ -330,5 +330,5 @@ setup paths are inputs: the base's ``phy_rd_valid`` and ``sch_wr_ready`` at
 19.4 ps and ``phy_rd_valid`` at 21.9 ps; the grade's worst hold path, 12.4 ps,
 lies inside the register block.
 
-Not run in this record: a release run from a clean checkout.
+The release run of these layouts from a clean checkout is run *Release 1.3*.
 

@@ -5,7 +5,7 @@ controller. It computes an 8-byte SEC-DED check word for every 64-byte data line
 written, corrects every line that is read, and caches the check words (L1, 256 lines) and
 their parents (L2, 128 lines) on chip with per-byte parity, so that a read whose check line
 hits costs no extra DRAM access. The block `mdc` is one flat level in ASAP7 at 1.0 GHz, with
-about 89,700 standard cells after synthesis and 20 SRAM macros. It comes in two revisions,
+about 90,600 standard cells after synthesis and 20 SRAM macros. It comes in two revisions,
 the base and the victim-lock ECO made on the base's routed database, and in the speed grade
 1067: the ECO revision's function implemented again from synthesis with `clk` at 1066.7 MHz
 (937.5 ps), in release 1.0's outline and with its pins. The grade has a spare revision, the
@@ -16,27 +16,39 @@ change.
 
 ![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
 
-## Faults at the ports mended
+## Release 1.3
 
-Release 1.2 showed four faults at its ports, in RTL that every revision shares: a miss
-whose parent line came back before its root-line read was taken was never answered, a
-register access across a clk reset was acknowledged twice, read hits in a full-rate stream
-had their check word late, and full read rate ended at a round trip of 85 cycles where the
-grade promises 86 (80 ns at 937.5 ps). Each is mended at its cause (specification,
-sections *Pipeline*, *Sizes* and *Clocks and resets*), and the port tests of
+Release 1.3 is release 1.2's five revisions with four faults at the ports mended, in RTL
+that every revision shares: a miss whose parent line comes back before its root-line read
+is taken is answered, a register access across a clk reset is carried out after the reset
+and acknowledged once, a read hit's check word is in the table by cycle 4 in a full-rate
+stream, and full read rate on hits holds up to a round trip of 86 cycles, the grade's 80 ns
+(specification, sections *Pipeline*, *Sizes* and *Clocks and resets*). The port tests of
 `eco/port_tb.patch`, which every revision's copy of the testbench gets, fail on release
-1.2's RTL and pass now. All five revisions were laid out again: the base, the grade and the
-spare revision as new runs, the ECO revision and the metal revision by their ECO stages on
-the new databases (run *Faults at the ports*). Release 1.2 rebuilds from commit bcc1586,
-whose RTL carries the faults.
+1.2's RTL and pass on release 1.3's. All five layouts are new: the base, the grade and the
+spare revision as new runs in release 1.0's outline and with its pins, the ECO revision and
+the metal revision by their ECO stages on the new databases (run *Faults at the ports*).
+`ID` reads as in release 1.2 (`0x4D444301`, and `0x4D444302` in the metal revision).
 
-| Revision | Layout of the mended RTL | Sign-off of that layout | Own checks |
-|---|---|---|---|
-| base | new run, release 1.0's pins | SIGNOFF PASS, 28 passed (`--record`) | all passed |
-| ECO | victim-lock ECO stage on the new base, 95 logic cells added | SIGNOFF PASS, 29 passed (`--record`), goals 4 of 4, frozen 6 of 6 | all passed, equivalence with the patched RTL EQUIVALENT |
-| grade 1067 | new run at 937.5 ps | SIGNOFF PASS, 29 passed (`--record`), 34.13 GB/s on all three streams with the 80 ns round trip | all passed |
-| spare revision | new run, forked from the grade's global placement | SIGNOFF PASS, 29 passed (`--record`), frozen 4 of 4 against the base | all passed, spare distance within 25 um |
-| metal revision | metal-only stage on the new spare revision, 0 cells added, 20 spares | SIGNOFF PASS, 29 passed (`--record`), goals 8 of 8, frozen 7 of 7 against the spare revision | all passed, equivalence with the patched RTL EQUIVALENT |
+Its verdicts come from one run of `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
+clean checkout with an empty `build/`, which took 3 hours 15 minutes (run *Release 1.3* in
+[runs/](runs/README.rst)). The clone was made at commit 36c3e36 and brought forward to
+218954b twelve minutes into the base's sign-off run; 218954b adds only documents, a picture
+and the metal revision's rows of `runs/signoff.csv` from its `--record` run, which that
+revision's `record` check compares. The run rebuilt all five layouts with the DEF SHA-256
+of the layouts that the `--record` runs had signed off.
+
+| Revision | `signoff run --release` | Own checks |
+|---|---|---|
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 29 checks passed, record 24 of 24 | all passed |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24, goals 4 of 4 (95 cells added, 0 moved), frozen 6 of 6 | all passed, equivalence with the patched RTL EQUIVALENT |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24, frozen 4 of 4 against the base; 34.13 GB/s on all three streams with the 80 ns round trip | all passed |
+| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24, goals 4 of 4, frozen 4 of 4 | all passed, spare distance within 25 um |
+| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 30 checks passed, record 27 of 27, goals 8 of 8 (0 cells added, removed, moved or resized), frozen 7 of 7 against the spare revision | all passed, equivalence with the patched RTL EQUIVALENT |
+
+`make handoff` built the views of the five layouts on the build of run *Faults at the
+ports*, and the hand-off check passed on each. Release 1.2 rebuilds from commit bcc1586,
+whose RTL carries the four faults.
 
 ## Release 1.2
 
@@ -97,10 +109,11 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 
 ## Targets and results
 
-The figures are those of the layouts built from the mended RTL (run *Faults at the ports*).
-A revision's sign-off figures come from its `--record` run on that layout, and the rest from
-the project's own checks on the same layout; release 1.2's figures are in runs *Release 1.2*
-and *Spare revision and metal ECO*.
+The figures are those of release 1.3's layouts (run *Faults at the ports*). A revision's
+sign-off figures come from its `--record` run on that layout, and the rest from the
+project's own checks on the same layout; the `--release` runs of run *Release 1.3* gave the
+same figures on the same layouts. Release 1.2's figures are in runs *Release 1.2* and
+*Spare revision and metal ECO*.
 
 | Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
 |---|---|---|---|---|---|---|
@@ -133,14 +146,15 @@ and signed off at the release bars too (run *Release 1.1*); its open items stand
 (`CTRL.lock` and the new `ID` made from its spares, only metal and via masks changed) are
 signed off by the sign-off command with `--record` (run *Spare revision and metal ECO*),
 and the project's own checks pass on both. All five were released in release 1.2 (run
-*Release 1.2*), whose RTL carries the four faults mended since; the table above says where
-each revision's new layout stands.
+*Release 1.2*), and again, with the four faults at the ports mended and new layouts, in
+release 1.3 (run *Release 1.3*), signed off at the release bars with every own check
+passed.
 
 Open:
 
-- No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) of the
-  mended design has ended yet; the five new layouts are signed off with `--record` on one
-  build, and `make handoff` passed its check on all five (run *Faults at the ports*).
+- `ID` reads the same in release 1.3 as in release 1.2 (`0x4D444301`, and `0x4D444302` in
+  the metal revision), so software cannot tell a block with the four faults from one
+  without them by its registers.
 - A read hit taken in the cycle in which an older request is sent back to be replayed waits
   behind the replay, and the hits behind a miss that keeps replaying wait as long as it
   does: its check word can be late, at worst 655 cycles after acceptance in the base's
@@ -157,8 +171,9 @@ Open:
   34.5 GB of the build machine's 47 GB, and a run at the default core count at 38.3 GB),
   and its last hour or so, the single-threaded `sdc` audit, still holds about 21 GB. Two
   runs therefore never fit side by side, and `make signoff` runs the five one after
-  another, with the layouts and own checks beside them: 6 hours 39 minutes from a clean checkout
-  in run *Release 1.2*, with a peak of 33.3 GB in use.
+  another, with the layouts and own checks beside them: 3 hours 15 minutes from a clean
+  checkout in run *Release 1.3* (6 hours 39 minutes in run *Release 1.2*), with a peak of
+  37.8 GB in use while the CI test ran beside it.
 - With the free spares alone, the new metal revision's spare distance is 26.6 um for the
   inverter, 26.8 um for the NAND2 and 35.7 um for the AO22 near the register port, where
   the metal ECO took its spares: a second fix there would reach beyond 25 um for its spares.
@@ -188,11 +203,9 @@ Open:
 - The grade's surviving mutants (the base's, in the same RTL) are listed in `tb/pending`
   with their reasons; no test was added for survivor 99 of the control draw, the order of
   a replay from cycle 5 against a second request in the replay queue.
-- The `sdc` check takes most of each sign-off run, single-threaded (the grade's took
-  4,624 s of its first whole run and 3,840 s in run *Release 1.1*; the base's and the
-  ECO's about 4,600 s there; the spare revision's 4,932 s and the metal revision's 4,261 s),
-  and no two runs fit in memory side by side, so `make signoff` of the five took 6 hours 39 minutes
-  in run *Release 1.2*.
+- The `sdc` check takes most of each sign-off run, single-threaded: in run *Release 1.3*
+  it ended 1,987 to 2,582 s into runs of 35 to 44 minutes (3,840 to 5,493 s in runs
+  *Release 1.1* and *Release 1.2*), and no two runs fit in memory side by side.
 - The grade's tag stage meets 750 ps by cell choice alone (74 cells to SLVT: 55 after
   placement, 19 after routing), with 24.0 ps to spare on the routed layout; the enable
   fan-outs from `sch_cmd_ready` (19.4 ps, the grade's worst path) and `phy_rd_valid`
@@ -214,7 +227,8 @@ floorplan check and equivalence on that placement; then the spare revision's for
 grade's global placement (spare step, stitching, detailed placement) and the same three
 checks on it. It took 10 minutes 19 seconds at
 commit 00c5219 from a fresh clone with an empty `build/` and an empty home folder, alone on
-the 15-core build machine (18 minutes 34 seconds at commit 29554f0, before the mended RTL).
+the 15-core build machine, and 15 minutes 35 seconds at commit 218954b beside the release
+run of run *Release 1.3* (18 minutes 34 seconds at commit 29554f0, before the mended RTL).
 The bench runs the port tests after its protocol run, so the quick groups keep the
 sign-off's bar of at most 12 runs.
 
