@@ -225,8 +225,8 @@ revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `
 `bench` groups of its configuration, its flow through placement, and the early run, the
 floorplan check and equivalence on that placement; then the spare revision's fork from the
 grade's global placement (spare step, stitching, detailed placement) and the same three
-checks on it. It took 10 minutes 19 seconds at
-commit 00c5219 from a fresh clone with an empty `build/` and an empty home folder, alone on
+checks on it. It took 9 minutes 58 seconds at
+commit 0ca51e0 from a fresh clone with an empty `build/` and an empty home folder, alone on
 the 15-core build machine, and 15 minutes 35 seconds at commit 218954b beside the release
 run of run *Release 1.3* (18 minutes 34 seconds at commit 29554f0, before the mended RTL).
 The bench runs the port tests after its protocol run, so the quick groups keep the
