@@ -18,7 +18,10 @@ tests and runs are in runs *Spare revision and metal ECO* and *Release 1.2*; SP-
 Rows PM-1 to PM-5 come from a review of the mended pipeline, register handshake
 and check-word table loop (the specification's sections *Pipeline*, *Sizes* and
 *Clocks and resets*), made on the changed RTL before its layouts; the review
-ran its cases in a testbench of its own.
+ran its cases in a testbench of its own. Rows RH-1 and RH-2 come from a
+review of the change that lets a request taken from the front end go to the
+head ahead of the replays (the specification's section *Pipeline*), made on
+the changed RTL before its layouts, with its cases run on the L1 unit alone.
 
 .. list-table::
    :header-rows: 1
@@ -132,7 +135,7 @@ ran its cases in a testbench of its own.
    * - CR-4
      - A read that drops its line and the write it squashed replay in one cycle; the write re-enters first and the read returns its data.
      - serious
-     - A two-entry replay queue that re-enters oldest first.
+     - A replay queue that re-enters oldest first.
      - ``test=errors``
    * - CR-5
      - Two misses under one uncached parent fetch and install it twice, and an update between the installs is lost.
@@ -294,3 +297,13 @@ ran its cases in a testbench of its own.
      - minor
      - The specification and the interface say that the grade needs all 48 entries and has none to spare.
      - the grade's workload (``seq_gbps`` with the DRAM round trip at 86 cycles) and ``test=protocol +ports`` (round trip 86)
+   * - RH-1
+     - A read P meets a correctable tag error and becomes a tag repair in its cycle 3. A read hit Q to another set is taken at the pins in that cycle, since ``req_ready`` was still high, and arrives at the head in the repair's cycle 4, which the head kept empty for the repair's tag write. Q enters a cycle late and writes its check word in cycle 5.
+     - serious
+     - In a repair's cycle 4 the head takes a request from the front end, and the repair's tag write moves to cycle 5, when that request is in the tag stage. A request in the repair's own set read the tag before the repair wrote it, so it is cancelled and replays; without that, it became a second repair and one error counted twice in ``TAG`` (found by the new test).
+     - the review's case on the changed RTL (Q's check word in cycle 4); ``test=protocol +ports`` (``tag_repair_hit``: a hit of another set at the head in the repair's cycle 4 on time, one of the same set replayed with one ``TAG`` count)
+   * - RH-2
+     - A parity drop of line A in set 1 cancels a younger read R of check line B in the same set, and a read hit Q of B right behind R is held by the check-line compare. With the queue re-entered oldest first, Q then waited behind the read of A, which kept replaying while the tracker was full: check word 206 cycles late. A scrub read's drop does the same without a miss.
+     - serious
+     - An entry of the replay queue waits only for older entries of its check line, and the entries that may go re-enter in turn. Q still replays behind R, because requests to one check line keep their order: its check word is in the table in cycle 12 (cycle 9 after a scrub read's drop). This needs a parity error in the array, and it is listed in ``tb/pending`` with a simulation assertion that flags every such read.
+     - the review's cases on the changed RTL; not in the testbench, whose runs never bring the case about

@@ -534,7 +534,7 @@ response.
      - waits until its writeback and parent update are done, then its check line is read again
      - same
    * - hit in a set with a line being written back
-     - not held up by the writeback, only by a replayed miss taken before it
+     - not held up by the writeback, nor by a miss taken before it that replays
      - same
    * - requests to one data line, one check line or one set
      - as in *Outcomes where requests meet*

@@ -137,7 +137,7 @@ Pipeline model
 One rule firing is one clock cycle. The pipeline registers hold the operation
 in each of cycles 1 to 5, and the tables are the tag macros, the data rows,
 the valid, dirty, reserved and LRU flip-flops, the tracker entries, the
-writeback buffer and a two-entry replay queue. The model follows the
+writeback buffer and a three-entry replay queue. The model follows the
 design specification's Pipeline and Misses and fills sections: the head
 order and ``req_ready`` rule (below), the two-cycle cadence, address
 checks made in the head cycle and registered, the tag stage's replays (set
@@ -147,18 +147,30 @@ read), parity drops in cycle 4 for read and write hits and scrub reads, tag
 repair, the fill's victim read in cycle 3 and row and tag write in cycle 4,
 and the empty head in that cycle.
 
-The head takes the front end's request first, unless a replay waits or is
-pushed in the same cycle. Otherwise it takes a fill, a replay and a scrub read
-in that order, the fill and the scrub read only in a cycle with ``req_ready``
-low. ``req_ready`` is high in a cycle in which no fill, replay or scrub read
-wants the head, no operation enters it, no fill is in the tag stage and the
-front end holds no request. A request taken in such a cycle therefore reaches
-the head in the next one, unless a replay pushed meanwhile holds it in the
-front end. The model takes ``req_ready`` from the state of its own cycle, so
-it needs no state for it, and it reacts one cycle sooner than the RTL's
-register. It may therefore take a request in the cycle after a replay or scrub
-read has entered the head, which the RTL does not, and it never takes one in
-the first cycle in which another operation wants the head, which the RTL may.
+The head takes the front end's request first, ahead of the replays, and
+otherwise a fill, a replay and a scrub read in that order, the fill and the
+scrub read only in a cycle with ``req_ready`` low. A request from the front
+end whose check line is that of a request in the replay queue, as the queue
+stood at the start of its head cycle, replays from the tag stage behind it (a
+line dropped in that cycle is the drop rule's case, as in the RTL). The queue
+is kept in acceptance order, and an entry may re-enter while no older entry
+for its check line is in it. The model takes the first such entry, where the
+RTL takes them in turn, since entries that may go at the same time are for
+other check lines. A re-entered request leaves the model's queue, so its
+oldest entry can always go, and the model does not tell this rule from
+re-entry oldest first; the difference shows only in the RTL, whose entries
+stay in the queue until cycle 3 commits them. In a tag repair's cycle 4 the
+head takes only a request from the front end. The model cannot reach that
+case, because its ``req_ready`` never lets a request in while a replay is
+pending. ``req_ready`` is high in a cycle in which no fill, replay or scrub
+read wants the head, no operation enters it, no fill is in the tag stage and
+the front end holds no request. A request taken in such a cycle therefore
+reaches the head in the next one. The model takes ``req_ready`` from the
+state of its own cycle, so it needs no state for it, and it reacts one cycle
+sooner than the RTL's register. It may therefore take a request in the cycle
+after a replay or scrub read has entered the head, which the RTL does not,
+and it never takes one in the first cycle in which another operation wants
+the head, which the RTL may.
 
 In every cycle the environment may take a request while ``req_ready`` is
 high, have the tracker verify an entry and apply its waiters, complete the
@@ -378,7 +390,7 @@ one that survives the victim-lock change.
      - fill leaves a waiting request unapplied
    * - protocol 6
      - one fetch per parent line
-     - parent-line return that no fetch expects
+     - parent-line or root return that no fetch expects
    * - protocol 7
      - write behind a waiting read of its data line replays (DR-3)
      - data commands to one data line out of acceptance order
@@ -424,6 +436,12 @@ one that survives the victim-lock change.
    * - pipeline 12
      - no tag repair by a set-match replay (M2)
      - holds the latest check words, or a later data check
+   * - pipeline 17
+     - a front-end request for the check line of an older replaying request replays behind it
+     - completed out of acceptance order, or a later data check
+   * - ``pipeline_replay_2``
+     - the replay queue's third entry (two entries)
+     - replay buffer overflow
 
 Rules for the specification
 ---------------------------
@@ -448,6 +466,9 @@ The models hold with the specification plus these rules:
    not yet written it.
 #. The writeback buffer fetches a missing parent without a tracker entry.
 #. Victim select takes an invalid way only if it is not reserved.
+#. The front end's request goes to the head ahead of the replays. One whose
+   check line is that of an older request in the replay queue, or sent back
+   in its head cycle, replays behind it, and the queue needs three entries.
 
 The set stall and the writeback-buffer compare each hold the refetch rule at
 the models' sizes, so the set stall could be dropped from the base design,

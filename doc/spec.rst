@@ -302,9 +302,13 @@ the next operation's head-cycle checks see them.
 
 Operations enter the head at least two cycles apart, so each owns the data
 read slot of its cycle 3 and the write slot of its cycle 4, and the next
-operation's read follows the previous write with no bypass. A fill or tag
-repair writes its tag macro in its cycle 4, so the head stays empty in that
-cycle. A read hit's
+operation's read follows the previous write with no bypass. A fill writes
+its tag macro in its cycle 4, so the head stays empty in that cycle. A tag
+repair does the same, unless a request from the front end arrives for that
+cycle, since a request taken with ``req_ready`` high must find the head free.
+The repair's tag write then moves to cycle 5, while the request is in the tag
+stage and the head is empty anyway. A request in the repair's own set has
+read the old tag, so it is cancelled and replays. A read hit's
 check word is in the table in cycle 4, within the five cycles of the
 requirements.
 
@@ -334,8 +338,8 @@ meets it past its cycle 4 and is not replayed by its set. A fill that is ready
 therefore takes the head within four cycles, and never starves behind a
 stream of hits.
 
-The tag stage replays an operation (sends it back to the head, where it goes
-before newer requests) when its set matches a fill, eviction, tag repair or
+The tag stage replays an operation (sends it back to the head through the
+replay queue) when its set matches a fill, eviction, tag repair or
 scrub read in cycles 3 or 4, when it misses and can neither allocate nor
 attach, when its check line has a writeback or parent update pending, and when
 a valid way of its set has a nonzero tag syndrome. In the last case the
@@ -347,15 +351,38 @@ dirty and PLRU bits are flip-flops updated in the tag stage. An operation that
 drops its line in cycle 4 (a parity error in a clean line, or a scrub drop)
 replays the younger operation in the tag stage if it is in the same set. At
 most one operation is younger than the one in cycle 4, because of the two-cycle
-cadence. Replays wait in a queue of two entries and re-enter oldest first,
-ahead of the front end's next request, so requests keep their order of
-acceptance. A read that drops its line replays itself, and so goes back ahead
-of the younger operation it squashed. A request taken in the cycle in which an
-older one is sent back to be replayed waits behind it, so its check word is
-later than cycle 4. This is the only case in which a read hit's check word is
-late, and the RTL's assertion on the table write leaves out only it and the
-replayed reads themselves. A request that misses and finds the tracker full
-keeps replaying, so the hits behind it can wait for as long as that lasts.
+cadence.
+
+Replays wait in a queue of three entries. The front end lowers
+``req_ready`` while a replay waits, but a request taken in the cycle in which
+an older one is sent back was taken before that could be known. It goes to
+the head ahead of the replays, so that a read hit's check word is in the
+table by cycle 4 whatever the requests around it do, and the RTL's assertion
+on the table write leaves out only the reads that replayed themselves.
+Requests to one check line still complete in order of acceptance. The head
+compares the front end's request with the check lines of the requests in the
+replay queue and of those sent back in its own cycle, and a match cancels the
+request in the tag stage, so that it replays behind the older one. Each
+request also gets a sequence number when the head takes it from the front
+end. An entry of the queue waits while an older entry for its check line is
+in it, and the entries that may go re-enter in turn, so that a miss that
+keeps replaying (the tracker full, say) holds up no request for another check
+line. A read that drops its line replays itself, and so goes back ahead of
+the younger operation of its set that it squashed.
+
+The compare holds back a read that would hit in one case, which only an
+error in the array brings about: a request for the same check line, taken
+just before the read, is sent back while the line stays cached, because a
+parity drop or a tag repair of another line of its set cancelled it (or,
+as a replay, a fill's set match). The read then replays behind it. In the
+two such cases of the design review (RH-2), after a read's parity drop and
+after a scrub read's, its check word was in the table in cycle 12 and in
+cycle 9. A simulation assertion flags every such read. The queue never holds more than three requests, because the front end
+takes none while a replay waits and at most three that it took can be past
+the head or in it when the first is sent back: a read that drops its line in
+cycle 5, the younger operation of its set in cycle 3, and the request at the
+head. A request that misses and finds the tracker full keeps replaying, and
+``req_ready`` stays low for as long as that lasts.
 
 The data-command queue holds eight commands. The front end takes no request
 while it holds more than two, and the head takes an operation while it holds
@@ -363,10 +390,10 @@ five or fewer, which leaves room for the three operations that can be past
 the head. A request taken therefore never waits at the head for the queue,
 however long the scheduler holds commands back.
 
-A replaying request holds up the requests behind it, so a request that cannot
-attach, finds the tracker full or finds its set busy stalls the request
-channel, as the plan intends. This limits miss throughput only; hits behind a
-miss that attached are not held up.
+A replaying request keeps ``req_ready`` low, so a request that cannot attach,
+finds the tracker full or finds its set busy stalls the request channel, as
+the plan intends. This limits miss throughput only. The requests already taken
+are not held up.
 
 A write hit reads its word's data macro and the parity macro in cycle 3 and
 writes both in cycle 4. The merge keeps the other word of the 128-bit row and

@@ -10,7 +10,7 @@ const
   CHECK_LINES: 2;
   TRK_DEPTH: 2;
   WAIT_DEPTH: 2;
-  REPLAY_DEPTH: 2;
+  REPLAY_DEPTH: 3;
   DROPS: 1;
   SCRUBS: 0;
   WB_DEPTH: 1;
@@ -61,10 +61,13 @@ type
   OpKind: enum { OP_NONE, OP_REQ, OP_FILL, OP_SCRUB, OP_REPAIR, OP_LATE };
 
   -- The checks that need only the address are made in the head cycle and
-  -- registered with the operation (match, open, setMatch, setBusy, wbMatch).
+  -- registered with the operation (match, open, setMatch, setBusy, wbMatch,
+  -- orderHold). fresh marks a request that came from the front end.
   Op: record
     kind: OpKind;
     seq: Seq;
+    fresh: boolean;
+    orderHold: boolean;
     entry: TrkIndex;
     way: Way;
     hit: boolean;
@@ -298,10 +301,26 @@ begin
   request[s].state := R_REPLAY;
 end;
 
-procedure PopReplay();
+-- An entry may re-enter while no older entry for its check line is in the
+-- buffer. The RTL takes such entries in turn, and the model the oldest,
+-- since entries that may go at the same time are for other check lines.
+function FirstReady(): 0..REPLAY_DEPTH;
 begin
   for i: ReplayIndex do
-    if i + 1 < replays then replay[i] := replay[i + 1]; endif;
+    if i < replays
+       & (VARIANT = 10 | !exists j: ReplayIndex do
+            j < i & CheckOf(request[replay[j]].line) = CheckOf(request[replay[i]].line)
+          endexists) then
+      return i;
+    endif;
+  endfor;
+  return REPLAY_DEPTH;
+end;
+
+procedure PopReplay(at: ReplayIndex);
+begin
+  for i: ReplayIndex do
+    if i >= at & i + 1 < replays then replay[i] := replay[i + 1]; endif;
   endfor;
   replays := replays - 1;
   undefine replay[replays];
@@ -476,9 +495,12 @@ var
   next: array [Stage] of Op;
   east: Commands;
   trackerEast: Commands;
+  preReplay: array [ReplayIndex] of Seq;
+  preReplays: 0..REPLAY_DEPTH;
   replayTag: boolean;
   dropped: boolean;
   open: boolean;
+  pickAt: 0..REPLAY_DEPTH;
   c: CheckLine;
   w: 0..WAYS;
   t: 0..TRK_DEPTH;
@@ -492,6 +514,8 @@ begin
   pre := l1;
   preTrk := trk;
   preWb := wb;
+  preReplay := replay;
+  preReplays := replays;
   undefine next;
   for k: Stage do next[k].kind := OP_NONE; endfor;
   undefine east;
@@ -505,8 +529,10 @@ begin
   if pipe[3].kind != OP_NONE & pipe[4].kind != OP_NONE then
     error "two operations own the data arrays in one cycle";
   endif;
-  if (pipe[4].kind = OP_FILL | pipe[4].kind = OP_REPAIR)
-     & pipe[1].kind != OP_NONE & VARIANT != 11 then
+  if VARIANT != 11
+     & ((pipe[4].kind = OP_FILL & pipe[1].kind != OP_NONE)
+        | (pipe[4].kind = OP_REPAIR & pipe[1].kind != OP_NONE
+           & pipe[1].kind != OP_LATE & !(pipe[1].kind = OP_REQ & pipe[1].fresh))) then
     error "tag macro read and written in one cycle";
   endif;
 
@@ -626,6 +652,9 @@ begin
     c := CheckOf(r.line);
     w := HitWay(op, c, pre);
     if replayTag then
+      PushReplay(op.seq);
+    elsif VARIANT != 17 & op.orderHold then
+      -- an older request for its check line is replaying
       PushReplay(op.seq);
     elsif LOCK = 0 & VARIANT != 1 & VARIANT != 3 & op.setBusy then
       -- set busy: eviction or parent update in flight
@@ -769,6 +798,11 @@ begin
       endfor;
       op.match := EntryOf(c);
       op.open := op.match != TRK_DEPTH & preTrk[op.match].state = T_FETCH;
+      -- The RTL compares in the head cycle, before a line dropped in this
+      -- cycle's cycle 4 is replayed, which the drop rule above covers.
+      op.orderHold := op.fresh & exists i: ReplayIndex do
+        i < preReplays & CheckOf(request[preReplay[i]].line) = c
+      endexists;
     endif;
     next[2] := op;
   endif;
@@ -852,19 +886,20 @@ begin
     scrubWay := scrub;
   endif;
 
-  -- head arbitration for the next cycle: the front end's request unless a
-  -- replay waits, then a fill, a replay, a scrub read. A fill or scrub read
+  -- head arbitration for the next cycle: the front end's request, which
+  -- goes ahead of the replays because it was taken before they could be
+  -- known, then a fill, a replay, a scrub read. A fill or scrub read
   -- starts only in a cycle with req_ready low, so that a request taken in a
   -- cycle with req_ready high finds the head free. Entries are two cycles
-  -- apart, and the head is empty while a fill or tag repair writes its tag
-  -- macro.
-  if next[2].kind = OP_NONE
-     & (VARIANT = 11 | (next[4].kind != OP_FILL & next[4].kind != OP_REPAIR)) then
+  -- apart, and the head is empty while a fill writes its tag macro. In a
+  -- tag repair's cycle 4 it takes only the front end's request, and the
+  -- repair's tag write moves a cycle later.
+  if next[2].kind = OP_NONE & (VARIANT = 11 | next[4].kind != OP_FILL) then
     t := TRK_DEPTH;
     for u: TrkIndex do
       if t = TRK_DEPTH & trk[u].state = T_APPLIED then t := u; endif;
     endfor;
-    if offer != 0 & replays = 0 then
+    if offer != 0 then
       -- A write comes with its first beat only while no other operation
       -- wants the head, since req_ready must let its second beat in.
       if late & t = TRK_DEPTH & scrubWay = 0 then
@@ -872,18 +907,23 @@ begin
       else
         next[1].kind := OP_REQ;
         next[1].seq := offer;
+        next[1].fresh := true;
         request[offer].state := R_PIPE;
         offer := 0;
       endif;
+    elsif next[4].kind = OP_REPAIR & VARIANT != 11 then
+      -- no other operation in a repair's cycle 4
     elsif t != TRK_DEPTH & !ready then
       next[1].kind := OP_FILL;
       next[1].entry := t;
       trk[t].state := T_PIPE;
-    elsif replays > 0 then
+    elsif FirstReady() != REPLAY_DEPTH then
+      pickAt := FirstReady();
       next[1].kind := OP_REQ;
-      next[1].seq := replay[0];
-      request[replay[0]].state := R_PIPE;
-      PopReplay();
+      next[1].seq := replay[pickAt];
+      next[1].fresh := false;
+      request[replay[pickAt]].state := R_PIPE;
+      PopReplay(pickAt);
     elsif scrubWay != 0 & !ready then
       next[1].kind := OP_SCRUB;
       next[1].way := scrubWay - 1;
@@ -893,7 +933,11 @@ begin
 
   -- only the fields a later stage uses are kept
   for k: Stage do
+    if k >= 2 then
+      undefine next[k].fresh;
+    endif;
     if k >= 3 then
+      undefine next[k].orderHold;
       undefine next[k].tags;
       undefine next[k].match;
       undefine next[k].open;
@@ -1005,8 +1049,10 @@ cover "two requests replayed by one drop"
   replays = 1 & pipe[1].kind = OP_REQ & pipe[1].seq < replay[0];
 cover "write dropped in the tag stage without its second beat"
   pipe[2].kind = OP_LATE;
-cover "request held in the front end behind a replay"
-  offer != 0 & replays > 0;
+cover "request taken ahead of a replay"
+  pipe[1].kind = OP_REQ & pipe[1].fresh & replays > 0;
+cover "request held behind a replay of its check line"
+  pipe[2].kind = OP_REQ & pipe[2].orderHold;
 
 -- lock run
 cover "hit to a locked way"

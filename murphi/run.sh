@@ -85,7 +85,7 @@ design pipeline_scrub pipeline -e 's/^  SCRUBS: 0;/  SCRUBS: 1;/' \
 removal protocol 3 "one owner of each check line"
 removal protocol 4 "quiet state is consistent"
 removal protocol 5 "fill leaves a waiting request unapplied"
-removal protocol 6 "parent-line return that no fetch expects"
+removal protocol 6 "(parent-line|root) return that no fetch expects"
 removal protocol 7 "data commands to one data line out of acceptance order"
 removal protocol 8 "one copy of each parent line|quiet state is consistent"
 removal protocol 9 "quiet state is consistent"
@@ -98,9 +98,12 @@ removal pipeline 6 "fill leaves a waiting request unapplied"
 removal pipeline 7 "fill leaves a waiting request unapplied"
 removal pipeline 8 "out of acceptance order"
 removal pipeline 9 "data other than the last write before it"
-removal pipeline 10 "out of acceptance order"
+removal pipeline 10 "out of acceptance order|data other than the last write"
 removal pipeline 11 "one owner of each check line"
 removal pipeline 12 "holds the latest check words|check word that does not match|quiet state is consistent"
+removal pipeline 17 "out of acceptance order|data other than the last write|check word that does not match"
+# two replay entries are too few once the front end's request goes ahead of the replays
+expect_failure pipeline_replay_2 pipeline 0 "replay buffer overflow" -e 's/^  REPLAY_DEPTH: 3;/  REPLAY_DEPTH: 2;/'
 
 # victim-lock revision
 protocol_lock=(-e 's/^  LOCK: 0;/  LOCK: 1;/' -e 's/^  WARM: 0;/  WARM: 1;/'

@@ -4,9 +4,11 @@
 // tag stage (cycle 2), takes effect and reads its data row (cycle 3), writes
 // the row or checks its parity (cycle 4), and queues its data command or
 // drops a bad clean line (cycle 5); a drop cancels the younger operation
-// of its set. Requests that cannot go on replay through a two-entry queue
-// that re-enters them in order of acceptance, and all data commands, the
-// tracker's included, leave through one queue in the order decided.
+// of its set. Requests that cannot go on replay through a three-entry queue,
+// in turn, each behind the older replays of its check line. A request
+// already taken from the front end goes ahead of the replays unless one of
+// them is for its check line, and all data commands, the tracker's
+// included, leave through one queue in the order decided.
 module mdc_l1
   import mdc_pkg::*;
   import mdc_core_pkg::*;
@@ -122,6 +124,7 @@ module mdc_l1
 );
 
   localparam int QUEUE_DEPTH = 8;
+  localparam int REPLAY_DEPTH = 3;
 
   // ---------------------------------------------------------------------
   // State arrays: valid, dirty and PLRU of each set
@@ -146,7 +149,7 @@ module mdc_l1
   logic s2_from_rq;
   logic s2_early;
   logic s2_live;
-  logic s2_rq_index;
+  logic [1:0] s2_rq_index;
   logic s2_fill_dirty;
   logic s2_conflict;
   logic s2_near3;
@@ -180,7 +183,7 @@ module mdc_l1
   logic s3_retry_scrub;
   logic s3_skip_scrub;
   logic s3_from_rq;
-  logic s3_rq_index;
+  logic [1:0] s3_rq_index;
   logic s3_update;
   logic s3_op;
   logic s3_request_in;
@@ -238,6 +241,7 @@ module mdc_l1
 
   // state updates that land at the end of a cycle
   logic s3_push;
+  logic s3_release;
   logic s3_apply;
   logic [3:0] s5_onehot;
 
@@ -247,34 +251,50 @@ module mdc_l1
   assign s5_set = s5_line[8:3];
 
   // ---------------------------------------------------------------------
-  // Replay queue: two entries, re-entered oldest first by sequence number
+  // Replay queue. The front end takes no request while a replay waits, so
+  // the queue never holds more than the three requests that can be past the
+  // head or in it when the first one is sent back, and their sequence
+  // numbers are less than four apart. An entry waits while an older entry
+  // for its check line is in the queue (rq_wait, set when it is pushed), and
+  // the entries that may go re-enter in turn, so that a miss that keeps
+  // replaying holds up no request for another check line.
 
-  logic [1:0] rq_valid;
-  logic [1:0] rq_issued;
-  logic [1:0] rq_write;
-  logic [29:0] rq_line [2];
-  logic [5:0] rq_id [2];
-  logic [5:0] rq_slot [2];
-  logic [63:0] rq_cw [2];
-  logic [7:0] rq_cw_parity [2];
-  logic [2:0] rq_seq [2];
+  logic [REPLAY_DEPTH-1:0] rq_valid;
+  logic [REPLAY_DEPTH-1:0] rq_issued;
+  logic [REPLAY_DEPTH-1:0] rq_write;
+  logic [29:0] rq_line [REPLAY_DEPTH];
+  logic [5:0] rq_id [REPLAY_DEPTH];
+  logic [5:0] rq_slot [REPLAY_DEPTH];
+  logic [63:0] rq_cw [REPLAY_DEPTH];
+  logic [7:0] rq_cw_parity [REPLAY_DEPTH];
+  logic [2:0] rq_seq [REPLAY_DEPTH];
   logic [2:0] seq_next;
 
+  logic [REPLAY_DEPTH-1:0] rq_wait [REPLAY_DEPTH];
+  logic [REPLAY_DEPTH-1:0] rq_go;
+  logic [1:0] rq_turn;
+  logic [1:0] rq_pick;
   logic rq_any;
-  logic rq_oldest;
   logic rq_ready;
 
   always_comb begin
-    if (rq_valid[0] && rq_valid[1]) begin
-      rq_oldest = (3'(rq_seq[1] - rq_seq[0]) & 3'b100) != 3'b000;
+    for (int i = 0; i < REPLAY_DEPTH; i++) begin
+      rq_go[i] = rq_valid[i] & !rq_issued[i] & !(|rq_wait[i]);
     end
-    else begin
-      rq_oldest = rq_valid[1];
+  end
+
+  // first entry that may go, from the turn on
+  always_comb begin
+    rq_pick = rq_turn;
+    for (int k = REPLAY_DEPTH - 1; k >= 0; k--) begin
+      if (rq_go[(32'(rq_turn) + k) % REPLAY_DEPTH]) begin
+        rq_pick = 2'((32'(rq_turn) + k) % REPLAY_DEPTH);
+      end
     end
   end
 
   assign rq_any = |rq_valid;
-  assign rq_ready = rq_valid[rq_oldest] & !rq_issued[rq_oldest];
+  assign rq_ready = |rq_go;
 
   // ---------------------------------------------------------------------
   // Data-command queue
@@ -291,8 +311,8 @@ module mdc_l1
   // Head (cycle 1)
 
   logic head_free;
+  logic head_free_fe;
   logic credit_ok;
-  logic block_fe;
   logic cancel3;
   logic take_trk;
   logic take_rq;
@@ -318,11 +338,12 @@ module mdc_l1
     end
   end
 
-  // A request that goes back to the replay queue at the end of this cycle
-  // (from cycle 3, or from cycle 5 after dropping its line) must not be
-  // passed at the head by a newer one.
-  assign head_free = !s2_valid & !(s4_valid & ((s4_kind == OP_FILL) | (s4_kind == OP_REPAIR)));
-  assign block_fe = rq_any | s5_replay | s3_push;
+  // A tag repair leaves the head to a request from the front end in its
+  // cycle 4 and then writes its tag macro in cycle 5 instead, when that
+  // request's tag stage keeps the head empty. Only a request can arrive
+  // unforeseen in that cycle, since req_ready is low around every fill.
+  assign head_free_fe = !s2_valid & !(s4_valid & (s4_kind == OP_FILL));
+  assign head_free = head_free_fe & !(s4_valid & (s4_kind == OP_REPAIR));
 
   // The data-command queue of eight takes the commands of at most three
   // operations past the head on top of five, and the tracker pushes only
@@ -330,13 +351,15 @@ module mdc_l1
   // holds more than two, so a request taken finds the head's credit.
   assign credit_ok = dq_count <= 4'd5;
 
-  // The front end's request goes first. A fill or a scrub read starts only
-  // in a cycle where req_ready is low, because a request taken at the end of
-  // a cycle with req_ready high must find the head free in the next one. The
-  // front end lowers req_ready while head_want is up: while one of them or
-  // a replay waits, while the data-command queue is over its credit, and
-  // while a fill or eviction is in the tag stage, so that the next request
-  // meets it past cycle 4 and is not replayed by its set.
+  // The front end's request goes first, ahead of the replays too, because
+  // it was taken before a replay in its cycle could be known and must not
+  // wait for one. A fill or a scrub read starts only in a cycle where
+  // req_ready is low, because a request taken at the end of a cycle with
+  // req_ready high must find the head free in the next one. The front end
+  // lowers req_ready while head_want is up: while one of them or a replay
+  // waits, while the data-command queue is over its credit, and while a
+  // fill or eviction is in the tag stage, so that the next request meets it
+  // past cycle 4 and is not replayed by its set.
   logic others_ok;
 
   assign others_ok = !fe_ready;
@@ -351,11 +374,11 @@ module mdc_l1
     take_rq = 1'b0;
     take_scrub = 1'b0;
     take_fe = 1'b0;
-    if (head_free) begin
-      if (op_valid && !block_fe && credit_ok) begin
-        take_fe = 1'b1;
-      end
-      else if (trk_op_valid && others_ok) begin
+    if (head_free_fe && op_valid && credit_ok) begin
+      take_fe = 1'b1;
+    end
+    else if (head_free) begin
+      if (trk_op_valid && others_ok) begin
         take_trk = 1'b1;
       end
       else if (rq_ready && credit_ok) begin
@@ -401,13 +424,13 @@ module mdc_l1
       head_age = 3'd7;
     end
     else if (take_rq) begin
-      head_kind = rq_write[rq_oldest] ? OP_WRITE : OP_READ;
-      head_line = rq_line[rq_oldest];
-      head_id = rq_id[rq_oldest];
-      head_slot = rq_slot[rq_oldest];
-      head_cw = rq_cw[rq_oldest];
-      head_cw_parity = rq_cw_parity[rq_oldest];
-      head_seq = rq_seq[rq_oldest];
+      head_kind = rq_write[rq_pick] ? OP_WRITE : OP_READ;
+      head_line = rq_line[rq_pick];
+      head_id = rq_id[rq_pick];
+      head_slot = rq_slot[rq_pick];
+      head_cw = rq_cw[rq_pick];
+      head_cw_parity = rq_cw_parity[rq_pick];
+      head_seq = rq_seq[rq_pick];
       head_age = 3'd7;
     end
     else if (take_scrub) begin
@@ -428,8 +451,24 @@ module mdc_l1
 
   // The tracker looks up whichever request may enter; its result is used
   // only if one did.
-  assign lk_line = rq_ready ? rq_line[rq_oldest] : op_line;
-  assign lk_write = rq_ready ? rq_write[rq_oldest] : op_write;
+  assign lk_line = op_valid ? op_line : rq_line[rq_pick];
+  assign lk_write = op_valid ? op_write : rq_write[rq_pick];
+
+  // A front-end request for the check line of an older request that is
+  // replaying, or is sent back in this cycle, is cancelled in the tag stage
+  // and replays behind it, which keeps requests to one check line in order.
+  // One that committed in cycle 3 of this cycle is no longer waiting.
+  logic order_hold;
+
+  always_comb begin
+    order_hold = (s3_push & (s3_line[29:3] == op_line[29:3]))
+               | (s5_replay & (s5_line[29:3] == op_line[29:3]));
+    for (int i = 0; i < REPLAY_DEPTH; i++) begin
+      if (rq_valid[i] && !(s3_release && (s3_rq_index == 2'(i))) && (rq_line[i][29:3] == op_line[29:3])) begin
+        order_hold = 1'b1;
+      end
+    end
+  end
 
   // Set compares against the operations now in cycles 3 and 4, which will
   // be in cycles 4 and 5 when this one is in the tag stage.
@@ -462,9 +501,12 @@ module mdc_l1
   end
 
   // A scrub read changes no tag, and a drop it finds cancels the younger
-  // operation of its set in cycle 3, so it is left out of this compare.
+  // operation of its set in cycle 3, so it is left out of this compare. A
+  // request that takes the head in a tag repair's cycle 4 reads the tag
+  // before the repair writes it, so it replays if it is in the same set.
   assign s3_row_op = s3_valid & (s3_repair | (s3_kind == OP_FILL) | (s3_kind == OP_EVICT));
-  assign head_conflict = s3_row_op & (s3_set == head_set);
+  assign head_conflict = (s3_row_op & (s3_set == head_set))
+                       | (s4_valid & (s4_kind == OP_REPAIR) & (s4_set == head_set));
   assign head_near3 = s3_valid & (s3_set == head_set);
   assign head_near4 = s4_valid & (s4_set == head_set);
 
@@ -494,9 +536,9 @@ module mdc_l1
       s2_age <= (head_age == 3'd7) ? 3'd7 : head_age + 3'd1;
       s2_from_rq <= take_rq;
       s2_early <= take_fe & op_early;
-      s2_rq_index <= rq_oldest;
+      s2_rq_index <= rq_pick;
       s2_fill_dirty <= trk_op_dirty;
-      s2_conflict <= head_conflict;
+      s2_conflict <= head_conflict | (take_fe & order_hold);
       s2_near3 <= head_near3;
       s2_near4 <= head_near4;
       s2_way_valid <= head_way_valid;
@@ -941,14 +983,37 @@ module mdc_l1
   assign par_ce = par_rd_ce | par_we;
   assign par_addr = par_we ? s4_row : s3_row;
 
-  // tag writes of a fill or a tag repair; the head is empty in that cycle
-  assign tag_wdata = l1_tag_word(s4_repair ? s4_fix_tag : s4_line[29:9]) ^ tag_flip;
+  // Tag writes of a fill or a tag repair in cycle 4, with the head empty.
+  // A repair whose cycle 4 the front end's request took writes in cycle 5.
+  logic repair_late;
+  logic s5_tag_write;
+  logic [20:0] s5_fix_tag;
+
+  assign repair_late = s4_repair & !s4_victim & take_fe;
+
+  always_ff @(posedge gclk_req) begin
+    if (rst_clk) begin
+      s5_tag_write <= 1'b0;
+    end
+    else begin
+      s5_tag_write <= repair_late;
+    end
+  end
+
+  always_ff @(posedge gclk_req) begin
+    if (s4_repair) begin
+      s5_fix_tag <= s4_fix_tag;
+    end
+  end
+
+  assign tag_wdata = l1_tag_word(s5_tag_write ? s5_fix_tag : (s4_repair ? s4_fix_tag : s4_line[29:9])) ^ tag_flip;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      tag_we[w] = (s4_fill | (s4_repair & !s4_victim)) & (s4_way == 2'(w));
+      tag_we[w] = ((s4_fill | (s4_repair & !s4_victim & !take_fe)) & (s4_way == 2'(w)))
+                | (s5_tag_write & (s5_way == 2'(w)));
       tag_ce[w] = head_tag_read | tag_we[w];
-      tag_addr[w] = tag_we[w] ? s4_set : head_set;
+      tag_addr[w] = s5_tag_write ? s5_set : (tag_we[w] ? s4_set : head_set);
     end
   end
 
@@ -1143,12 +1208,12 @@ module mdc_l1
   // could not take it or a drop cancels it, or in cycle 5 when it dropped
   // its own line. Both can push in one cycle, the older (cycle 5) first.
 
-  logic s3_release;
   logic s3_requeue;
-  logic [1:0] rq_free;
+  logic [REPLAY_DEPTH-1:0] rq_free;
   logic push_first;
   logic push_second;
-  logic first_slot;
+  logic [1:0] first_slot;
+  logic [1:0] second_slot;
 
   // a request from the front end goes into the queue; one from the queue
   // leaves it once committed, or stays for another try
@@ -1165,16 +1230,93 @@ module mdc_l1
 
   assign push_first = s5_replay | s3_push;
   assign push_second = s5_replay & s3_push;
-  assign first_slot = !rq_free[0];
+
+  // Order of a pushed request against the entries that stay, by check line
+  // and sequence number; the first push is from cycle 5 when both come.
+  logic [29:0] first_line;
+  logic [2:0] first_seq;
+  logic [REPLAY_DEPTH-1:0] rq_stays;
+  logic [REPLAY_DEPTH-1:0] first_same;
+  logic [REPLAY_DEPTH-1:0] first_older;
+  logic [REPLAY_DEPTH-1:0] second_same;
+  logic [REPLAY_DEPTH-1:0] second_older;
+  logic pair_same;
+  logic pair_older;
+
+  assign first_line = s5_replay ? s5_line : s3_line;
+  assign first_seq = s5_replay ? s5_seq : s3_seq;
+  assign pair_same = s5_line[29:3] == s3_line[29:3];
+  assign pair_older = (3'(s5_seq - s3_seq) & 3'b100) != 3'b000;
+
+  always_comb begin
+    for (int j = 0; j < REPLAY_DEPTH; j++) begin
+      rq_stays[j] = rq_valid[j] & !(s3_release && (s3_rq_index == 2'(j)));
+      first_same[j] = rq_stays[j] & (rq_line[j][29:3] == first_line[29:3]);
+      first_older[j] = (3'(rq_seq[j] - first_seq) & 3'b100) != 3'b000;
+      second_same[j] = rq_stays[j] & (rq_line[j][29:3] == s3_line[29:3]);
+      second_older[j] = (3'(rq_seq[j] - s3_seq) & 3'b100) != 3'b000;
+    end
+  end
 
   always_ff @(posedge gclk_req) begin
     if (rst_clk) begin
-      rq_valid <= 2'b00;
-      rq_issued <= 2'b00;
+      rq_turn <= 2'd0;
+      for (int i = 0; i < REPLAY_DEPTH; i++) begin
+        rq_wait[i] <= '0;
+      end
     end
     else begin
       if (take_rq) begin
-        rq_issued[rq_oldest] <= 1'b1;
+        rq_turn <= (rq_pick == 2'(REPLAY_DEPTH - 1)) ? 2'd0 : rq_pick + 2'd1;
+      end
+      for (int i = 0; i < REPLAY_DEPTH; i++) begin
+        for (int j = 0; j < REPLAY_DEPTH; j++) begin
+          if (s3_release && (s3_rq_index == 2'(j))) begin
+            rq_wait[i][j] <= 1'b0;
+          end
+        end
+      end
+      if (push_first) begin
+        for (int j = 0; j < REPLAY_DEPTH; j++) begin
+          rq_wait[first_slot][j] <= first_same[j] & first_older[j];
+          if (first_slot != 2'(j)) begin
+            rq_wait[j][first_slot] <= first_same[j] & !first_older[j];
+          end
+        end
+      end
+      if (push_second) begin
+        for (int j = 0; j < REPLAY_DEPTH; j++) begin
+          rq_wait[second_slot][j] <= second_same[j] & second_older[j];
+          if (second_slot != 2'(j)) begin
+            rq_wait[j][second_slot] <= second_same[j] & !second_older[j];
+          end
+        end
+        rq_wait[second_slot][first_slot] <= pair_same & pair_older;
+        rq_wait[first_slot][second_slot] <= pair_same & !pair_older;
+      end
+    end
+  end
+
+  // the two lowest free entries
+  always_comb begin
+    first_slot = 2'd0;
+    second_slot = 2'd0;
+    for (int i = REPLAY_DEPTH - 1; i >= 0; i--) begin
+      if (rq_free[i]) begin
+        second_slot = first_slot;
+        first_slot = 2'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_req) begin
+    if (rst_clk) begin
+      rq_valid <= '0;
+      rq_issued <= '0;
+    end
+    else begin
+      if (take_rq) begin
+        rq_issued[rq_pick] <= 1'b1;
       end
       if (s3_release) begin
         rq_valid[s3_rq_index] <= 1'b0;
@@ -1188,8 +1330,8 @@ module mdc_l1
         rq_issued[first_slot] <= 1'b0;
       end
       if (push_second) begin
-        rq_valid[1] <= 1'b1;
-        rq_issued[1] <= 1'b0;
+        rq_valid[second_slot] <= 1'b1;
+        rq_issued[second_slot] <= 1'b0;
       end
     end
   end
@@ -1216,13 +1358,13 @@ module mdc_l1
       end
     end
     if (push_second) begin
-      rq_write[1] <= s3_kind == OP_WRITE;
-      rq_line[1] <= s3_line;
-      rq_id[1] <= s3_id;
-      rq_slot[1] <= s3_slot;
-      rq_cw[1] <= s3_cw;
-      rq_cw_parity[1] <= s3_cw_parity;
-      rq_seq[1] <= s3_seq;
+      rq_write[second_slot] <= s3_kind == OP_WRITE;
+      rq_line[second_slot] <= s3_line;
+      rq_id[second_slot] <= s3_id;
+      rq_slot[second_slot] <= s3_slot;
+      rq_cw[second_slot] <= s3_cw;
+      rq_cw_parity[second_slot] <= s3_cw_parity;
+      rq_seq[second_slot] <= s3_seq;
     end
   end
 
@@ -1388,28 +1530,14 @@ module mdc_l1
 
   // Every read hit has its check word in the table by its cycle 4, counted
   // from acceptance (age 1 at the head, saturating at 7). Left out are only
-  // reads that replayed and reads that waited behind a replay, since the
-  // front end takes a request before a replay can be known.
-  logic fe_held;
+  // reads that replayed themselves.
   logic s2_held;
   logic s3_held;
   logic s4_held;
 
-  always @(posedge clk) begin
-    if (rst_clk) begin
-      fe_held <= 1'b0;
-    end
-    else if (op_valid && head_free && !take_fe && block_fe) begin
-      fe_held <= 1'b1;
-    end
-    else if (!op_valid) begin
-      fe_held <= 1'b0;
-    end
-  end
-
   always @(posedge gclk_req) begin
     if (take_any) begin
-      s2_held <= take_rq | (take_fe & fe_held);
+      s2_held <= take_rq;
     end
     if (s2_valid) begin
       s3_held <= s2_held;
@@ -1426,12 +1554,31 @@ module mdc_l1
     end
   end
 
+  // A read held back for the order of its check line must be one that
+  // misses or is cancelled anyway, or its check word would be late.
+  logic s2_order;
+  logic s2_set_conflict;
+
+  always @(posedge gclk_req) begin
+    if (take_any) begin
+      s2_order <= take_fe & order_hold;
+      s2_set_conflict <= head_conflict;
+    end
+  end
+
+  always_ff @(posedge gclk_req) begin
+    if (reset_seen && !rst_clk && s2_live && s2_order && (s2_kind == OP_READ)) begin
+      order_hold_not_on_a_hit: assert (!hit || s2_set_conflict || (drop_q && s2_near4))
+        else $error("read id %0d held for the order of its check line although it hits", s2_id);
+    end
+  end
+
   always_ff @(posedge gclk_req) begin
     if (reset_seen && !rst_clk) begin
       assert (!(s4_update && s3_apply));
       assert (!(s5_drop && s3_apply && (s5_set == s3_set)));
       assert (!(s2_live && (s4_update || s5_drop || s3_apply) && (s2_set == (s4_update ? s4_set : (s5_drop ? s5_set : s3_set))) && !cancel && (s2_kind != OP_META)));
-      assert (!(push_second && !(rq_free[0] && rq_free[1])));
+      assert (!(push_second && ($countones(rq_free) < 2)));
       assert (!(push_first && !(|rq_free)));
       assert (dq_count + 4'(push_count) <= 4'(QUEUE_DEPTH));
     end
