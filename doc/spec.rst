@@ -673,9 +673,11 @@ A parity error in a parent word of a dirty L2 line makes the child fill
 uncorrectable.
 
 Error injection (``INJECT``) flips one bit of the next array write that
-writes the macro holding the chosen bit, so every detection path above except
-the merge prediction can be driven from the ports. DRAM errors are driven by
-the testbench's DRAM model.
+writes the macro holding the chosen bit, so every detection path above can be
+driven from the ports except two. The merge prediction cannot, and neither
+can a tag with two bits in error, because every tag write encodes its tag
+afresh and an injection flips a single bit. DRAM errors are driven by the
+testbench's DRAM model.
 
 Scrub
 -----

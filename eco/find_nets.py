@@ -152,7 +152,9 @@ def register_output(sim, name):
 
 
 def find_register(sim, pattern):
-    found = [name for name in sim.cells if re.fullmatch(pattern, name)]
+    # the tie cell that synthesis gives a register's set or reset pin carries
+    # the register's name with a suffix, so only registers are taken
+    found = [name for name in sim.cells if re.fullmatch(pattern, name) and Simulator.is_register(sim.cells[name][0])]
     if len(found) != 1:
         sys.exit("find_nets: %d registers match %s" % (len(found), pattern))
     return found[0]
