@@ -34,6 +34,13 @@ source [file join $flow_dir stitch.tcl]
 # Setup is repaired here with ideal clocks, so that the placed figure is one
 # that the tree and its repair start from.
 buffer_ports
+if {$keep_port_nets} {
+    foreach port [get_ports *] {
+        if {[get_name $port] ni $clock_ports} {
+            set_dont_touch [get_nets -of_objects $port]
+        }
+    }
+}
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

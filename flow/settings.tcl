@@ -91,6 +91,10 @@ set clock_ports {clk cfg_clk}
 
 # Placement
 set place_density 0.55
+# The timing repair may rebuild logic onto a port's own net, which leaves the
+# port meeting logic with no buffer between. A grade that met that keeps the
+# port nets as buffer_ports leaves them; the base did not, and keeps its layout.
+set keep_port_nets 0
 
 # Tag stage
 # The base meets its tag stage with the cells that the cycle's repairs choose,

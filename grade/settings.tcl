@@ -7,3 +7,8 @@
 set tag_stage_budget 750
 set tag_stage_margin 30
 set tag_stage_margin_routed 15
+
+# Ports
+# The placement's timing repair rebuilt an OR gate onto sch_wr_ready's own net,
+# so the port met logic with no buffer between (sign-off check electrical).
+set keep_port_nets 1
