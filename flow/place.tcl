@@ -35,9 +35,10 @@ source [file join $flow_dir stitch.tcl]
 # that the tree and its repair start from.
 buffer_ports
 if {$keep_port_nets} {
-    foreach port [get_ports *] {
-        if {[get_name $port] ni $clock_ports} {
-            set_dont_touch [get_nets -of_objects $port]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$net getSigType] eq "SIGNAL" && [$bterm getName] ni $clock_ports} {
+            $net setDoNotTouch 1
         }
     }
 }

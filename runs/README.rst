@@ -509,6 +509,96 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `hits-ahead`_ (base, read hits ahead of replays)
+     - final
+     - 91,729
+     - +15.6
+     - 0
+     - +12.3
+     - 
+     - 0
+     - 26,996
+   * - `hits-ahead`_ (ECO stage on that base)
+     - final
+     - 91,936 (patched RTL)
+     - +15.6
+     - 0
+     - +10.8
+     - 
+     - 0
+     - 27,009
+   * - `hits-ahead`_ (grade, first layout)
+     - final
+     - 91,654
+     - +19.5
+     - 0
+     - +12.1
+     - 
+     - 0
+     - 27,243
+   * - `hits-ahead`_ (grade, port nets and supply nets kept)
+     - final; sign-off stopped after its ``grid`` check failed (fillers off the supplies)
+     - 91,654
+     - +32.1
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 27,304
+   * - `hits-ahead`_ (grade, port nets kept)
+     - final
+     - 91,654
+     - +32.1
+     - 0
+     - +11.6
+     - 
+     - 0
+     - 27,304
+   * - `hits-ahead`_ (spare revision, port nets kept)
+     - final
+     - 91,654
+     - +40.6
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 27,350
+   * - `hits-ahead`_ (metal stage on that spare revision)
+     - final
+     - 91,521 (patched RTL)
+     - +40.6
+     - 0
+     - +12.4
+     - 
+     - 0
+     - 27,350
+   * - `hits-ahead`_ (base, ``--record``)
+     - sign-off
+     - 91,729
+     - +27.6
+     - 0
+     - +12.2
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-ahead`_ (ECO, ``--record``)
+     - sign-off
+     - 91,936 (patched RTL)
+     - +27.6
+     - 0
+     - +10.7
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-ahead`_ (grade, first layout, ``--record``)
+     - sign-off, failed: electrical (``sch_wr_ready`` meets logic with no buffer)
+     - 91,654
+     - +19.7
+     - 0
+     - +11.5
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -548,3 +638,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _release-1-2: release_1_2.rst
 .. _port-faults: port_faults.rst
 .. _release-1-3: release_1_3.rst
+.. _hits-ahead: hits_ahead_of_replays.rst

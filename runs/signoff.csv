@@ -1,70 +1,70 @@
 name,figure,value
-mdc,bench_cycles,37095
+mdc,bench_cycles,36935
 mdc,bench_hit_gbps,32
-mdc,bench_idle_end_ns,7971
-mdc,bench_idle_start_ns,4471
-mdc,bench_load_end_ns,10971
+mdc,bench_idle_end_ns,7977
+mdc,bench_idle_start_ns,4477
+mdc,bench_load_end_ns,10976
 mdc,bench_load_gbps,32
-mdc,bench_load_start_ns,7971
-mdc,bench_miss_gbps,3.12
+mdc,bench_load_start_ns,7977
+mdc,bench_miss_gbps,3.18
 mdc,bench_seq_gbps,32
-mdc,cell_area_um2,16676.2
+mdc,cell_area_um2,16723.6
 mdc,core_area_um2,44681.9
 mdc,die_area_um2,46579.6
 mdc,excepted_endpoints,1088
 mdc,exceptions,12
-mdc,hold_slack_ns,0.012033
+mdc,hold_slack_ns,0.012202
 mdc,max_delays_ns,1
 mdc,period_ns,1
-mdc,power_mw,124.805
-mdc,setup_slack_ns,0.030551
-mdc,synth_cells,90612
-mdc,timed_endpoints,86121
-mdc,wire_length_um,1.38194e+06
-mdc-eco,bench_cycles,37155
+mdc,power_mw,124.901
+mdc,setup_slack_ns,0.027633
+mdc,synth_cells,91709
+mdc,timed_endpoints,86733
+mdc,wire_length_um,1.37257e+06
+mdc-eco,bench_cycles,36955
 mdc-eco,bench_hit_gbps,32
-mdc-eco,bench_idle_end_ns,7971
-mdc-eco,bench_idle_start_ns,4471
-mdc-eco,bench_load_end_ns,10971
+mdc-eco,bench_idle_end_ns,7977
+mdc-eco,bench_idle_start_ns,4477
+mdc-eco,bench_load_end_ns,10976
 mdc-eco,bench_load_gbps,32
-mdc-eco,bench_load_start_ns,7971
-mdc-eco,bench_miss_gbps,3.09
+mdc-eco,bench_load_start_ns,7977
+mdc-eco,bench_miss_gbps,3.19
 mdc-eco,bench_seq_gbps,32
-mdc-eco,cell_area_um2,16689.2
+mdc-eco,cell_area_um2,16736.6
 mdc-eco,core_area_um2,44681.9
 mdc-eco,die_area_um2,46579.6
 mdc-eco,excepted_endpoints,1088
 mdc-eco,exceptions,12
-mdc-eco,hold_slack_ns,0.012098
+mdc-eco,hold_slack_ns,0.010655
 mdc-eco,max_delays_ns,1
 mdc-eco,period_ns,1
-mdc-eco,power_mw,124.816
-mdc-eco,setup_slack_ns,0.030669
-mdc-eco,synth_cells,90513
-mdc-eco,timed_endpoints,86137
-mdc-eco,wire_length_um,1.38397e+06
-mdc_1067,bench_cycles,37719
+mdc-eco,power_mw,124.914
+mdc-eco,setup_slack_ns,0.027633
+mdc-eco,synth_cells,91916
+mdc-eco,timed_endpoints,86749
+mdc-eco,wire_length_um,1.37454e+06
+mdc_1067,bench_cycles,38188
 mdc_1067,bench_hit_gbps,34.13
-mdc_1067,bench_idle_end_ns,7538.7
-mdc_1067,bench_idle_start_ns,4255.7
-mdc_1067,bench_load_end_ns,10352.7
+mdc_1067,bench_idle_end_ns,7542.5
+mdc_1067,bench_idle_start_ns,4259.5
+mdc_1067,bench_load_end_ns,10355.5
 mdc_1067,bench_load_gbps,34.13
-mdc_1067,bench_load_start_ns,7538.7
-mdc_1067,bench_miss_gbps,3.4
+mdc_1067,bench_load_start_ns,7542.5
+mdc_1067,bench_miss_gbps,3.32
 mdc_1067,bench_seq_gbps,34.13
-mdc_1067,cell_area_um2,16793.2
+mdc_1067,cell_area_um2,16970
 mdc_1067,core_area_um2,44681.9
 mdc_1067,die_area_um2,46579.6
 mdc_1067,excepted_endpoints,1088
 mdc_1067,exceptions,12
-mdc_1067,hold_slack_ns,0.01239
+mdc_1067,hold_slack_ns,0.011503
 mdc_1067,max_delays_ns,0.9375
 mdc_1067,period_ns,0.9375
-mdc_1067,power_mw,133.123
-mdc_1067,setup_slack_ns,0.019425
-mdc_1067,synth_cells,90260
-mdc_1067,timed_endpoints,86137
-mdc_1067,wire_length_um,1.34621e+06
+mdc_1067,power_mw,133.539
+mdc_1067,setup_slack_ns,0.019669
+mdc_1067,synth_cells,91634
+mdc_1067,timed_endpoints,86753
+mdc_1067,wire_length_um,1.39775e+06
 mdc_1067_metal,bench_cycles,37719
 mdc_1067_metal,bench_hit_gbps,34.13
 mdc_1067_metal,bench_idle_end_ns,7538.7
