@@ -135,7 +135,7 @@ the changed RTL before its layouts, with its cases run on the L1 unit alone.
    * - CR-4
      - A read that drops its line and the write it squashed replay in one cycle; the write re-enters first and the read returns its data.
      - serious
-     - A replay queue that re-enters oldest first.
+     - A replay queue in which a request re-enters after the older ones of its check line.
      - ``test=errors``
    * - CR-5
      - Two misses under one uncached parent fetch and install it twice, and an update between the installs is lost.

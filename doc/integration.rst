@@ -320,8 +320,8 @@ are left out of the models, which concerns only the clock crossings inside the
 block.
 
 The kit's extraction rules have a single model, so the slow (maximum RC) and
-the fast (minimum RC) SPEF carry the same wires: 117,019 nets and 271.2 pF in
-the base revision (hand-off of run *Faults at the ports*). The two files are written so that the top reads one at
+the fast (minimum RC) SPEF carry the same wires: 117,355 nets and 267.5 pF in
+the base revision (hand-off of run *Hits ahead of replays*). The two files are written so that the top reads one at
 each corner, as sign-off does. With rules that had separate models, only the
 model number for each corner in ``flow/handoff/corner.tcl`` would change.
 
@@ -341,7 +341,7 @@ arrival at the block's registers, not from the clock pin. The corner sessions
 report that arrival at the registers beside the ports
 (``reports/port_registers_CORNER.tsv`` of each hand-off folder). For the base
 revision, measured from the block's clock pin with the 5% derates (hand-off of
-run *Faults at the ports*):
+run *Hits ahead of replays*):
 
 .. list-table::
    :header-rows: 1
@@ -354,44 +354,45 @@ run *Faults at the ports*):
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 222 to 270, mean 244
-     - 142 to 173, mean 158
+     - 232 to 285, mean 259
+     - 149 to 186, mean 166
    * - ``sch_``
      - ``clk``
      - 304
-     - 225 to 272, mean 249
-     - 143 to 178, mean 160
+     - 229 to 290, mean 262
+     - 148 to 187, mean 170
    * - ``phy_``
      - ``clk``
      - 265
-     - 228 to 273, mean 251
-     - 145 to 174, mean 161
+     - 243 to 289, mean 267
+     - 155 to 185, mean 172
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 219 to 275, mean 246
-     - 144 to 179, mean 161
+     - 221 to 283, mean 252
+     - 144 to 184, mean 163
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
      - 64
      - 37 to 45, mean 41
-     - 26 to 32, mean 29
+     - 26 to 31, mean 28
 
 The top's registers that talk to the block must be clocked at that mean
 arrival. Its clock tree must therefore reach the block's ``clk`` pin about
-247 ps (slow) or 159 ps (fast) ahead of them, and ``cfg_clk`` about 41 ps or
-29 ps ahead. The models carry this insertion as the clock-tree delay of each
+261 ps (slow) or 168 ps (fast) ahead of them, and ``cfg_clk`` about 41 ps or
+28 ps ahead. The models carry this insertion as the clock-tree delay of each
 clock pin, which a tree builder that reads Liberty balances against. A top
 that clocks the block's pin at the same time as its own registers loses the
 whole insertion from every output budget, and must pad every input for hold.
 
 Counted from the mean arrival, the outputs leave well inside their budgets:
-the tightest, ``sch_wr_data[18]``, has 124.1 ps of slack at the slow corner
-(``make path-classes-final`` on the base's layout of run *Faults at the ports*,
-the router's timer with the flow's constraints). The worst setup paths of the
-whole block are inputs, ``phy_rd_valid`` and ``sch_wr_ready`` through their
-enable trees, with 30.6 ps at the slow corner in the sign-off run of that
-layout.
+the tightest, ``sch_cmd_id[2]``, has 89.6 ps of slack at the slow corner
+(``make path-classes-final`` on the base's layout of run *Hits ahead of
+replays*, the router's timer with the flow's constraints), and 123.2 ps in the
+sign-off run of that layout. The tightest inputs are ``sch_wr_ready`` and
+``phy_rd_valid`` through their enable trees, with 31.0 ps and 66.8 ps by the
+router's timer; the worst setup path of the whole block lies inside it, in
+the L1 dirty-way select, with 27.6 ps in the sign-off run.
 In shift every port has 5 ns, and the shift SDC gives the budgets of that
 mode.
 
@@ -405,14 +406,14 @@ later flop takes the output of the one before, and the output of the last
 flop drives ``scan_out[i]``, with only buffers and hold delay cells between. The order follows the
 placement: each ``clk`` chain covers a stripe of the core, climbs its west
 half and comes back down the east half, so that both ends lie near the south
-edge, where the scan ports are. In the base revision chains 0 to 4 hold 1,360
-flops, chains 5 to 14 hold 1,359 and chain 15 holds 64.
+edge, where the scan ports are. In the base revision chains 0 to 7 hold 1,370
+flops, chains 8 to 14 hold 1,369 and chain 15 holds 64.
 
 The kit's scan flops have only an inverting output (``QN``), so a bit is
 inverted at every flop it passes. What leaves ``scan_out[i]`` is the bit that
 entered ``scan_in[i]`` a chain length earlier, inverted once for each flop: a
-chain of odd length (chains 5 to 14 in the base revision) returns it
-inverted, and one of even length (chains 0 to 4 and 15) returns it unchanged. ATPG
+chain of odd length (chains 8 to 14 in the base revision) returns it
+inverted, and one of even length (chains 0 to 7 and 15) returns it unchanged. ATPG
 that reads the netlist allows for this by itself, but a hand-written shift
 pattern must invert the bit meant for every second flop. The lengths can
 change with any new layout, so take them from the order file of the revision
@@ -439,15 +440,13 @@ What changes for the top in the ECO revision:
   ECO's sign-off holds them frozen), so the abstract and the clock latency
   table above stand for both revisions.
 - The four new flops ``u_trk.w_way[0][1:0]`` and ``u_trk.w_way[1][1:0]`` are
-  in chain 2, at its positions 919 to 922, and the chain grows to 1,364 flops.
-  The chain stays even, so it still returns a bit unchanged. Take the order
-  from the ECO's ``mdc_scan_chains.tsv``.
-- The timing models of the ECO revision are written afresh. Their
-  clock-to-output arcs differ from the base's by 2.1 ps at most (a table entry
-  of ``reg_rdata[29]`` at the slow corner, hand-off of run *Faults at the
-  ports*), from wires routed
-  again beside those paths, because the change itself lies inside the
-  tracker's lookup.
+  in chain 0, at its positions 979 to 982, and the chain grows to 1,374 flops
+  (hand-off of run *Hits ahead of replays*). The chain stays even, so it
+  still returns a bit unchanged. Take the order from the ECO's
+  ``mdc_scan_chains.tsv``.
+- The timing models of the ECO revision are written afresh from its layout,
+  whose repair resized cells beside the change and routed wires again, so
+  take them from its own folder.
 
 Speed grade 1067
 ~~~~~~~~~~~~~~~~
@@ -460,10 +459,10 @@ constraints (``constraints/mdc_1067_func.sdc`` and
 ``constraints/mdc_1067_shift.sdc``), which give ``clk`` 937.5 ps and the
 base's port budgets; each model is again written in a session with one
 corner loaded. The scan order is the one that the grade's placement writes
-(``build/g1067/place/scan_chains.tsv``): chains 0 to 8 hold 1,360 flops,
-chains 9 to 14 1,359 and chain 15 64, so chains 9 to 14 return a bit
-inverted. The SPEF carries 117,601 nets and 265.4 pF (hand-off of run *Faults
-at the ports*).
+(``build/g1067/place/scan_chains.tsv``): chains 0 to 12 hold 1,370 flops,
+chains 13 and 14 1,369 and chain 15 64, so chains 13 and 14 return a bit
+inverted. The SPEF carries 120,035 nets and 275.3 pF (hand-off of run *Hits
+ahead of replays*).
 
 What changes for the top in the grade:
 
@@ -475,7 +474,7 @@ What changes for the top in the grade:
   the same place and the top's routes to it stand. The cells, wires and
   clock tree inside are new, so take the models, SPEF and scan order from
   the grade's folder.
-- The tightest port paths are the enable fan-outs from ``sch_cmd_ready`` and
+- The tightest port paths are the enable fan-outs from ``sch_wr_ready`` and
   ``phy_rd_valid`` (see below); every other port keeps more of its budget.
 
 The clock latency at the registers beside the ports of the grade, measured
@@ -493,46 +492,44 @@ from the block's clock pin with the 5% derates in the grade's corner sessions
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 231 to 274, mean 252
-     - 151 to 179, mean 165
+     - 229 to 287, mean 256
+     - 151 to 184, mean 167
    * - ``sch_``
      - ``clk``
      - 304
-     - 233 to 293, mean 258
-     - 152 to 189, mean 167
+     - 227 to 290, mean 258
+     - 149 to 187, mean 168
    * - ``phy_``
      - ``clk``
      - 265
-     - 237 to 290, mean 263
-     - 154 to 186, mean 168
+     - 243 to 290, mean 267
+     - 156 to 187, mean 172
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 231 to 295, mean 260
-     - 145 to 197, mean 169
+     - 229 to 287, mean 255
+     - 151 to 189, mean 167
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
      - 64
      - 37 to 45, mean 41
-     - 26 to 31, mean 29
+     - 26 to 32, mean 29
 
-The top's tree must therefore reach the grade's ``clk`` pin about 256 ps
-(slow) or 166 ps (fast) ahead of the registers that talk to it, 9 ps (slow)
-or 7 ps (fast) more than for the base, and ``cfg_clk`` about 41 ps or 29 ps
-ahead.
+The top's tree must therefore reach the grade's ``clk`` pin about 259 ps
+(slow) or 169 ps (fast) ahead of the registers that talk to it, about the
+same as for the base, and ``cfg_clk`` about 41 ps or 29 ps ahead.
 
-Port timing of the grade, from the sign-off run of its layout (run *Faults at
-the ports*), with the budgets counted from the mean arrival as above: the
-worst setup paths of the whole block are inputs, ``sch_cmd_ready`` into the
-command address registers (``u_east.sch_cmd_addr[8]``, 19.4 ps at the slow
-corner) and ``phy_rd_valid`` through the enable tree to the 256 return-data
-registers (21.9 ps); the worst hold path, 12.4 ps at the fast corner, lies
-inside the register block. The worst paths by class on the final layout
-(``make grade-path-classes-final``, the router's timer with the flow's
-constraints) give the tightest output, ``sch_wr_data[186]``, 82.4 ps, and
-``sch_wr_ready`` to the write-beat registers 35.5 ps. A top that takes more
-than its budget from ``sch_cmd_ready`` or ``phy_rd_valid`` breaks the grade
-first there.
+Port timing of the grade, from the sign-off run of its layout (run *Hits
+ahead of replays*), with the budgets counted from the mean arrival as above:
+the worst setup path of the whole block is an input, ``sch_wr_ready`` through
+the enable tree to the write-beat registers (``u_east.sch_wr_data[199]``,
+15.6 ps at the slow corner), and the worst hold path has 11.4 ps at the fast
+corner. The worst paths by class on the final layout (``make
+grade-path-classes-final``, the router's timer with the flow's constraints)
+give ``sch_wr_ready`` to the write-beat registers 7.9 ps, ``phy_rd_valid`` to
+the return-data registers 20.6 ps, and the tightest output,
+``sch_wr_data[100]``, 73.6 ps. A top that takes more than its budget from
+``sch_wr_ready`` or ``phy_rd_valid`` breaks the grade first there.
 
 Spare and metal revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -552,20 +549,21 @@ What the top must know:
   them frozen), so the abstract takes the same place as the grade's.
 - The spare revision behaves exactly as the grade at every port and register.
   Its 166 spare flops join the ``clk`` tree and chains 0 to 14, which then
-  hold 1,370 or 1,371 flops (chains 0 to 9 at 1,371 return a bit inverted, in
-  the layout of run *Faults at the ports*).
+  hold 1,380 or 1,381 flops (chains 0 to 13 at 1,381 return a bit inverted, in
+  the layout of run *Hits ahead of replays*).
   The cells, wires and clock tree are new, so take the models, SPEF, clock
   latency and scan order from its own folder.
 - The metal revision changes only metal and via layers: M2 to M7 and V1 to V6
   differ from the spare revision, and every front-end layer, M1, M8 and M9 are
-  the same (runs *Spare revision and metal ECO* and *Faults at the ports*). It
+  the same (runs *Spare revision and metal ECO*, *Faults at the ports* and
+  *Hits ahead of replays*). It
   is a new set of those masks on the spare revision's base masks.
 - In the metal revision ``ID`` reads ``0x4D444302`` and ``CTRL`` reads
   ``0x0000001F`` after reset. Software tells the revisions apart by ``ID``,
   and can write ``CTRL.lock`` to 0 to bring the base's set stall back. Every
   earlier revision reads ``0x4D444301`` and ``0x0000000F``. The layouts of
-  the mended RTL (run *Faults at the ports*) keep these values, so ``ID``
-  does not tell them from the same revision of release 1.2.
+  runs *Faults at the ports* and *Hits ahead of replays* keep these values,
+  so ``ID`` does not tell them from the same revision of release 1.2.
 - The metal stage moves no cell and keeps the clock tree and scan order, so the
   metal revision's scan order is the spare revision's, two of whose spare
   flops now hold ``CTRL.lock`` and its copy in the tracker. Their timing

@@ -222,13 +222,14 @@ the first run's states by four and its time past the limit.
 Results
 -------
 
-The runs below are the run of the mended pipeline, one ``murphi/run.sh`` run
-on the work tree with Rumur 2025.02.02 and ``MODEL_THREADS=4``, on the shared
-15-core build machine with a load average between about 1 and 10. It ended
-with 37 passed and 0 failed, the designs and every rule removal included.
-The new head order and ``req_ready`` rule raised the states of every pipeline
-run by 8 to 12 percent. Times depend on the machine's load, and earlier runs
-took up to three times longer under heavy load. The lock runs are described
+The runs below are one ``murphi/run.sh`` run of the pipeline with the front
+end's request ahead of the replays (run *Hits ahead of replays*), on the work
+tree with Rumur 2025.02.02 and ``MODEL_THREADS=4``, on the shared 15-core
+build machine with a load average of about 10. It ended with 39 passed and 0
+failed, the designs and every rule removal included. The new head order and
+order hold raised the states of the pipeline runs by 17 to 54 percent
+(``pipeline`` from 154,674). Times depend on the machine's load, and earlier
+runs took up to three times longer under heavy load. The lock runs are described
 in *Victim-lock revision* below, and the runs with a free lock control bit in
 *Lock control bit (metal revision)*.
 
@@ -242,27 +243,27 @@ in *Victim-lock revision* below, and the runs with a free lock control bit in
    * - ``protocol``
      - no error
      - 4,551,557
-     - 88
+     - 87
    * - ``pipeline``
      - no error
-     - 154,674
-     - 23
+     - 238,531
+     - 34
    * - ``pipeline_2way``
      - no error
-     - 124,567
-     - 29
+     - 145,583
+     - 34
    * - ``pipeline_scrub``
      - no error
-     - 66,132
-     - 20
+     - 86,048
+     - 27
    * - ``protocol_lock``
      - no error
      - 10,437,508
-     - 253
+     - 271
    * - ``pipeline_lock``
      - no error
-     - 224,617
-     - 105
+     - 309,485
+     - 146
 
 Counterexamples found
 ---------------------
@@ -428,7 +429,7 @@ one that survives the victim-lock change.
      - pipeline command first in a cycle with an apply (M4)
      - data other than the last write before it
    * - pipeline 10
-     - replays return oldest first (M7)
+     - replays of one check line return in acceptance order (M7)
      - completed out of acceptance order
    * - pipeline 11
      - empty head in a fill's cycle 4
@@ -847,8 +848,8 @@ Results, removals and cases
 Both free-bit runs pass, so no counterexample was found with the bit as
 specified. Ownership, data, order and the lock's invariant hold at either
 value and across every change, and a run can finish with the bit left at 0 or
-at 1 from any state. The figures below are from the run of the mended pipeline
-(see Results). ``protocol_lock`` passed there in 253 s with 4 threads, but it
+at 1 from any state. The figures below are from the run of run *Hits ahead of
+replays* (see Results). ``protocol_lock`` passed there in 271 s with 4 threads, but it
 is close to the 300 s limit at that count. In an earlier run with 4 threads
 (load average about 4 to 7) it ran past the limit, and let run to the end it
 passed with its 10,437,508 states in 305 s (293 s with Rumur's state packing
@@ -868,27 +869,27 @@ it is here.
    * - ``protocol_lock_free``
      - no error
      - 1,283,790
-     - 36
+     - 39
    * - ``pipeline_lock_free``
      - no error
-     - 256,918
-     - 105
+     - 349,692
+     - 154
    * - ``protocol_lock_free_v14``
      - fails as expected
-     - 25,502
-     - 0
+     - 13,555
+     - 1
    * - ``protocol_lock_free_v15``
      - fails as expected
      - 1,093,511
      - 35
    * - ``pipeline_lock_free_v15``
      - fails as expected
-     - 18,854
-     - 1
+     - 40,105
+     - 4
    * - ``pipeline_lock_free_v16``
      - fails as expected
-     - 227,180
-     - 116
+     - 311,682
+     - 183
 
 A liveness failure is found only after the whole proof, so the two removals
 that break it take as long as their runs. ``murphi/run.sh`` takes a liveness

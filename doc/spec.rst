@@ -257,8 +257,9 @@ enables of their channels' address, ID and data registers, so that an idle bus
 costs no power behind its pins.
 These are the only gates between a pin and its register. A pin that enables
 up to 290 registers reaches them through a buffer tree, so these ports keep the
-least slack of all: +30.6 ps at ``phy_rd_valid`` and at ``sch_wr_ready`` at the
-slow corner in the base's sign-off (run *Faults at the ports*).
+least slack of the port paths: ``sch_wr_ready`` has +15.6 ps at the slow corner
+in the grade's sign-off, the least of the whole block (run *Hits ahead of
+replays*).
 
 Pipeline
 --------
@@ -357,8 +358,9 @@ Replays wait in a queue of three entries. The front end lowers
 ``req_ready`` while a replay waits, but a request taken in the cycle in which
 an older one is sent back was taken before that could be known. It goes to
 the head ahead of the replays, so that a read hit's check word is in the
-table by cycle 4 whatever the requests around it do, and the RTL's assertion
-on the table write leaves out only the reads that replayed themselves.
+table by cycle 4 behind any replay of another check line, and the RTL's
+assertion on the table write leaves out only the reads that replayed
+themselves.
 Requests to one check line still complete in order of acceptance. The head
 compares the front end's request with the check lines of the requests in the
 replay queue and of those sent back in its own cycle, and a match cancels the
@@ -370,16 +372,18 @@ keeps replaying (the tracker full, say) holds up no request for another check
 line. A read that drops its line replays itself, and so goes back ahead of
 the younger operation of its set that it squashed.
 
-The compare holds back a read that would hit in one case, which only an
-error in the array brings about: a request for the same check line, taken
-just before the read, is sent back while the line stays cached, because a
-parity drop or a tag repair of another line of its set cancelled it (or,
-as a replay, a fill's set match). The read then replays behind it. In the
-two such cases of the design review (RH-2), after a read's parity drop and
-after a scrub read's, its check word was in the table in cycle 12 and in
-cycle 9. A simulation assertion flags every such read. The queue never holds more than three requests, because the front end
-takes none while a replay waits and at most three that it took can be past
-the head or in it when the first is sent back: a read that drops its line in
+The compare holds back a read that would hit when a request for the same
+check line, taken just before the read, is sent back while the line stays
+cached. The design review (RH-2) found this only after a parity drop or a
+tag repair of another line of its set, which needs an error in the array.
+The read then replays behind the older request, and in the review's two
+cases, after a read's parity drop and after a scrub read's, its check word
+was in the table in cycle 12 and in cycle 9. A simulation assertion flags
+every such read.
+
+The queue never holds more than three requests, because the front end takes
+none while a replay waits and at most three that it took can be past the
+head or in it when the first is sent back: a read that drops its line in
 cycle 5, the younger operation of its set in cycle 3, and the request at the
 head. A request that misses and finds the tracker full keeps replaying, and
 ``req_ready`` stays low for as long as that lasts.
