@@ -545,33 +545,33 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0
      - 27,304
-   * - `hits-ahead`_ (grade, port nets kept)
+   * - `hits-ahead`_ (grade, signal port nets kept)
      - final
      - 91,654
-     - +32.1
+     - +14.6
      - 0
-     - +11.6
+     - +11.7
      - 
      - 0
-     - 27,304
-   * - `hits-ahead`_ (spare revision, port nets kept)
+     - 27,232
+   * - `hits-ahead`_ (spare revision, signal port nets kept)
      - final
      - 91,654
      - +40.6
      - 0
-     - +12.4
+     - +12.3
      - 
      - 0
-     - 27,350
+     - 27,294
    * - `hits-ahead`_ (metal stage on that spare revision)
      - final
      - 91,521 (patched RTL)
-     - +40.6
+     - +36.1
      - 0
      - +12.4
      - 
      - 0
-     - 27,350
+     - 27,294
    * - `hits-ahead`_ (base, ``--record``)
      - sign-off
      - 91,729
@@ -599,6 +599,24 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `hits-ahead`_ (grade, signal port nets kept, ``--record``)
+     - sign-off
+     - 91,654
+     - +15.6
+     - 0
+     - +11.4
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-ahead`_ (spare revision, ``--record``)
+     - sign-off
+     - 91,654
+     - +35.4
+     - 0
+     - +10.9
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -613,7 +631,9 @@ own check passed (`release-1-2`_). With the four faults at the ports mended
 (`port-faults`_), ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
 commit 36c3e36, brought forward to 218954b during the base's run, gave SIGNOFF PASS at the
 release bars for all five, with every own check passed, in 3 hours 15 minutes
-(`release-1-3`_).
+(`release-1-3`_). The RTL after release 1.3, with read hits ahead of the replays, is laid out
+again for all five revisions, and the base, the ECO revision, the grade and the spare
+revision are signed off with ``--record`` (`hits-ahead`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``

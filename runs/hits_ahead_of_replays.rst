@@ -39,8 +39,9 @@ A hit held by the check-line compare behind a request that a parity drop of
 another line of its set had sent back then waited, oldest first, behind the
 dropped read, which kept replaying while the tracker was full (206 cycles in
 the review's case). With re-entry by check line it waits only for the
-request of its own check line: cycle 12 instead of cycle 4. That case needs a
-parity error in the array and stays listed (``hit_after_upset``).
+request of its own check line: cycle 12 instead of cycle 4. The review found
+that case only after an error in the array, and it stays listed
+(``hit_after_upset``).
 
 Tests and models
 ----------------
@@ -63,6 +64,22 @@ On the RTL of release 1.3 (commit dc1eac5), in Verilator:
     tag_repair_hit  BENCH FAIL at 985.0 ns: tag repair hit, tag bit 4, gap 0: 1 of 1 hit reads
                     had their command taken after the sixth edge with no command ahead to excuse
                     it, worst 11 edges after acceptance
+
+.. list-table:: Edges from a hit read's acceptance to its command (base's bench, Verilator)
+   :header-rows: 1
+
+   * - Case
+     - Release 1.3's RTL
+     - Changed RTL
+   * - ``replay_hit``, hits behind 14 misses
+     - 8 of 14 late, worst 636
+     - 0 late, worst 7 (behind a command ahead of it)
+   * - ``replay_hit``, 1,000 requests at full rate
+     - 71 of 629 late, worst 540
+     - 0 of 631 late, worst 9 (behind commands ahead of it)
+   * - ``tag_repair_hit``, hit of another set beside a repair
+     - late in 6 of 10 rounds, worst 11
+     - 0 late, every one at the sixth edge
 
 On the changed RTL every hit behind the 14 misses had its command taken at the
 sixth edge (the seventh once, behind a command ahead of it), and in the stream
@@ -132,23 +149,109 @@ for setup and the fast one for hold.
      - +19.5
      - +12.1
      - 0 routing violations; ``sch_wr_ready`` meets an OR gate
-   * - grade (port nets kept)
+   * - grade (signal port nets kept)
      - 91,654
-     - +32.1
-     - +11.6
-     - 0 routing violations; 83 cells to SLVT for the tag stage
+     - +14.6
+     - +11.7
+     - 0 routing violations; 80 cells to SLVT for the tag stage, 728.0 ps of 750
    * - spare revision
      - the grade's, and the spares
      - +40.6
-     - +12.4
+     - +12.3
      - 0 routing violations
    * - metal revision
      - 91,521 (patched RTL)
-     - +40.6
+     - +36.1
      - +12.4
      - 0 cells added, 19 spares used, 39 nets routed again
+
+The metal revision's ECO area, x 20 to 80 um and y 40 to 170 um of
+``metal.def``: the 19 spares that the metal stage used (clusters c17, c26,
+c58, c59, c70 and c71) and ``u_trk.lk_alloc_ok_q`` in black
+(``checks/layout_picture.py --zoom 20,40,80,170 --highlight`` with the names of
+``reports/spares_used.txt`` and ``u_trk.lk_alloc_ok_q*``).
+
+.. image:: ../doc/images/mdc_1067_metal_replays.png
+   :width: 350
 
 Sign-off
 --------
 
-FILLED IN BELOW
+Each revision's sign-off ran with ``--record`` at seven cores, one after
+another; every own check of each revision ran on the same layout and passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Sign-off (``--record``)
+     - Own checks
+   * - base
+     - SIGNOFF PASS, 28 passed; setup +27.6 ps (func, SS, in the L1 dirty-way
+       select), +331.9 ps (shift), hold +12.2 ps (FF); IR drop 1.74%; coverage
+       98.8% and 98.0%; mutants 26 of 30 and 19 of 20; 52 min
+     - all passed: tag stage 767.3 ps, gate-to-leaf 232.3 ps, SLVT 6.3%,
+       utilization 52.49%, scan shift 16 of 16 (longest 1,370), idle 11.3%
+       (4.56 mW of standard cells)
+   * - ECO revision
+     - SIGNOFF PASS, 29 passed, goals 4 of 4 (96 cells added, 0 removed, 0
+       moved, 16 resized), frozen 6 of 6; setup +27.6 ps, hold +10.7 ps; IR
+       drop 1.74%; 46 min
+     - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 767.3
+       ps, SLVT 6.3%, utilization 52.51%, scan shift 16 of 16 (longest 1,374),
+       idle 11.3%
+   * - grade (first layout)
+     - SIGNOFF FAIL, 28 passed, ``electrical`` failed (``sch_wr_ready`` meets
+       logic with no buffer); setup +19.7 ps, hold +11.5 ps; 40 min
+     - all passed on that layout
+   * - grade (signal port nets kept)
+     - SIGNOFF PASS, 29 passed, goals 4 of 4, frozen 4 of 4; setup +15.6 ps
+       (``sch_wr_ready`` to ``u_east.sch_wr_data[199]``), +275.1 ps (shift),
+       hold +11.4 ps; IR drop 1.85%; 34.13 GB/s on hits, sequential lines and
+       the sustained load; coverage 98.8% and 98.0%; mutants 26 of 30 and 19 of
+       20; 42 min
+     - all passed: equivalence EQUIVALENT, tag stage 728.0 ps of 750,
+       gate-to-leaf 231.2 ps, SLVT 8.5%, utilization 52.45%, scan shift 16 of
+       16, idle 11.1% (4.87 mW)
+   * - spare revision
+     - SIGNOFF PASS, 29 passed, goals 4 of 4, frozen 4 of 4; setup +35.4 ps,
+       +284.8 ps (shift), hold +10.9 ps; IR drop 1.85%; 34.13 GB/s on all three
+       streams; 40 min
+     - all passed: equivalence EQUIVALENT, tag stage 725.7 ps, gate-to-leaf
+       234.6 ps, SLVT 7.4%, utilization 52.78% with the spares, scan shift 16 of
+       16 (longest 1,381), idle 11.5% (5.05 mW), spare distance within 25 um
+       (worst 23.5 um, AO22)
+   * - metal revision
+     - not completed: the run started at 15:10, last, and was still going when
+       the session's work was landed
+     - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 725.7
+       ps, SLVT 7.4%, scan shift 16 of 16, idle 11.1% (4.86 mW), spare distance
+       within 25 um; with the free spares alone 34.3 um for the AO22 (reported
+       and not judged), 23.3 um at most for the other functions
+
+The sign-off verdicts::
+
+    SIGNOFF PASS mdc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mdc-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL mdc_1067 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mdc_1067: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mdc_1067_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Hand-off views of the base, the ECO revision, the grade, the spare and the
+metal revision were built from these layouts (``make handoff-base
+handoff-eco handoff-g1067 handoff-spare handoff-metal``), and the hand-off
+check passed on each; the metal revision changes the masks M2 to M7 and V1
+to V6 only. The CI test (``.ci/run``) passed at 703c942 in 10 minutes 12
+seconds from a fresh clone with an empty home folder, beside the grade's
+sign-off run.
+
+Not run
+-------
+
+The metal revision's sign-off on its new layout did not complete in this
+session, and ``runs/signoff.csv`` still holds its rows from release 1.3's
+layout. No release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+checkout) has been made of these layouts. The case that stays late (a hit
+behind a request of its check line that an error in the array sent back) is
+shown only on the L1 unit alone, by the review's cases; no run of the
+testbench brings it about.

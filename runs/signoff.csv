@@ -52,19 +52,19 @@ mdc_1067,bench_load_gbps,34.13
 mdc_1067,bench_load_start_ns,7542.5
 mdc_1067,bench_miss_gbps,3.32
 mdc_1067,bench_seq_gbps,34.13
-mdc_1067,cell_area_um2,16970
+mdc_1067,cell_area_um2,16959.2
 mdc_1067,core_area_um2,44681.9
 mdc_1067,die_area_um2,46579.6
 mdc_1067,excepted_endpoints,1088
 mdc_1067,exceptions,12
-mdc_1067,hold_slack_ns,0.011503
+mdc_1067,hold_slack_ns,0.011405
 mdc_1067,max_delays_ns,0.9375
 mdc_1067,period_ns,0.9375
-mdc_1067,power_mw,133.539
-mdc_1067,setup_slack_ns,0.019669
+mdc_1067,power_mw,133.22
+mdc_1067,setup_slack_ns,0.015555
 mdc_1067,synth_cells,91634
 mdc_1067,timed_endpoints,86753
-mdc_1067,wire_length_um,1.39775e+06
+mdc_1067,wire_length_um,1.39698e+06
 mdc_1067_metal,bench_cycles,37719
 mdc_1067_metal,bench_hit_gbps,34.13
 mdc_1067_metal,bench_idle_end_ns,7538.7
@@ -90,25 +90,25 @@ mdc_1067_metal,setup_slack_ns,0.020645
 mdc_1067_metal,synth_cells,90853
 mdc_1067_metal,timed_endpoints,86473
 mdc_1067_metal,wire_length_um,1.31992e+06
-mdc_1067_spare,bench_cycles,37719
+mdc_1067_spare,bench_cycles,38188
 mdc_1067_spare,bench_hit_gbps,34.13
-mdc_1067_spare,bench_idle_end_ns,7538.7
-mdc_1067_spare,bench_idle_start_ns,4255.7
-mdc_1067_spare,bench_load_end_ns,10352.7
+mdc_1067_spare,bench_idle_end_ns,7542.5
+mdc_1067_spare,bench_idle_start_ns,4259.5
+mdc_1067_spare,bench_load_end_ns,10355.5
 mdc_1067_spare,bench_load_gbps,34.13
-mdc_1067_spare,bench_load_start_ns,7538.7
-mdc_1067_spare,bench_miss_gbps,3.4
+mdc_1067_spare,bench_load_start_ns,7542.5
+mdc_1067_spare,bench_miss_gbps,3.32
 mdc_1067_spare,bench_seq_gbps,34.13
-mdc_1067_spare,cell_area_um2,16714.6
+mdc_1067_spare,cell_area_um2,17021.8
 mdc_1067_spare,core_area_um2,44681.9
 mdc_1067_spare,die_area_um2,46579.6
 mdc_1067_spare,excepted_endpoints,1088
 mdc_1067_spare,exceptions,12
-mdc_1067_spare,hold_slack_ns,0.011825
+mdc_1067_spare,hold_slack_ns,0.010921
 mdc_1067_spare,max_delays_ns,0.9375
 mdc_1067_spare,period_ns,0.9375
-mdc_1067_spare,power_mw,133.337
-mdc_1067_spare,setup_slack_ns,0.039209
-mdc_1067_spare,synth_cells,90260
-mdc_1067_spare,timed_endpoints,86469
-mdc_1067_spare,wire_length_um,1.31918e+06
+mdc_1067_spare,power_mw,133.551
+mdc_1067_spare,setup_slack_ns,0.035352
+mdc_1067_spare,synth_cells,91634
+mdc_1067_spare,timed_endpoints,87085
+mdc_1067_spare,wire_length_um,1.37175e+06

@@ -5,7 +5,7 @@ controller. It computes an 8-byte SEC-DED check word for every 64-byte data line
 written, corrects every line that is read, and caches the check words (L1, 256 lines) and
 their parents (L2, 128 lines) on chip with per-byte parity, so that a read whose check line
 hits costs no extra DRAM access. The block `mdc` is one flat level in ASAP7 at 1.0 GHz, with
-about 90,600 standard cells after synthesis and 20 SRAM macros. It comes in two revisions,
+about 91,700 standard cells after synthesis and 20 SRAM macros. It comes in two revisions,
 the base and the victim-lock ECO made on the base's routed database, and in the speed grade
 1067: the ECO revision's function implemented again from synthesis with `clk` at 1066.7 MHz
 (937.5 ps), in release 1.0's outline and with its pins. The grade has a spare revision, the
@@ -15,6 +15,31 @@ the spare revision's routed database with one functional change (`CTRL.lock`, `I
 change.
 
 ![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
+
+## After release 1.3
+
+The RTL after release 1.3 mends one more fault at the ports, in RTL that every revision
+shares: a read hit taken in the cycle in which an older request was sent back to be
+replayed waited behind the replay, up to 636 cycles behind a miss that kept replaying
+while the tracker was full. Such a hit now goes to the head ahead of the replays, and
+requests to one check line keep their order (specification, section *Pipeline*). The port
+tests `replay_hit` and `tag_repair_hit` of `eco/port_tb.patch` fail on release 1.3's RTL
+and pass on this one. All five layouts are new: the base, the grade and the spare
+revision as new runs in release 1.0's outline and with its pins, the ECO revision and the
+metal revision by their ECO stages on the new databases. They were signed off with
+`signoff run --record` one after another (run *Hits ahead of replays*), and the project's
+own checks passed on all five:
+
+| Revision | `signoff run --record` | Own checks |
+|---|---|---|
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed; setup +27.6 ps (func, SS), hold +12.2 ps (FF) | all passed |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4 (96 cells added, 0 moved), frozen 6 of 6; setup +27.6 ps, hold +10.7 ps | all passed, equivalence with the patched RTL EQUIVALENT |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +15.6 ps, hold +11.4 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT |
+| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +35.4 ps, hold +10.9 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT, spare distance within 25 um |
+| metal revision (`signoff/mdc_1067_metal.toml`) | not completed on the new layout: the run started last and was still going when this session's work was landed | all passed, equivalence with the patched RTL EQUIVALENT |
+
+No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has been
+made of this RTL, so release 1.3 stays the last release. `ID` reads as in release 1.3.
 
 ## Release 1.3
 
@@ -29,6 +54,9 @@ stream, and full read rate on hits holds up to a round trip of 86 cycles, the gr
 spare revision as new runs in release 1.0's outline and with its pins, the ECO revision and
 the metal revision by their ECO stages on the new databases (run *Faults at the ports*).
 `ID` reads as in release 1.2 (`0x4D444301`, and `0x4D444302` in the metal revision).
+Release 1.3's RTL still lets a read hit taken in the cycle in which an older request is
+sent back to be replayed wait behind the replay, which the RTL after it mends (section
+*After release 1.3*).
 
 Its verdicts come from one run of `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
 clean checkout with an empty `build/`, which took 3 hours 15 minutes (run *Release 1.3* in
@@ -109,30 +137,30 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 
 ## Targets and results
 
-The figures are those of release 1.3's layouts (run *Faults at the ports*). A revision's
-sign-off figures come from its `--record` run on that layout, and the rest from the
-project's own checks on the same layout; the `--release` runs of run *Release 1.3* gave the
-same figures on the same layouts. Release 1.2's figures are in runs *Release 1.2* and
+The figures are those of the layouts of run *Hits ahead of replays*, from the RTL after
+release 1.3. A revision's sign-off figures come from its `--record` run on that layout, and
+the rest from the project's own checks on the same layout. Release 1.3's figures are in
+runs *Faults at the ports* and *Release 1.3*, and release 1.2's in runs *Release 1.2* and
 *Spare revision and metal ECO*.
 
 | Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
 |---|---|---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +30.6 ps (func, SS), +365.6 ps (shift, SS); hold +12.0 ps (FF) | setup +30.7 ps (func, SS), +365.6 ps (shift, SS); hold +12.1 ps (FF) | setup +19.4 ps (func, SS), +252.7 ps (shift, SS); hold +12.4 ps (FF) | setup +39.2 ps (func, SS), +242.7 ps (shift, SS); hold +11.8 ps (FF) | setup +20.6 ps (func, SS), +173.1 ps (shift, SS); hold +11.9 ps (FF) |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +12.2 ps (FF) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +10.7 ps (FF) | setup +15.6 ps (func, SS), +275.1 ps (shift, SS); hold +11.4 ps (FF) | setup +35.4 ps (func, SS), +284.8 ps (shift, SS); hold +10.9 ps (FF) | sign-off not run on this layout yet (flow's timing: setup +36.1 ps, hold +12.4 ps) |
 | Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | met | met |
-| Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (patched testbench in Verilator) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | the grade's RTL and testbench | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset, and the same with `CTRL.lock` at 0 (reported only), sign-off bench |
-| Check word of a hit | within 5 cycles of acceptance | an RTL assertion on every read hit's table write, held in every testbench run; left out are only the reads that replayed and those that waited behind a replay, whose check word was at worst 655 cycles late (listed in `tb/pending`) | the same | the same | the same | the same |
-| Tag stage | within 800 ps; the grade within 750 ps | 779.3 ps routed | 779.4 ps routed | 726.0 ps routed | 729.5 ps routed | 729.5 ps routed |
-| SLVT share | at most 28% of cells | 7.0% | 7.0% | 7.9% | 6.3% | 6.3% |
-| Idle standard-cell power | at most 15% of full load | 11.1% (4.51 of 40.57 mW) | 11.1% (4.51 of 40.58 mW) | 11.2% (4.91 of 43.66 mW) | 11.8% (5.15 of 43.59 mW) | 11.4% (4.96 of 43.40 mW) |
-| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.12%, release 1.0's pins | unchanged, 52.12% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.11% of at most 53% | unchanged, 52.44% with spares of at most 53% | unchanged, the spare revision's cells |
+| Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset, and the same with `CTRL.lock` at 0 (reported only), sign-off bench |
+| Check word of a hit | within 5 cycles of acceptance | an RTL assertion on the table write of every read hit that did not replay itself, held in every testbench run, with the port tests `replay_hit` and `tag_repair_hit`; a second assertion flags a hit held back for the order of its check line, which needs an error in the array (listed in `tb/pending`) | the same | the same | the same | the same |
+| Tag stage | within 800 ps; the grade within 750 ps | 767.3 ps routed | 767.3 ps routed | 728.0 ps routed | 725.7 ps routed | 725.7 ps routed |
+| SLVT share | at most 28% of cells | 6.3% | 6.3% | 8.5% | 7.4% | 7.4% |
+| Idle standard-cell power | at most 15% of full load | 11.3% (4.56 of 40.52 mW) | 11.3% (4.56 of 40.53 mW) | 11.1% (4.87 of 43.87 mW) | 11.5% (5.05 of 43.96 mW) | 11.1% (4.86 of 43.78 mW) |
+| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.49%, release 1.0's pins | unchanged, 52.51% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.45% of at most 53% | unchanged, 52.78% with spares of at most 53% | unchanged, the spare revision's cells |
 | Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | routing check passed |
-| Static IR drop | at most 3% per rail | 1.73% | 1.73% | 1.84% | 1.83% | 1.83% |
-| Gate-to-leaf insertion | at most 300 ps | 230.8 ps worst branch | 230.8 ps worst branch | 231.2 ps worst branch | 211.7 ps worst branch | 211.7 ps worst branch, clock tree untouched |
-| Scan | 16 chains, 0 to 14 within 5% | shift passes on all 16 | longest 1,364 flops; shift passes on all 16 | longest 1,360 flops; shift passes on all 16 | longest 1,371 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20 | 99.6% and 99.2%; 26 of 30 and 18 of 20; the survivors listed in `tb/pending` | 99.6% and 99.2%; 26 of 30 and 18 of 20 (the grade's RTL and testbench) | 99.6% and 99.2%; 26 of 30 and 18 of 20 (patched RTL and testbench) |
-| ECO disturbance | at most 150 cells added and 300 moved | | 95 logic cells added, 0 removed, 75 resized by the ECO stage; the sign-off's goals: 95 added, 0 removed, 0 moved (11 resized by its count); frozen clock tree, ports, pins, pin order and outline | | | 0 cells added, removed, moved or resized by the metal stage; 20 spares rewired; the sign-off's goals: 0 added, removed, moved and resized, 40 nets routed again |
+| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.85% | 1.85% | sign-off not run yet |
+| Gate-to-leaf insertion | at most 300 ps | 232.3 ps worst branch | 232.3 ps worst branch | 231.2 ps worst branch | 234.6 ps worst branch | 234.6 ps worst branch, clock tree untouched |
+| Scan | 16 chains, 0 to 14 within 5% | longest 1,370 flops; shift passes on all 16 | longest 1,374 flops; shift passes on all 16 | longest 1,370 flops; shift passes on all 16 | longest 1,381 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20; the survivors listed in `tb/pending` | 98.8% and 98.0%; 26 of 30 and 19 of 20 (the grade's RTL and testbench) | sign-off not run yet |
+| ECO disturbance | at most 150 cells added and 300 moved |  | 96 logic cells added, 0 removed, 76 resized by the ECO stage; the sign-off's goals: 96 added, 0 removed, 0 moved (16 resized by its count); frozen clock tree, ports, pins, pin order and outline |  |  | 0 cells added, removed, moved or resized by the metal stage; 19 spares rewired; the sign-off's goals not run yet on this layout |
 | Equivalence | the final netlist equal to its RTL | sign-off `equiv` passed | EQUIVALENT to the patched RTL (`make eco-equivalence`) | EQUIVALENT (`make grade-equivalence-final`) | EQUIVALENT | EQUIVALENT to the patched RTL, the two spare flops named as their registers |
-| Size | about 89,700 cells (corrected plan) | 90,632 after synthesis | 90,533 after synthesis of the patched RTL | 90,280 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.7 um2) | the spare revision's cells; 90,873 after synthesis of the patched RTL |
+| Size | about 89,700 cells (corrected plan) | 91,729 after synthesis | 91,936 after synthesis of the patched RTL | 91,654 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.6 um2) | the spare revision's cells; 91,521 after synthesis of the patched RTL |
 
 ## Status
 
@@ -148,23 +176,29 @@ signed off by the sign-off command with `--record` (run *Spare revision and meta
 and the project's own checks pass on both. All five were released in release 1.2 (run
 *Release 1.2*), and again, with the four faults at the ports mended and new layouts, in
 release 1.3 (run *Release 1.3*), signed off at the release bars with every own check
-passed.
+passed. The RTL after release 1.3 lets a read hit taken before a replay could be known go
+to the head ahead of it. All five revisions were laid out again from it, with every own
+check passed, and the base, the ECO revision, the grade and the spare revision were signed
+off with `--record` (run *Hits ahead of replays*). The metal revision's sign-off on its new
+layout and a release run of this RTL are still to be made.
 
 Open:
 
-- `ID` reads the same in release 1.3 as in release 1.2 (`0x4D444301`, and `0x4D444302` in
-  the metal revision), so software cannot tell a block with the four faults from one
-  without them by its registers.
-- A read hit taken in the cycle in which an older request is sent back to be replayed waits
-  behind the replay, and the hits behind a miss that keeps replaying wait as long as it
-  does: its check word can be late, at worst 655 cycles after acceptance in the base's
-  errors run. The RTL's assertion leaves only these reads out, and the case stands in
-  `tb/pending` (`hit_check_word`).
-- The metal stage on the new spare revision keeps +5.9 ps of setup by the flow's timing,
-  on `u_l1.rq_seq` into `lk_reserved_q`, where it joins a spare to the set compare of
-  writeback entry 1 (the spare revision's layout keeps +39.0 ps there); the sign-off gives
-  the metal revision +20.6 ps.
-
+- The RTL after release 1.3 has had no release run (`make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout), and the metal revision's sign-off run on
+  its new layout has not completed; the other four layouts are signed off with `--record`
+  only. The metal revision's rows of `runs/signoff.csv` are still those of its release 1.3
+  layout.
+- `ID` reads the same in release 1.2, release 1.3 and the layouts after it (`0x4D444301`,
+  and `0x4D444302` in the metal revision), so software cannot tell these blocks apart by
+  their registers.
+- A read hit can still be late in the one case that the design review found, after an
+  error in the array: a request for its check line, taken just before it, is sent back
+  while the line stays cached (by a parity drop or a tag repair of another line of its
+  set), and the hit replays behind it, since requests to one check line keep their order. Its check word was in the table
+  in cycle 12 and cycle 9 in the two cases of the design review (RH-2), and a simulation
+  assertion flags every such read; no testbench run brings the case about. It stands in
+  `tb/pending` (`hit_after_upset`).
 - The plan asks for the five sign-off runs side by side within about four hours (review
   item SP-4); that is not met. One run holds a main process of 13 to 15 GB and about
   2.5 to 3 GB for each core that it is given (the spare revision's run at `-j 7` peaked at
@@ -174,9 +208,9 @@ Open:
   another, with the layouts and own checks beside them: 3 hours 15 minutes from a clean
   checkout in run *Release 1.3* (6 hours 39 minutes in run *Release 1.2*), with a peak of
   37.8 GB in use while the CI test ran beside it.
-- With the free spares alone, the new metal revision's spare distance is 26.6 um for the
-  inverter, 26.8 um for the NAND2 and 35.7 um for the AO22 near the register port, where
-  the metal ECO took its spares: a second fix there would reach beyond 25 um for its spares.
+- With the free spares alone, the new metal revision's spare distance is 34.3 um for the
+  AO22 near the register port, where the metal ECO took its spares, and at most 23.3 um
+  for every other function: a second fix there would reach beyond 25 um for an AO22.
 - The spare clusters' tie-high cells have no net, so a metal fix that joins one adds a cell
   in the sign-off's count (the first metal sign-off failed its goal on that, with 3 cells
   added). The metal stage joins such inputs to a partner net instead, and the 83 tie-high
@@ -184,33 +218,32 @@ Open:
 - The metal revision's equivalence check needs the two spare flops named as their
   registers in the checker's copy (`tools/README.rst`); without the names it ended
   INCONCLUSIVE at its 30-minute budget.
-- The model run `protocol_lock` is close to its 300 s limit at four threads (253 s in the
-  run of the mended pipeline, and past the limit in an earlier run); *Protocol and
+- The model run `protocol_lock` is close to its 300 s limit at four threads (271 s in the
+  run of run *Hits ahead of replays*, and past the limit in an earlier run); *Protocol and
   pipeline models* gives the figures.
 - The macros' timing and power are estimates: the kit's SRAM views are typical only, and
   their power is what the requirements state.
 - The DRC deck runs on a sample of the die's windows, and the kit has no antenna rules,
   so neither check covers the whole die.
 - Four mutants of the base survive (26 of 30 caught, the bar is 26): the three of release
-  1.2 and the request queue's second position, which the new `req_ready` rule never
-  fills; *Testbench* gives the reason for each. The sign-off's `rtl` check leaves 96 of
-  64,216 compare points of the base (94 of 64,225 of the ECO, 97 of 64,225 of the grade)
-  to random cycles.
+  1.2 and the request queue's second position (survivor 27), which the `req_ready` rule
+  never fills; *Testbench* gives the reason for each. The sign-off's `rtl` check leaves 100
+  of 64,674 compare points of the base (98 of 64,686 of the ECO, 87 of 64,689 of the grade)
+  to random cycles (run *Hits ahead of replays*).
 - The slow and fast SPEF of the hand-off carry the same wires, because the kit's
   extraction rules have one model.
 - The ECO stage repeats the net-shape procedure of the base's repair stage
   (`flow/eco.tcl`); sharing it would change every base layout step's inputs.
 - The grade's surviving mutants (the base's, in the same RTL) are listed in `tb/pending`
-  with their reasons; no test was added for survivor 99 of the control draw, the order of
-  a replay from cycle 5 against a second request in the replay queue.
+  with their reasons.
 - The `sdc` check takes most of each sign-off run, single-threaded: in run *Release 1.3*
   it ended 1,987 to 2,582 s into runs of 35 to 44 minutes (3,840 to 5,493 s in runs
   *Release 1.1* and *Release 1.2*), and no two runs fit in memory side by side.
-- The grade's tag stage meets 750 ps by cell choice alone (74 cells to SLVT: 55 after
-  placement, 19 after routing), with 24.0 ps to spare on the routed layout; the enable
-  fan-outs from `sch_cmd_ready` (19.4 ps, the grade's worst path) and `phy_rd_valid`
-  (21.9 ps) are the first that a later change would break (sign-off of the grade's layout,
-  run *Faults at the ports*).
+- The grade's tag stage meets 750 ps by cell choice alone (80 cells to SLVT: 56 after
+  placement, 24 after routing), with 22.0 ps to spare on the routed layout; the enable
+  fan-out from `sch_wr_ready`, whose port net now keeps its buffer, is the grade's worst
+  path (15.6 ps in its sign-off, run *Hits ahead of replays*) and the first that a later
+  change would break.
 
 ## Test
 
@@ -225,10 +258,11 @@ revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `
 `bench` groups of its configuration, its flow through placement, and the early run, the
 floorplan check and equivalence on that placement; then the spare revision's fork from the
 grade's global placement (spare step, stitching, detailed placement) and the same three
-checks on it. It took 9 minutes 58 seconds at
-commit 0ca51e0 from a fresh clone with an empty `build/` and an empty home folder, alone on
-the 15-core build machine, and 15 minutes 35 seconds at commit 218954b beside the release
-run of run *Release 1.3* (18 minutes 34 seconds at commit 29554f0, before the mended RTL).
+checks on it. It took 13 minutes 49 seconds at
+commit 68cba5e from a fresh clone with an empty `build/` and an empty home folder, beside the
+base's sign-off run of run *Hits ahead of replays* on the 15-core build machine (9 minutes
+58 seconds at commit 0ca51e0 alone, and 15 minutes 35 seconds at commit 218954b beside the
+release run of run *Release 1.3*).
 The bench runs the port tests after its protocol run, so the quick groups keep the
 sign-off's bar of at most 12 runs.
 
