@@ -258,11 +258,11 @@ revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `
 `bench` groups of its configuration, its flow through placement, and the early run, the
 floorplan check and equivalence on that placement; then the spare revision's fork from the
 grade's global placement (spare step, stitching, detailed placement) and the same three
-checks on it. It took 13 minutes 49 seconds at
-commit 68cba5e from a fresh clone with an empty `build/` and an empty home folder, beside the
-base's sign-off run of run *Hits ahead of replays* on the 15-core build machine (9 minutes
-58 seconds at commit 0ca51e0 alone, and 15 minutes 35 seconds at commit 218954b beside the
-release run of run *Release 1.3*).
+checks on it. It took 10 minutes 12 seconds at
+commit 703c942 from a fresh clone with an empty `build/` and an empty home folder, beside
+the grade's sign-off run of run *Hits ahead of replays* on the 15-core build machine (9
+minutes 58 seconds at commit 0ca51e0 alone, and 15 minutes 35 seconds at commit 218954b
+beside the release run of run *Release 1.3*).
 The bench runs the port tests after its protocol run, so the quick groups keep the
 sign-off's bar of at most 12 runs.
 
