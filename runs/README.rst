@@ -617,6 +617,15 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `hits-ahead`_ (metal revision, ``--record``)
+     - sign-off
+     - 91,521 (patched RTL)
+     - +35.9
+     - 0
+     - +11.0
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -632,8 +641,8 @@ own check passed (`release-1-2`_). With the four faults at the ports mended
 commit 36c3e36, brought forward to 218954b during the base's run, gave SIGNOFF PASS at the
 release bars for all five, with every own check passed, in 3 hours 15 minutes
 (`release-1-3`_). The RTL after release 1.3, with read hits ahead of the replays, is laid out
-again for all five revisions, and the base, the ECO revision, the grade and the spare
-revision are signed off with ``--record`` (`hits-ahead`_).
+again for all five revisions, and all five are signed off with ``--record``
+(`hits-ahead`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``

@@ -222,8 +222,10 @@ another; every own check of each revision ran on the same layout and passed.
        16 (longest 1,381), idle 11.5% (5.05 mW), spare distance within 25 um
        (worst 23.5 um, AO22)
    * - metal revision
-     - not completed: the run started at 15:10, last, and was still going when
-       the session's work was landed
+     - SIGNOFF PASS, 29 passed, goals 8 of 8 (0 cells added, removed, moved
+       or resized), frozen 7 of 7 against the spare revision; setup +35.9 ps,
+       +200.8 ps (shift), hold +11.0 ps; IR drop 1.85%; 34.13 GB/s on all three
+       streams with ``CTRL`` at reset and with ``CTRL.lock`` at 0
      - all passed: equivalence with the patched RTL EQUIVALENT, tag stage 725.7
        ps, SLVT 7.4%, scan shift 16 of 16, idle 11.1% (4.86 mW), spare distance
        within 25 um; with the free spares alone 34.3 um for the AO22 (reported
@@ -236,6 +238,7 @@ The sign-off verdicts::
     SIGNOFF FAIL mdc_1067 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mdc_1067: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS mdc_1067_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mdc_1067_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Hand-off views of the base, the ECO revision, the grade, the spare and the
 metal revision were built from these layouts (``make handoff-base
@@ -248,9 +251,7 @@ sign-off run.
 Not run
 -------
 
-The metal revision's sign-off on its new layout did not complete in this
-session, and ``runs/signoff.csv`` still holds its rows from release 1.3's
-layout. No release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
+No release run (``make signoff SIGNOFF_FLAGS=--release`` from a clean
 checkout) has been made of these layouts. The case that stays late (a hit
 behind a request of its check line that an error in the array sent back) is
 shown only on the L1 unit alone, by the review's cases; no run of the

@@ -65,31 +65,31 @@ mdc_1067,setup_slack_ns,0.015555
 mdc_1067,synth_cells,91634
 mdc_1067,timed_endpoints,86753
 mdc_1067,wire_length_um,1.39698e+06
-mdc_1067_metal,bench_cycles,37719
+mdc_1067_metal,bench_cycles,38188
 mdc_1067_metal,bench_hit_gbps,34.13
-mdc_1067_metal,bench_idle_end_ns,7538.7
-mdc_1067_metal,bench_idle_start_ns,4255.7
-mdc_1067_metal,bench_load_end_ns,10352.7
+mdc_1067_metal,bench_idle_end_ns,7542.5
+mdc_1067_metal,bench_idle_start_ns,4259.5
+mdc_1067_metal,bench_load_end_ns,10355.5
 mdc_1067_metal,bench_load_gbps,34.13
-mdc_1067_metal,bench_load_start_ns,7538.7
-mdc_1067_metal,bench_miss_gbps,3.4
+mdc_1067_metal,bench_load_start_ns,7542.5
+mdc_1067_metal,bench_miss_gbps,3.32
 mdc_1067_metal,bench_seq_gbps,34.13
 mdc_1067_metal,bench_unlocked_hit_gbps,34.13
 mdc_1067_metal,bench_unlocked_load_gbps,34.13
 mdc_1067_metal,bench_unlocked_seq_gbps,34.13
-mdc_1067_metal,cell_area_um2,16714.6
+mdc_1067_metal,cell_area_um2,17021.8
 mdc_1067_metal,core_area_um2,44681.9
 mdc_1067_metal,die_area_um2,46579.6
 mdc_1067_metal,excepted_endpoints,1092
 mdc_1067_metal,exceptions,12
-mdc_1067_metal,hold_slack_ns,0.011872
+mdc_1067_metal,hold_slack_ns,0.010964
 mdc_1067_metal,max_delays_ns,0.9375
 mdc_1067_metal,period_ns,0.9375
-mdc_1067_metal,power_mw,133.338
-mdc_1067_metal,setup_slack_ns,0.020645
-mdc_1067_metal,synth_cells,90853
-mdc_1067_metal,timed_endpoints,86473
-mdc_1067_metal,wire_length_um,1.31992e+06
+mdc_1067_metal,power_mw,133.555
+mdc_1067_metal,setup_slack_ns,0.035878
+mdc_1067_metal,synth_cells,91501
+mdc_1067_metal,timed_endpoints,87089
+mdc_1067_metal,wire_length_um,1.37238e+06
 mdc_1067_spare,bench_cycles,38188
 mdc_1067_spare,bench_hit_gbps,34.13
 mdc_1067_spare,bench_idle_end_ns,7542.5

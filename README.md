@@ -36,7 +36,7 @@ own checks passed on all five:
 | ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4 (96 cells added, 0 moved), frozen 6 of 6; setup +27.6 ps, hold +10.7 ps | all passed, equivalence with the patched RTL EQUIVALENT |
 | speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +15.6 ps, hold +11.4 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT |
 | spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +35.4 ps, hold +10.9 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT, spare distance within 25 um |
-| metal revision (`signoff/mdc_1067_metal.toml`) | not completed on the new layout: the run started last and was still going when this session's work was landed | all passed, equivalence with the patched RTL EQUIVALENT |
+| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 29 checks passed, goals 8 of 8 (0 cells added, removed, moved or resized), frozen 7 of 7 against the spare revision; setup +35.9 ps, hold +11.0 ps; 34.13 GB/s on all three streams | all passed, equivalence with the patched RTL EQUIVALENT |
 
 No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has been
 made of this RTL, so release 1.3 stays the last release. `ID` reads as in release 1.3.
@@ -145,7 +145,7 @@ runs *Faults at the ports* and *Release 1.3*, and release 1.2's in runs *Release
 
 | Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
 |---|---|---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +12.2 ps (FF) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +10.7 ps (FF) | setup +15.6 ps (func, SS), +275.1 ps (shift, SS); hold +11.4 ps (FF) | setup +35.4 ps (func, SS), +284.8 ps (shift, SS); hold +10.9 ps (FF) | sign-off not run on this layout yet (flow's timing: setup +36.1 ps, hold +12.4 ps) |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +12.2 ps (FF) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +10.7 ps (FF) | setup +15.6 ps (func, SS), +275.1 ps (shift, SS); hold +11.4 ps (FF) | setup +35.4 ps (func, SS), +284.8 ps (shift, SS); hold +10.9 ps (FF) | setup +35.9 ps (func, SS), +200.8 ps (shift, SS); hold +11.0 ps (FF) |
 | Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | met | met |
 | Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset, and the same with `CTRL.lock` at 0 (reported only), sign-off bench |
 | Check word of a hit | within 5 cycles of acceptance | an RTL assertion on the table write of every read hit that did not replay itself, held in every testbench run, with the port tests `replay_hit` and `tag_repair_hit`; a second assertion flags a hit held back for the order of its check line, which needs an error in the array (listed in `tb/pending`) | the same | the same | the same | the same |
@@ -154,11 +154,11 @@ runs *Faults at the ports* and *Release 1.3*, and release 1.2's in runs *Release
 | Idle standard-cell power | at most 15% of full load | 11.3% (4.56 of 40.52 mW) | 11.3% (4.56 of 40.53 mW) | 11.1% (4.87 of 43.87 mW) | 11.5% (5.05 of 43.96 mW) | 11.1% (4.86 of 43.78 mW) |
 | Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.49%, release 1.0's pins | unchanged, 52.51% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.45% of at most 53% | unchanged, 52.78% with spares of at most 53% | unchanged, the spare revision's cells |
 | Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | routing check passed |
-| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.85% | 1.85% | sign-off not run yet |
+| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.85% | 1.85% | 1.85% |
 | Gate-to-leaf insertion | at most 300 ps | 232.3 ps worst branch | 232.3 ps worst branch | 231.2 ps worst branch | 234.6 ps worst branch | 234.6 ps worst branch, clock tree untouched |
 | Scan | 16 chains, 0 to 14 within 5% | longest 1,370 flops; shift passes on all 16 | longest 1,374 flops; shift passes on all 16 | longest 1,370 flops; shift passes on all 16 | longest 1,381 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20; the survivors listed in `tb/pending` | 98.8% and 98.0%; 26 of 30 and 19 of 20 (the grade's RTL and testbench) | sign-off not run yet |
-| ECO disturbance | at most 150 cells added and 300 moved |  | 96 logic cells added, 0 removed, 76 resized by the ECO stage; the sign-off's goals: 96 added, 0 removed, 0 moved (16 resized by its count); frozen clock tree, ports, pins, pin order and outline |  |  | 0 cells added, removed, moved or resized by the metal stage; 19 spares rewired; the sign-off's goals not run yet on this layout |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20; the survivors listed in `tb/pending` | 98.8% and 98.0%; 26 of 30 and 19 of 20 (the grade's RTL and testbench) | 98.8% and 98.0%; 26 of 30 and 19 of 20 (patched RTL and testbench) |
+| ECO disturbance | at most 150 cells added and 300 moved |  | 96 logic cells added, 0 removed, 76 resized by the ECO stage; the sign-off's goals: 96 added, 0 removed, 0 moved (16 resized by its count); frozen clock tree, ports, pins, pin order and outline |  |  | 0 cells added, removed, moved or resized by the metal stage; 19 spares rewired; the sign-off's goals: 0 added, removed, moved and resized |
 | Equivalence | the final netlist equal to its RTL | sign-off `equiv` passed | EQUIVALENT to the patched RTL (`make eco-equivalence`) | EQUIVALENT (`make grade-equivalence-final`) | EQUIVALENT | EQUIVALENT to the patched RTL, the two spare flops named as their registers |
 | Size | about 89,700 cells (corrected plan) | 91,729 after synthesis | 91,936 after synthesis of the patched RTL | 91,654 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.6 um2) | the spare revision's cells; 91,521 after synthesis of the patched RTL |
 
@@ -177,18 +177,15 @@ and the project's own checks pass on both. All five were released in release 1.2
 *Release 1.2*), and again, with the four faults at the ports mended and new layouts, in
 release 1.3 (run *Release 1.3*), signed off at the release bars with every own check
 passed. The RTL after release 1.3 lets a read hit taken before a replay could be known go
-to the head ahead of it. All five revisions were laid out again from it, with every own
-check passed, and the base, the ECO revision, the grade and the spare revision were signed
-off with `--record` (run *Hits ahead of replays*). The metal revision's sign-off on its new
-layout and a release run of this RTL are still to be made.
+to the head ahead of it. All five revisions were laid out again from it and signed off
+with `--record`, with every own check passed (run *Hits ahead of replays*). A release run
+of this RTL is still to be made.
 
 Open:
 
 - The RTL after release 1.3 has had no release run (`make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout), and the metal revision's sign-off run on
-  its new layout has not completed; the other four layouts are signed off with `--record`
-  only. The metal revision's rows of `runs/signoff.csv` are still those of its release 1.3
-  layout.
+  SIGNOFF_FLAGS=--release` from a clean checkout); its five layouts are signed off with
+  `--record` only.
 - `ID` reads the same in release 1.2, release 1.3 and the layouts after it (`0x4D444301`,
   and `0x4D444302` in the metal revision), so software cannot tell these blocks apart by
   their registers.
