@@ -485,7 +485,7 @@ waits. The table gives what a requester sees.
    * - check-word table full (48 reads outstanding)
      - ``req_ready`` stays low until a response's second beat leaves, then the next request is taken
    * - tracker full, five requests waiting for one check line, or writeback buffer full
-     - ``req_ready`` stays low until room frees; requests are taken in order
+     - ``req_ready`` stays low until room frees; where a request replays (tracker full, five requests waiting), one more request, taken before that could be known, can be taken and goes on unless it is for the same check line; requests are taken in order
    * - a read and a fill or eviction in the same set at the same time
      - the read sees the line either before or after the fill, never a mix; its data is the same either way
    * - register write to ``CTRL`` during traffic
@@ -528,7 +528,7 @@ response.
      - Base revision
      - ECO revision
    * - miss into a set while a dirty line of that set is being written back
-     - replayed until the writeback and its parent update are done, holding up the requests behind it
+     - replayed until the writeback and its parent update are done, with ``req_ready`` low meanwhile; a request already taken goes on unless it is for the same check line
      - taken at once into a way that is neither being written back nor being filled, replayed only while all four ways are
    * - read or write of the line that is being written back
      - waits until its writeback and parent update are done, then its check line is read again
@@ -588,7 +588,7 @@ running.
    * - miss looked up before the new value takes effect
      - follows the old value
    * - miss into a set with a line in the writeback buffer, ``CTRL.lock`` at 0
-     - replayed until no line of the set is in the buffer, holding up the requests behind it
+     - replayed until no line of the set is in the buffer, with ``req_ready`` low meanwhile; a request already taken goes on unless it is for the same check line
    * - miss into a set with a line in the writeback buffer, ``CTRL.lock`` at 1
      - allocates a way other than the locked ones, replayed only while all four ways are locked or reserved
    * - ``CTRL.lock`` written 0 or 1 with one or two lines of the looked-up set in the buffer
