@@ -305,5 +305,5 @@ the changed RTL before its layouts, with its cases run on the L1 unit alone.
    * - RH-2
      - A parity drop of line A in set 1 cancels a younger read R of check line B in the same set, and a read hit Q of B right behind R is held by the check-line compare. With the queue re-entered oldest first, Q then waited behind the read of A, which kept replaying while the tracker was full: check word 206 cycles late. A scrub read's drop does the same without a miss.
      - serious
-     - An entry of the replay queue waits only for older entries of its check line, and the entries that may go re-enter in turn. Q still replays behind R, because requests to one check line keep their order: its check word is in the table in cycle 12 (cycle 9 after a scrub read's drop). This needs a parity error in the array, and it is listed in ``tb/pending`` with a simulation assertion that flags every such read.
-     - the review's cases on the changed RTL; not in the testbench, whose runs never bring the case about
+     - An entry of the replay queue waits only for older entries of its check line, and the entries that may go re-enter in turn. A drop no longer cancels a request of its set that hit another way, so R goes on and Q meets no replay of its check line (specification, section *Pipeline*).
+     - the review's cases on the changed RTL; ``test=protocol +ports`` (``upset_hit``: R and Q, or a write and a read of one data line, at the second to fourth edges after the dropping read, commands at the sixth edge); pipeline model run ``pipeline_warm``

@@ -348,19 +348,31 @@ operation becomes a tag repair in its cycles 3 and 4: the way's tag is
 rewritten corrected, or the way is invalidated when the error is
 uncorrectable. A hit behind a hit in the
 same set is not replayed, because a hit changes no tag or valid bit and its
-dirty and PLRU bits are flip-flops updated in the tag stage. An operation that
-drops its line in cycle 4 (a parity error in a clean line, or a scrub drop)
-replays the younger operation in the tag stage if it is in the same set. At
-most one operation is younger than the one in cycle 4, because of the two-cycle
-cadence.
+dirty and PLRU bits are flip-flops updated in the tag stage.
+
+A clean line whose parity fails in cycle 4 (for a read, a write hit or a scrub
+read) is dropped in cycle 5. The next operation of its set, at most two cycles
+younger because of the two-cycle cadence, is then in the tag stage or in cycle
+3, and it read the set's valid and dirty bits at the head before the drop. If
+it is a request that hit another way of the set, its hit still holds, so it
+goes on, and the dropped way is cleared from the bits that it carries down.
+Any other operation of the set is cancelled in cycle 3 and replays. That
+includes a request for the dropped check line, which stays behind the read
+that dropped it. For example, with check lines X and Y cached in one set, a
+read R1 of Y that finds a parity error drops Y in its cycle 5. A read R2 of X
+taken two or three cycles after R1 is in cycle 3 or in the tag stage at that
+point and goes on, and a read R3 of X taken right behind R2 finds no replay
+of its check line, so both have their check words in the table in cycle 4.
 
 Replays wait in a queue of three entries. The front end lowers
 ``req_ready`` while a replay waits, but a request taken in the cycle in which
 an older one is sent back was taken before that could be known. It goes to
 the head ahead of the replays, so that a read hit's check word is in the
-table by cycle 4 behind any replay of another check line, and the RTL's
-assertion on the table write leaves out only the reads that replayed
-themselves.
+table by cycle 4 behind any replay of another check line. The RTL's
+assertion on the table write judges every read hit except reads that were in
+flight when their check line was dropped and reads that read a tag error in
+their set. A read that found its check line absent in a tag stage is no hit
+and is not judged either, even if it hits when it comes back.
 Requests to one check line still complete in order of acceptance. The head
 compares the front end's request with the check lines of the requests in the
 replay queue and of those sent back in its own cycle, and a match cancels the
@@ -369,17 +381,14 @@ request also gets a sequence number when the head takes it from the front
 end. An entry of the queue waits while an older entry for its check line is
 in it, and the entries that may go re-enter in turn, so that a miss that
 keeps replaying (the tracker full, say) holds up no request for another check
-line. A read that drops its line replays itself, and so goes back ahead of
-the younger operation of its set that it squashed.
+line. A read that drops its line replays itself, ahead of any younger
+operation of its set that the drop cancelled.
 
-The compare holds back a read that would hit when a request for the same
-check line, taken just before the read, is sent back while the line stays
-cached. The design review (RH-2) found this only after a parity drop or a
-tag repair of another line of its set, which needs an error in the array.
-The read then replays behind the older request, and in the review's two
-cases, after a read's parity drop and after a scrub read's, its check word
-was in the table in cycle 12 and in cycle 9. A simulation assertion flags
-every such read.
+The compare would hold back a read that hits only if a request for the same
+check line, taken just before it, were sent back while that line stays cached
+and the hit holds. A drop sends back no such request, and a tag repair sends
+back only requests that read the bad tag themselves. A simulation assertion
+flags any read that the compare holds back although it hits.
 
 The queue never holds more than three requests, because the front end takes
 none while a replay waits and at most three that it took can be past the
@@ -649,7 +658,7 @@ Errors
      - not installed, child treated as uncorrectable, ``PL_UE``
    * - parity of a clean cached line
      - read hit, victim read or scrub
-     - line dropped (valid cleared), the read replays and refetches it, ``PARITY``
+     - line dropped (valid cleared), the read replays and refetches it, ``PARITY``; a hit on another line of the set behind it goes on
    * - parity of a dirty cached line
      - read hit, victim read or scrub
      - a read of it goes east with table status ``2'b10``; ``PARITY`` and ``LOST`` at each detection; the line stays; a write hit is still merged

@@ -68,6 +68,7 @@ type
     seq: Seq;
     fresh: boolean;
     orderHold: boolean;
+    dropSeen: boolean;
     entry: TrkIndex;
     way: Way;
     hit: boolean;
@@ -268,12 +269,6 @@ begin
     i < e.count & !request[e.waiting[i]].write
       & request[e.waiting[i]].line = d
   endexists;
-end;
-
-procedure Bubble(var op: Op);
-begin
-  undefine op;
-  op.kind := OP_NONE;
 end;
 
 -- The replay buffer returns requests in acceptance order. A request
@@ -499,6 +494,7 @@ var
   preReplays: 0..REPLAY_DEPTH;
   replayTag: boolean;
   dropped: boolean;
+  dropWay: Way;
   open: boolean;
   pickAt: 0..REPLAY_DEPTH;
   c: CheckLine;
@@ -524,6 +520,7 @@ begin
   trackerEast.count := 0;
   replayTag := false;
   dropped := false;
+  dropWay := 0;
   lockOn := !(pick != 0 & BitMatters()) & ctrlLock != LOCK_HELD_0;
 
   if pipe[3].kind != OP_NONE & pipe[4].kind != OP_NONE then
@@ -554,6 +551,7 @@ begin
       drops := drops + 1;
       l1.valid[op.way] := false;
       dropped := true;
+      dropWay := op.way;
       PushReplay(op.seq);
     elsif r.write then
       Complete(op.seq, op.row);
@@ -586,6 +584,7 @@ begin
       drops := drops + 1;
       l1.valid[op.way] := false;
       dropped := true;
+      dropWay := op.way;
     endif;
   case OP_REPAIR:
     -- uncorrectable tag: the way is invalidated
@@ -628,6 +627,19 @@ begin
   replayTag := dropped & VARIANT != 4;
   if op.kind != OP_NONE & op.kind != OP_LATE & VARIANT != 5 then
     replayTag := replayTag | op.setMatch;
+  endif;
+
+  -- A drop in the set, in this cycle or while the request was in the head,
+  -- sends it back unless it hits a way other than the dropped one.
+  if op.kind = OP_REQ then
+    w := HitWay(op, CheckOf(request[op.seq].line), pre);
+    if dropped & !op.setMatch & w != WAYS & (w != dropWay | VARIANT = 18) then
+      replayTag := false;
+      op.dropSeen := true;
+    endif;
+    if op.dropSeen & w = WAYS then
+      replayTag := true;
+    endif;
   endif;
 
   -- An operation that replays for a set match read its tags before a
@@ -755,13 +767,6 @@ begin
   endif;
   endalias;
 
-  -- A request in the head when a line is dropped would reach the tag stage
-  -- before the dropped request is replayed, so it replays too.
-  if dropped & VARIANT != 8 & pipe[1].kind = OP_REQ then
-    PushReplay(pipe[1].seq);
-    Bubble(pipe[1]);
-  endif;
-
   -- cycle 1: head; tag macros and address checks see the state before
   -- this edge
   alias op: pipe[1] do
@@ -799,10 +804,12 @@ begin
       op.match := EntryOf(c);
       op.open := op.match != TRK_DEPTH & preTrk[op.match].state = T_FETCH;
       -- The RTL compares in the head cycle, before a line dropped in this
-      -- cycle's cycle 4 is replayed, which the drop rule above covers.
+      -- cycle's cycle 4 is replayed. The request read its set before the
+      -- drop, so it replays in the tag stage unless it hits another way.
       op.orderHold := op.fresh & exists i: ReplayIndex do
         i < preReplays & CheckOf(request[preReplay[i]].line) = c
       endexists;
+      op.dropSeen := dropped & VARIANT != 8;
     endif;
     next[2] := op;
   endif;
@@ -1053,6 +1060,8 @@ cover "request taken ahead of a replay"
   pipe[1].kind = OP_REQ & pipe[1].fresh & replays > 0;
 cover "request held behind a replay of its check line"
   pipe[2].kind = OP_REQ & pipe[2].orderHold;
+cover "hit in another way goes on past a drop in its set"
+  WAYS = 1 | WARM = 0 | (pipe[3].kind = OP_REQ & pipe[3].hit & pipe[3].dropSeen);
 
 -- lock run
 cover "hit to a locked way"

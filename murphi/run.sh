@@ -81,6 +81,10 @@ design pipeline_2way pipeline -e 's/^  WAYS: 1;/  WAYS: 2;/' \
   -e 's/^  CHECK_LINES: 2;/  CHECK_LINES: 3;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/'
 design pipeline_scrub pipeline -e 's/^  SCRUBS: 0;/  SCRUBS: 1;/' \
   -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/'
+# two cached lines in one set, so that a hit in one way meets a drop of the other
+pipeline_warm=(-e 's/^  WAYS: 1;/  WAYS: 2;/' -e 's/^  WARM: 0;/  WARM: 1;/'
+  -e 's/^  CHECK_LINES: 2;/  CHECK_LINES: 3;/' -e 's/^  REQUESTS: 4;/  REQUESTS: 3;/')
+design pipeline_warm pipeline "${pipeline_warm[@]}"
 
 removal protocol 3 "one owner of each check line"
 removal protocol 4 "quiet state is consistent"
@@ -102,6 +106,7 @@ removal pipeline 10 "out of acceptance order|data other than the last write"
 removal pipeline 11 "one owner of each check line"
 removal pipeline 12 "holds the latest check words|check word that does not match|quiet state is consistent"
 removal pipeline 17 "out of acceptance order|data other than the last write|check word that does not match"
+expect_failure pipeline_warm_v18 pipeline 18 "out of acceptance order|data other than the last write|check word that does not match|quiet state is consistent" "${pipeline_warm[@]}"
 # two replay entries are too few once the front end's request goes ahead of the replays
 expect_failure pipeline_replay_2 pipeline 0 "replay buffer overflow" -e 's/^  REPLAY_DEPTH: 3;/  REPLAY_DEPTH: 2;/'
 

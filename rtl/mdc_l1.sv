@@ -4,7 +4,7 @@
 // tag stage (cycle 2), takes effect and reads its data row (cycle 3), writes
 // the row or checks its parity (cycle 4), and queues its data command or
 // drops a bad clean line (cycle 5); a drop cancels the younger operation
-// of its set. Requests that cannot go on replay through a three-entry queue,
+// of its set unless that is a hit in another way. Requests that cannot go on replay through a three-entry queue,
 // in turn, each behind the older replays of its check line. A request
 // already taken from the front end goes ahead of the replays unless one of
 // them is for its check line, and all data commands, the tracker's
@@ -173,6 +173,8 @@ module mdc_l1
   logic s3_victim;
   logic s3_fill_dirty;
   logic s3_near3;
+  logic s3_drop_seen;
+  logic [1:0] s3_drop_way;
   logic s3_repair;
   logic [26:0] s3_tag_word [4];
   logic [3:0] s3_tag_mismatch;
@@ -500,8 +502,9 @@ module mdc_l1
     end
   end
 
-  // A scrub read changes no tag, and a drop it finds cancels the younger
-  // operation of its set in cycle 3, so it is left out of this compare. A
+  // A scrub read changes no tag, and a drop that it finds is settled in
+  // cycle 3 of the younger operation of its set, so it is left out of this
+  // compare. A
   // request that takes the head in a tag repair's cycle 4 reads the tag
   // before the repair writes it, so it replays if it is in the same set.
   assign s3_row_op = s3_valid & (s3_repair | (s3_kind == OP_FILL) | (s3_kind == OP_EVICT));
@@ -593,7 +596,7 @@ module mdc_l1
 
   assign hit = |way_hit;
   assign hit_way = first4(way_hit);
-  assign cancel = s2_conflict | (drop_q & s2_near4);
+  assign cancel = s2_conflict;
   assign s2_req = s2_live & ((s2_kind == OP_READ) | (s2_kind == OP_WRITE));
 
   // victim: an empty way first, else the PLRU way, never a reserved one
@@ -638,6 +641,15 @@ module mdc_l1
 
   // tag stage to cycle 3
   logic s2_pass;
+  logic s2_dropped;
+  logic [3:0] s2_drop_mask;
+
+  // A line of the set dropped now was still valid when this operation's
+  // set bits were read at the head. Its tag stage goes on, and cycle 3
+  // cancels it unless it hit another way, so the dropped way leaves the
+  // bits that it carries on.
+  assign s2_dropped = drop_q & s2_near4;
+  assign s2_drop_mask = s2_dropped ? s5_onehot : 4'b0000;
 
   assign s2_pass = req_commit | s2_meta | fill_commit | evict_commit | scrub_go;
 
@@ -654,6 +666,7 @@ module mdc_l1
       s3_retry_scrub <= 1'b0;
       s3_skip_scrub <= 1'b0;
       s3_from_rq <= 1'b0;
+      s3_drop_seen <= 1'b0;
     end
     else begin
       s3_op <= s2_pass;
@@ -667,6 +680,7 @@ module mdc_l1
       s3_retry_scrub <= s2_scrub & cancel;
       s3_skip_scrub <= scrub_skip;
       s3_from_rq <= s2_req & s2_from_rq;
+      s3_drop_seen <= s2_valid & s2_dropped;
     end
   end
 
@@ -686,11 +700,12 @@ module mdc_l1
       s3_seq <= s2_seq;
       s3_age <= (s2_age == 3'd7) ? 3'd7 : s2_age + 3'd1;
       s3_hit <= req_hit;
-      s3_set_dirty <= way_dirty;
+      s3_set_dirty <= way_dirty & ~s2_drop_mask;
       s3_victim <= victim_dirty;
       s3_fill_dirty <= s2_fill_dirty;
       s3_near3 <= s2_near3;
-      s3_set_valid <= way_valid;
+      s3_set_valid <= way_valid & ~s2_drop_mask;
+      s3_drop_way <= s5_way;
       s3_set_plru <= set_plru;
       s3_victim_tag <= tag_rdata[s2_way][20:0];
       s3_alloc_way <= victim_way;
@@ -700,8 +715,10 @@ module mdc_l1
 
   // ---------------------------------------------------------------------
   // Cycle 3: the tag stage's outcome takes effect here, from registers. A
-  // tag repair, or a drop in the same set in the last cycle, cancels the
-  // operation, which then replays or is retried.
+  // tag repair cancels the operation, which then replays or is retried. A
+  // drop in the same set, now or in the tag stage, cancels it too unless it
+  // is a request that hit another way: that hit still holds, and a read
+  // behind it must not wait for a replay.
 
   logic s3_request;
   logic s3_go;
@@ -710,10 +727,20 @@ module mdc_l1
   logic s3_req_commit;
   logic s3_req_replay;
   logic [3:0] s3_onehot;
+  logic s3_drop_now;
+  logic s3_dropped;
+  logic [1:0] s3_dropped_way;
+  logic s3_kept;
+  logic [3:0] s3_drop_mask;
 
   assign s3_repair = s3_tags & !s3_cancel & ctrl_parity & (|(s3_tag_mismatch & s3_set_valid));
   assign s3_valid = s3_op | s3_repair;
-  assign cancel3 = drop_q & s3_near3 & (s3_kind != OP_META);
+  assign s3_drop_now = drop_q & s3_near3;
+  assign s3_dropped = s3_drop_now | s3_drop_seen;
+  assign s3_dropped_way = s3_drop_seen ? s3_drop_way : s5_way;
+  assign s3_kept = s3_hit & (s3_way != s3_dropped_way);
+  assign s3_drop_mask = s3_drop_now ? s5_onehot : 4'b0000;
+  assign cancel3 = s3_dropped & !s3_kept & (s3_kind != OP_META);
   assign s3_go = s3_valid & !cancel3;
   assign op_go = s3_go & s3_op & !s3_repair;
   assign s3_request = s3_op & !s3_repair & ((s3_kind == OP_READ) | (s3_kind == OP_WRITE));
@@ -807,8 +834,8 @@ module mdc_l1
   always_ff @(posedge gclk_req) begin
     if (s3_valid) begin
       s4_kind <= s3_repair ? OP_REPAIR : s3_kind;
-      s4_set_valid <= s3_set_valid;
-      s4_set_dirty <= s3_apply ? s3_dirty_next : s3_set_dirty;
+      s4_set_valid <= s3_set_valid & ~s3_drop_mask;
+      s4_set_dirty <= (s3_apply ? s3_dirty_next : s3_set_dirty) & ~s3_drop_mask;
       s4_set_plru_q <= (s3_apply & s3_hit) ? s3_plru_next : s3_set_plru;
       s4_fix_tag <= s3_tag_fixed[s3_repair_way];
       s4_line <= s3_line;
@@ -1111,8 +1138,8 @@ module mdc_l1
   // ---------------------------------------------------------------------
   // Valid, dirty and PLRU updates: cycle 3 applies the tag stage's hits
   // and evictions, cycle 4 fills and uncorrectable tags, cycle 5 drops.
-  // Cycles 3 and 5 can meet in one cycle only in different sets, because
-  // a drop cancels the operation of its own set in cycle 3.
+  // A hit in another way that a drop of its set leaves in cycle 3 is
+  // applied with the drop.
 
   logic s4_update;
   logic s4_invalidate;
@@ -1120,11 +1147,11 @@ module mdc_l1
   logic [3:0] s4_valid_next;
   logic [3:0] s4_dirty_next;
   logic [2:0] s4_plru_next;
+  logic [3:0] s5_drop_dirty;
+
   // An operation carries its set's bits down from the head, because no one
-  // else changes them while it is in cycles 3 to 5 (a drop would have
-  // cancelled it).
-
-
+  // else changes them while it is in cycles 3 to 5. A drop meanwhile either
+  // cancels it or clears the dropped way from the bits that it carries.
   assign s3_apply = s3_update & op_go;
   assign s4_invalidate = s4_repair & s4_victim;
   assign s4_update = s4_fill | s4_invalidate;
@@ -1133,6 +1160,7 @@ module mdc_l1
   assign s4_valid_next = s4_fill ? (s4_set_valid | s4_onehot) : (s4_set_valid & ~s4_onehot);
   assign s4_dirty_next = (s4_set_dirty & ~s4_onehot) | ((s4_fill & s4_fill_dirty) ? s4_onehot : 4'b0000);
   assign s4_plru_next = s4_fill ? plru_touch(s4_set_plru_q, s4_way) : s4_set_plru_q;
+  assign s5_drop_dirty = ((s3_apply & (s3_set == s5_set)) ? s3_dirty_next : s5_set_dirty) & ~s5_onehot;
 
   for (genvar s = 0; s < 64; s++) begin : g_set
     always_ff @(posedge gclk_req) begin
@@ -1143,7 +1171,10 @@ module mdc_l1
       end
       else if (s5_drop && (s5_set == 6'(s))) begin
         valid_q[s] <= s5_set_valid & ~s5_onehot;
-        dirty_q[s] <= s5_set_dirty & ~s5_onehot;
+        dirty_q[s] <= s5_drop_dirty;
+        if (s3_apply && s3_hit && (s3_set == 6'(s))) begin
+          plru_q[s] <= s3_plru_next;
+        end
       end
       else if (s4_update && (s4_set == 6'(s))) begin
         valid_q[s] <= s4_valid_next;
@@ -1529,26 +1560,51 @@ module mdc_l1
   end
 
   // Every read hit has its check word in the table by its cycle 4, counted
-  // from acceptance (age 1 at the head, saturating at 7). Left out are only
-  // reads that replayed themselves.
-  logic s2_held;
-  logic s3_held;
-  logic s4_held;
+  // from acceptance (age 1 at the head, saturating at 7). Left out, by
+  // table slot, are reads that found their check line absent in a tag
+  // stage, cancelled or not, reads in flight when their check line was
+  // dropped, and reads that read a tag error in their set. A read's marks
+  // clear when the front end hands it to the head.
+  logic [63:0] read_excused;
 
   always @(posedge gclk_req) begin
-    if (take_any) begin
-      s2_held <= take_rq;
+    if (rst_clk) begin
+      read_excused <= '0;
     end
-    if (s2_valid) begin
-      s3_held <= s2_held;
-    end
-    if (s3_valid) begin
-      s4_held <= s3_held;
+    else begin
+      if (take_fe && !op_write && !op_meta) begin
+        read_excused[op_slot] <= 1'b0;
+      end
+      if (s2_live && (s2_kind == OP_READ) && !hit) begin
+        read_excused[s2_slot] <= 1'b1;
+      end
+      if (s3_tags && ctrl_parity && (|(s3_tag_mismatch & s3_set_valid)) && (s3_kind == OP_READ)) begin
+        read_excused[s3_slot] <= 1'b1;
+      end
+      if (s5_drop) begin
+        if (op_valid && !op_write && !op_meta && (op_line[29:3] == s5_line[29:3])) begin
+          read_excused[op_slot] <= 1'b1;
+        end
+        if (s2_valid && (s2_kind == OP_READ) && (s2_line[29:3] == s5_line[29:3])) begin
+          read_excused[s2_slot] <= 1'b1;
+        end
+        if (s3_valid && (s3_kind == OP_READ) && (s3_line[29:3] == s5_line[29:3])) begin
+          read_excused[s3_slot] <= 1'b1;
+        end
+        if (s5_retryable && !s5_write) begin
+          read_excused[s5_slot] <= 1'b1;
+        end
+        for (int i = 0; i < REPLAY_DEPTH; i++) begin
+          if (rq_valid[i] && !rq_write[i] && (rq_line[i][29:3] == s5_line[29:3])) begin
+            read_excused[rq_slot[i]] <= 1'b1;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge gclk_req) begin
-    if (reset_seen && !rst_clk && cwt_wr_valid && s4_read && !s4_held) begin
+    if (reset_seen && !rst_clk && cwt_wr_valid && s4_read && !read_excused[s4_slot]) begin
       hit_check_word_by_cycle_4: assert (s4_age <= 3'd4)
         else $error("read hit id %0d: check word written at age %0d", s4_id, s4_age);
     end
@@ -1568,7 +1624,7 @@ module mdc_l1
 
   always_ff @(posedge gclk_req) begin
     if (reset_seen && !rst_clk && s2_live && s2_order && (s2_kind == OP_READ)) begin
-      order_hold_not_on_a_hit: assert (!hit || s2_set_conflict || (drop_q && s2_near4))
+      order_hold_not_on_a_hit: assert (!hit || s2_set_conflict || (s2_dropped && way_hit[s5_way]))
         else $error("read id %0d held for the order of its check line although it hits", s2_id);
     end
   end
@@ -1576,11 +1632,23 @@ module mdc_l1
   always_ff @(posedge gclk_req) begin
     if (reset_seen && !rst_clk) begin
       assert (!(s4_update && s3_apply));
-      assert (!(s5_drop && s3_apply && (s5_set == s3_set)));
-      assert (!(s2_live && (s4_update || s5_drop || s3_apply) && (s2_set == (s4_update ? s4_set : (s5_drop ? s5_set : s3_set))) && !cancel && (s2_kind != OP_META)));
+      assert (!(s2_live && (s4_update || s3_apply) && (s2_set == (s4_update ? s4_set : s3_set)) && !cancel && (s2_kind != OP_META)));
       assert (!(push_second && ($countones(rq_free) < 2)));
       assert (!(push_first && !(|rq_free)));
       assert (dq_count + 4'(push_count) <= 4'(QUEUE_DEPTH));
+    end
+  end
+
+  // The set bits that an operation carries down from the head equal the
+  // arrays in cycles 3 and 4, and in cycle 5 when it drops its line.
+  always_ff @(posedge gclk_req) begin
+    if (reset_seen && !rst_clk) begin
+      carried_bits_cycle_3: assert (!(s3_valid && ((s3_set_valid != valid_q[s3_set]) || (s3_set_dirty != dirty_q[s3_set]))))
+        else $error("set %0d in cycle 3 carries valid %b dirty %b, the arrays hold %b %b", s3_set, s3_set_valid, s3_set_dirty, valid_q[s3_set], dirty_q[s3_set]);
+      carried_bits_cycle_4: assert (!(s4_valid && ((s4_set_valid != valid_q[s4_set]) || (s4_set_dirty != dirty_q[s4_set]))))
+        else $error("set %0d in cycle 4 carries valid %b dirty %b, the arrays hold %b %b", s4_set, s4_set_valid, s4_set_dirty, valid_q[s4_set], dirty_q[s4_set]);
+      carried_bits_drop: assert (!(s5_drop && ((s5_set_valid != valid_q[s5_set]) || (s5_set_dirty != dirty_q[s5_set]))))
+        else $error("set %0d dropped with valid %b dirty %b carried, the arrays hold %b %b", s5_set, s5_set_valid, s5_set_dirty, valid_q[s5_set], dirty_q[s5_set]);
     end
   end
 `endif
