@@ -41,7 +41,7 @@ endif
 # description runs them after the protocol run (+test=protocol +ports), since the sign-off
 # takes at most 12 runs; the local benches run each alone.
 PORT_TB_PATCH := eco/port_tb.patch
-PORT_RUNS := fetch_order reg_reset hit_latency round_trip replay_hit tag_repair_hit
+PORT_RUNS := fetch_order reg_reset hit_latency round_trip replay_hit tag_repair_hit upset_hit
 BASE_SRC := $(BUILD)/base_src
 BASE_DESIGN := $(BASE_SRC)/design.json
 
