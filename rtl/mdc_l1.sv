@@ -1640,12 +1640,13 @@ module mdc_l1
   end
 
   // The set bits that an operation carries down from the head equal the
-  // arrays in cycles 3 and 4, and in cycle 5 when it drops its line.
+  // arrays in cycles 3 and 4, and in cycle 5 when it drops its line. A
+  // metadata read uses none and is not replayed, so it is left out.
   always_ff @(posedge gclk_req) begin
     if (reset_seen && !rst_clk) begin
-      carried_bits_cycle_3: assert (!(s3_valid && ((s3_set_valid != valid_q[s3_set]) || (s3_set_dirty != dirty_q[s3_set]))))
+      carried_bits_cycle_3: assert (!(s3_valid && (s3_kind != OP_META) && ((s3_set_valid != valid_q[s3_set]) || (s3_set_dirty != dirty_q[s3_set]))))
         else $error("set %0d in cycle 3 carries valid %b dirty %b, the arrays hold %b %b", s3_set, s3_set_valid, s3_set_dirty, valid_q[s3_set], dirty_q[s3_set]);
-      carried_bits_cycle_4: assert (!(s4_valid && ((s4_set_valid != valid_q[s4_set]) || (s4_set_dirty != dirty_q[s4_set]))))
+      carried_bits_cycle_4: assert (!(s4_valid && (s4_kind != OP_META) && ((s4_set_valid != valid_q[s4_set]) || (s4_set_dirty != dirty_q[s4_set]))))
         else $error("set %0d in cycle 4 carries valid %b dirty %b, the arrays hold %b %b", s4_set, s4_set_valid, s4_set_dirty, valid_q[s4_set], dirty_q[s4_set]);
       carried_bits_drop: assert (!(s5_drop && ((s5_set_valid != valid_q[s5_set]) || (s5_set_dirty != dirty_q[s5_set]))))
         else $error("set %0d dropped with valid %b dirty %b carried, the arrays hold %b %b", s5_set, s5_set_valid, s5_set_dirty, valid_q[s5_set], dirty_q[s5_set]);
