@@ -22,6 +22,11 @@ ran its cases in a testbench of its own. Rows RH-1 and RH-2 come from a
 review of the change that lets a request taken from the front end go to the
 head ahead of the replays (the specification's section *Pipeline*), made on
 the changed RTL before its layouts, with its cases run on the L1 unit alone.
+Row UD-1 comes from the same kind of review of the change that lets a hit in
+another way of its set go on past a parity drop. That review also ran eight
+random streams of 3,000 requests with planted bit flips and scrub reads on
+the L1 unit (9 to 21 kept hits in each) and found no wrong word, order fault
+or lost request.
 
 .. list-table::
    :header-rows: 1
@@ -307,3 +312,8 @@ the changed RTL before its layouts, with its cases run on the L1 unit alone.
      - serious
      - An entry of the replay queue waits only for older entries of its check line, and the entries that may go re-enter in turn. A drop no longer cancels a request of its set that hit another way, so R goes on and Q meets no replay of its check line (specification, section *Pipeline*).
      - the review's cases on the changed RTL; ``test=protocol +ports`` (``upset_hit``: R and Q, or a write and a read of one data line, at the second to fourth edges after the dropping read, commands at the sixth edge); pipeline model run ``pipeline_warm``
+   * - UD-1
+     - A read R1 becomes a tag repair for an uncorrectable error in way 2 of its set, and a metadata read M2 of the same set is at the head in R1's cycle 3. M2 reads the set's valid bits before the repair invalidates way 2 and carries them into its cycles 3 and 4, where the new assertions on carried set bits fire, although a metadata read uses no set bits and is never replayed.
+     - minor
+     - The two assertions leave out metadata reads.
+     - the review's case on the changed RTL

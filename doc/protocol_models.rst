@@ -143,8 +143,9 @@ order and ``req_ready`` rule (below), the two-cycle cadence, address
 checks made in the head cycle and registered, the tag stage's replays (set
 match with a fill, scrub read or tag repair in cycles 3 and 4, set busy,
 writeback-buffer match, no entry or way, late attach, write behind a waiting
-read), parity drops in cycle 4 for read and write hits and scrub reads, tag
-repair, the fill's victim read in cycle 3 and row and tag write in cycle 4,
+read), parity drops in cycle 4 for read and write hits and scrub reads (a
+drop sends back the request of its set in the tag stage or the head unless
+it hits another way, whose line the drop leaves alone), tag repair, the fill's victim read in cycle 3 and row and tag write in cycle 4,
 and the empty head in that cycle.
 
 The head takes the front end's request first, ahead of the replays, and
@@ -208,9 +209,18 @@ model keeps one DRAM image and one parent word per check line.
      - 3
      - 1
      - 1
+   * - ``pipeline_warm``
+     - 2
+     - 3 (4)
+     - 3
+     - 1
+     - 0
 
-All three runs have one set, two tracker entries with two waiting requests
-each and one writeback line. The model leaves out L2, DRAM order (covered by
+All four runs have one set, two tracker entries with two waiting requests
+each and one writeback line. ``pipeline_warm`` starts with check lines 0 and
+1 cached clean in the two ways (constant ``WARM``), so that its three
+requests reach a hit in one way beside a drop of the other, which a run from
+an empty cache needs more requests for. The model leaves out L2, DRAM order (covered by
 the protocol model), the flush, dirty-line parity errors, correctable tag
 errors (which rewrite the same tag), back-pressure from east with the
 data-command credit that the front end and the head wait for, and the
@@ -222,13 +232,13 @@ the first run's states by four and its time past the limit.
 Results
 -------
 
-The runs below are one ``murphi/run.sh`` run of the pipeline with the front
-end's request ahead of the replays (run *Hits ahead of replays*), on the work
-tree with Rumur 2025.02.02 and ``MODEL_THREADS=4``, on the shared 15-core
-build machine with a load average of about 10. It ended with 39 passed and 0
-failed, the designs and every rule removal included. The new head order and
-order hold raised the states of the pipeline runs by 17 to 54 percent
-(``pipeline`` from 154,674). Times depend on the machine's load, and earlier
+The runs below are one ``murphi/run.sh`` run of the pipeline that keeps a hit
+in another way past a drop (run *Hits beside a drop*), on the work tree with
+Rumur 2025.02.02 and ``MODEL_THREADS=6``, on the shared 15-core build machine
+beside other jobs. It took 23 minutes and ended with 41 passed and 0 failed,
+the designs and every rule removal included. The change moved the states of
+the one-way and cold runs by less than half a percent (``pipeline`` 238,531 in
+run *Hits ahead of replays*). Times depend on the machine's load, and earlier
 runs took up to three times longer under heavy load. The lock runs are described
 in *Victim-lock revision* below, and the runs with a free lock control bit in
 *Lock control bit (metal revision)*.
@@ -243,27 +253,31 @@ in *Victim-lock revision* below, and the runs with a free lock control bit in
    * - ``protocol``
      - no error
      - 4,551,557
-     - 87
+     - 71
    * - ``pipeline``
      - no error
-     - 238,531
-     - 34
+     - 239,039
+     - 30
    * - ``pipeline_2way``
      - no error
-     - 145,583
-     - 34
+     - 145,631
+     - 28
    * - ``pipeline_scrub``
      - no error
-     - 86,048
-     - 27
+     - 86,402
+     - 23
+   * - ``pipeline_warm``
+     - no error
+     - 231,932
+     - 53
    * - ``protocol_lock``
      - no error
      - 10,437,508
-     - 271
+     - 242
    * - ``pipeline_lock``
      - no error
-     - 309,485
-     - 146
+     - 308,939
+     - 122
 
 Counterexamples found
 ---------------------
@@ -298,7 +312,8 @@ bit, allocates the refetch and attaches first. The read attaches behind it
 and returns the write's data, although it was taken first. The
 specification replays only the younger operation in the tag stage. The rule
 is that a drop replays the younger request in the tag stage and the one in
-the head.
+the head, unless it hits another way of the set, whose line the drop leaves
+alone (a request for the dropped line finds no hit and replays).
 
 **M4. A waiting read's command passes a merged write's command.** A write
 attaches to an entry and its data command goes east at its cycle 5. A read of
@@ -423,7 +438,7 @@ one that survives the victim-lock change.
      - attach confirmed in cycle 2 (M5)
      - fill leaves a waiting request unapplied
    * - pipeline 8
-     - drop replays the request in the head (M3)
+     - drop replays the request in the head unless it hits another way (M3)
      - completed out of acceptance order
    * - pipeline 9
      - pipeline command first in a cycle with an apply (M4)
@@ -440,6 +455,9 @@ one that survives the victim-lock change.
    * - pipeline 17
      - a front-end request for the check line of an older replaying request replays behind it
      - completed out of acceptance order, or a later data check
+   * - ``pipeline_warm`` 18
+     - a request in the tag stage at a drop goes on only if it hits another way than the dropped one
+     - completed out of acceptance order, or a later data check
    * - ``pipeline_replay_2``
      - the replay queue's third entry (two entries)
      - replay buffer overflow
@@ -450,7 +468,8 @@ Rules for the specification
 The models hold with the specification plus these rules:
 
 #. A drop in cycle 4 replays the younger request in the tag stage and the
-   request in the head, when they are in the same set (M3).
+   request in the head, when they are in the same set (M3), unless the
+   request hits another way of the set.
 #. The tracker attach is confirmed with the entry's state in cycle 2, and the
    tracker does not begin to apply an entry in the cycle that a request
    attaches to it (M5).
@@ -848,9 +867,10 @@ Results, removals and cases
 Both free-bit runs pass, so no counterexample was found with the bit as
 specified. Ownership, data, order and the lock's invariant hold at either
 value and across every change, and a run can finish with the bit left at 0 or
-at 1 from any state. The figures below are from the run of run *Hits ahead of
-replays* (see Results). ``protocol_lock`` passed there in 271 s with 4 threads, but it
-is close to the 300 s limit at that count. In an earlier run with 4 threads
+at 1 from any state. The figures below are from the run of run *Hits beside a
+drop* (see Results). ``protocol_lock`` passed there in 242 s with 6 threads,
+and in 271 s with 4 threads in run *Hits ahead of replays*, close to the 300 s
+limit. In an earlier run with 4 threads
 (load average about 4 to 7) it ran past the limit, and let run to the end it
 passed with its 10,437,508 states in 305 s (293 s with Rumur's state packing
 off), so it may need more threads or a cut. A cut to the free-bit runs' start
@@ -869,27 +889,27 @@ it is here.
    * - ``protocol_lock_free``
      - no error
      - 1,283,790
-     - 39
+     - 27
    * - ``pipeline_lock_free``
      - no error
-     - 349,692
-     - 154
+     - 349,354
+     - 122
    * - ``protocol_lock_free_v14``
      - fails as expected
-     - 13,555
-     - 1
+     - 26,284
+     - 0
    * - ``protocol_lock_free_v15``
      - fails as expected
      - 1,093,511
-     - 35
+     - 27
    * - ``pipeline_lock_free_v15``
      - fails as expected
-     - 40,105
-     - 4
+     - 56,363
+     - 3
    * - ``pipeline_lock_free_v16``
      - fails as expected
-     - 311,682
-     - 183
+     - 311,498
+     - 154
 
 A liveness failure is found only after the whole proof, so the two removals
 that break it take as long as their runs. ``murphi/run.sh`` takes a liveness

@@ -272,8 +272,8 @@ Other targets:
 | `make signoff` | every revision rebuilt and signed off with its own checks, in two lanes side by side: the base layout, then the five sign-off runs one after another on `SIGNOFF_CORES` cores (default 7); beside them the other layouts (grade, spare revision, metal stage, ECO revision) and each revision's own checks. Logs, the run time and the memory in use go to `build/signoff_logs`; `SIGNOFF_FLAGS=--release` holds all five to the release bars. `make REVISION-signoff` does one revision (`base`, `eco`, `grade`, `spare`, `metal`), and `REVISION-signoff-run` and `REVISION-own-checks` one half of it on a layout already built |
 | `make grade-final`, `make grade-STEP` | the speed grade's build in `build/g1067`, or any step or check of the base run on the grade (`grade-place`, `grade-tag-path-final`, `grade-idle-power` and so on) |
 | `make path-classes-place`, `make path-classes-final` | the worst setup paths by class of the placed or final layout (`grade-` in front for the grade) |
-| `make base-bench`, `make base-bench-run RUN=fetch_order` | the base's copy of the testbench, with the port tests, in Verilator: all 17 runs (the six port tests each alone), or one |
-| `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 18 runs, or one |
+| `make base-bench`, `make base-bench-run RUN=fetch_order` | the base's copy of the testbench, with the port tests, in Verilator: all 18 runs (the seven port tests each alone), or one |
+| `make eco-bench`, `make eco-bench-run RUN=lock` | the patched testbench on the patched RTL in Verilator: all 19 runs, or one |
 | `make spare-final`, `make spare-STEP` | the spare revision's build in `build/g1067_spare`, from the grade's global placement, or any step or check of the base run on it (`spare-place`, `spare-tag-path-final` and so on) |
 | `make spare-distance` | the distance from every logic cell to the nearest spare of each function (`SPARE_DROPPED='spare_ch*'` leaves the channel clusters out, and the check then fails) |
 | `make metal` | the metal revision: its patched copy and synthesis, and the metal stage on the spare revision's final database, in `build/g1067_metal` |
