@@ -320,8 +320,8 @@ are left out of the models, which concerns only the clock crossings inside the
 block.
 
 The kit's extraction rules have a single model, so the slow (maximum RC) and
-the fast (minimum RC) SPEF carry the same wires: 117,355 nets and 267.5 pF in
-the base revision (hand-off of run *Hits ahead of replays*). The two files are written so that the top reads one at
+the fast (minimum RC) SPEF carry the same wires: 118,004 nets and 276.6 pF in
+the base revision (hand-off of run *Hits beside a drop*). The two files are written so that the top reads one at
 each corner, as sign-off does. With rules that had separate models, only the
 model number for each corner in ``flow/handoff/corner.tcl`` would change.
 
@@ -341,7 +341,7 @@ arrival at the block's registers, not from the clock pin. The corner sessions
 report that arrival at the registers beside the ports
 (``reports/port_registers_CORNER.tsv`` of each hand-off folder). For the base
 revision, measured from the block's clock pin with the 5% derates (hand-off of
-run *Hits ahead of replays*):
+run *Hits beside a drop*):
 
 .. list-table::
    :header-rows: 1
@@ -354,45 +354,46 @@ run *Hits ahead of replays*):
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 232 to 285, mean 259
-     - 149 to 186, mean 166
+     - 224 to 284, mean 254
+     - 142 to 184, mean 160
    * - ``sch_``
      - ``clk``
      - 304
-     - 229 to 290, mean 262
-     - 148 to 187, mean 170
+     - 228 to 283, mean 257
+     - 142 to 188, mean 168
    * - ``phy_``
      - ``clk``
      - 265
-     - 243 to 289, mean 267
-     - 155 to 185, mean 172
+     - 229 to 282, mean 260
+     - 143 to 187, mean 172
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 221 to 283, mean 252
-     - 144 to 184, mean 163
+     - 221 to 280, mean 247
+     - 143 to 185, mean 160
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
      - 64
-     - 37 to 45, mean 41
+     - 37 to 44, mean 41
      - 26 to 31, mean 28
 
 The top's registers that talk to the block must be clocked at that mean
 arrival. Its clock tree must therefore reach the block's ``clk`` pin about
-261 ps (slow) or 168 ps (fast) ahead of them, and ``cfg_clk`` about 41 ps or
+256 ps (slow) or 165 ps (fast) ahead of them, and ``cfg_clk`` about 41 ps or
 28 ps ahead. The models carry this insertion as the clock-tree delay of each
 clock pin, which a tree builder that reads Liberty balances against. A top
 that clocks the block's pin at the same time as its own registers loses the
 whole insertion from every output budget, and must pad every input for hold.
 
 Counted from the mean arrival, the outputs leave well inside their budgets:
-the tightest, ``sch_cmd_id[2]``, has 89.6 ps of slack at the slow corner
-(``make path-classes-final`` on the base's layout of run *Hits ahead of
-replays*, the router's timer with the flow's constraints), and 123.2 ps in the
-sign-off run of that layout. The tightest inputs are ``sch_wr_ready`` and
-``phy_rd_valid`` through their enable trees, with 31.0 ps and 66.8 ps by the
-router's timer; the worst setup path of the whole block lies inside it, in
-the L1 dirty-way select, with 27.6 ps in the sign-off run.
+the tightest, ``sch_wr_data[80]``, has 94.8 ps of slack at the slow corner
+(``make path-classes-final`` on the base's layout of run *Hits beside a
+drop*, the router's timer with the flow's constraints), and the tightest in
+the sign-off run of that layout, ``sch_cmd_addr[21]``, 132.1 ps. The tightest
+inputs are ``sch_wr_ready`` and ``phy_rd_valid`` through their enable trees,
+with 39.0 ps each by the router's timer; the worst setup path of the whole
+block lies inside it, in the L2 dirty-row select, with 47.3 ps in the
+sign-off run.
 In shift every port has 5 ns, and the shift SDC gives the budgets of that
 mode.
 
@@ -406,14 +407,14 @@ later flop takes the output of the one before, and the output of the last
 flop drives ``scan_out[i]``, with only buffers and hold delay cells between. The order follows the
 placement: each ``clk`` chain covers a stripe of the core, climbs its west
 half and comes back down the east half, so that both ends lie near the south
-edge, where the scan ports are. In the base revision chains 0 to 7 hold 1,370
-flops, chains 8 to 14 hold 1,369 and chain 15 holds 64.
+edge, where the scan ports are. In the base revision chains 0 to 10 hold 1,370
+flops, chains 11 to 14 hold 1,369 and chain 15 holds 64.
 
 The kit's scan flops have only an inverting output (``QN``), so a bit is
 inverted at every flop it passes. What leaves ``scan_out[i]`` is the bit that
 entered ``scan_in[i]`` a chain length earlier, inverted once for each flop: a
-chain of odd length (chains 8 to 14 in the base revision) returns it
-inverted, and one of even length (chains 0 to 7 and 15) returns it unchanged. ATPG
+chain of odd length (chains 11 to 14 in the base revision) returns it
+inverted, and one of even length (chains 0 to 10 and 15) returns it unchanged. ATPG
 that reads the netlist allows for this by itself, but a hand-written shift
 pattern must invert the bit meant for every second flop. The lengths can
 change with any new layout, so take them from the order file of the revision
@@ -440,8 +441,8 @@ What changes for the top in the ECO revision:
   ECO's sign-off holds them frozen), so the abstract and the clock latency
   table above stand for both revisions.
 - The four new flops ``u_trk.w_way[0][1:0]`` and ``u_trk.w_way[1][1:0]`` are
-  in chain 0, at its positions 979 to 982, and the chain grows to 1,374 flops
-  (hand-off of run *Hits ahead of replays*). The chain stays even, so it
+  in chain 2, at its positions 981 to 984, and the chain grows to 1,374 flops
+  (hand-off of run *Hits beside a drop*). The chain stays even, so it
   still returns a bit unchanged. Take the order from the ECO's
   ``mdc_scan_chains.tsv``.
 - The timing models of the ECO revision are written afresh from its layout,
@@ -459,10 +460,9 @@ constraints (``constraints/mdc_1067_func.sdc`` and
 ``constraints/mdc_1067_shift.sdc``), which give ``clk`` 937.5 ps and the
 base's port budgets; each model is again written in a session with one
 corner loaded. The scan order is the one that the grade's placement writes
-(``build/g1067/place/scan_chains.tsv``): chains 0 to 12 hold 1,370 flops,
-chains 13 and 14 1,369 and chain 15 64, so chains 13 and 14 return a bit
-inverted. The SPEF carries 120,035 nets and 275.3 pF (hand-off of run *Hits
-ahead of replays*).
+(``build/g1067/place/scan_chains.tsv``): chain 0 holds 1,371 flops, chains 1
+to 14 1,370 and chain 15 64, so chain 0 returns a bit inverted. The SPEF
+carries 119,363 nets and 271.0 pF (hand-off of run *Hits beside a drop*).
 
 What changes for the top in the grade:
 
@@ -474,8 +474,9 @@ What changes for the top in the grade:
   the same place and the top's routes to it stand. The cells, wires and
   clock tree inside are new, so take the models, SPEF and scan order from
   the grade's folder.
-- The tightest port paths are the enable fan-outs from ``sch_wr_ready`` and
-  ``phy_rd_valid`` (see below); every other port keeps more of its budget.
+- The tightest port paths are ``sch_cmd_ready`` and the enable fan-outs from
+  ``phy_rd_valid`` and ``sch_wr_ready`` (see below); every other port keeps
+  more of its budget.
 
 The clock latency at the registers beside the ports of the grade, measured
 from the block's clock pin with the 5% derates in the grade's corner sessions
@@ -492,44 +493,45 @@ from the block's clock pin with the 5% derates in the grade's corner sessions
    * - ``req_``, ``rsp_``
      - ``clk``
      - 562
-     - 229 to 287, mean 256
-     - 151 to 184, mean 167
+     - 236 to 296, mean 264
+     - 155 to 186, mean 170
    * - ``sch_``
      - ``clk``
      - 304
-     - 227 to 290, mean 258
-     - 149 to 187, mean 168
+     - 238 to 295, mean 266
+     - 155 to 189, mean 171
    * - ``phy_``
      - ``clk``
      - 265
-     - 243 to 290, mean 267
-     - 156 to 187, mean 172
+     - 239 to 290, mean 267
+     - 156 to 186, mean 172
    * - ``scan_`` of chains 0 to 14
      - ``clk``
      - 30
-     - 229 to 287, mean 255
-     - 151 to 189, mean 167
+     - 238 to 294, mean 266
+     - 154 to 190, mean 172
    * - ``reg_``, ``scan_`` of chain 15
      - ``cfg_clk``
      - 64
-     - 37 to 45, mean 41
-     - 26 to 32, mean 29
+     - 42 to 51, mean 46
+     - 30 to 36, mean 33
 
-The top's tree must therefore reach the grade's ``clk`` pin about 259 ps
-(slow) or 169 ps (fast) ahead of the registers that talk to it, about the
-same as for the base, and ``cfg_clk`` about 41 ps or 29 ps ahead.
+The top's tree must therefore reach the grade's ``clk`` pin about 265 ps
+(slow) or 171 ps (fast) ahead of the registers that talk to it, about 9 ps
+and 6 ps more than for the base, and ``cfg_clk`` about 46 ps or 33 ps ahead.
 
 Port timing of the grade, from the sign-off run of its layout (run *Hits
-ahead of replays*), with the budgets counted from the mean arrival as above:
-the worst setup path of the whole block is an input, ``sch_wr_ready`` through
-the enable tree to the write-beat registers (``u_east.sch_wr_data[199]``,
-15.6 ps at the slow corner), and the worst hold path has 11.4 ps at the fast
-corner. The worst paths by class on the final layout (``make
+beside a drop*), with the budgets counted from the mean arrival as above:
+the worst setup path of the whole block lies inside it, in the L2 dirty-row
+select (34.5 ps at the slow corner), the tightest output is
+``sch_wr_data[63]`` with 102.5 ps, and the worst hold path has 11.1 ps at the
+fast corner. The worst paths by class on the final layout (``make
 grade-path-classes-final``, the router's timer with the flow's constraints)
-give ``sch_wr_ready`` to the write-beat registers 7.9 ps, ``phy_rd_valid`` to
-the return-data registers 20.6 ps, and the tightest output,
-``sch_wr_data[100]``, 73.6 ps. A top that takes more than its budget from
-``sch_wr_ready`` or ``phy_rd_valid`` breaks the grade first there.
+give ``sch_cmd_ready`` to the command registers 40.8 ps, ``phy_rd_valid`` to
+the return-data registers 50.1 ps, ``sch_wr_ready`` to the write-beat
+registers 57.9 ps, and ``sch_wr_data[63]`` 74.6 ps. A top that takes more
+than its budget from ``sch_cmd_ready``, ``phy_rd_valid`` or ``sch_wr_ready``
+breaks the grade first there.
 
 Spare and metal revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -549,20 +551,21 @@ What the top must know:
   them frozen), so the abstract takes the same place as the grade's.
 - The spare revision behaves exactly as the grade at every port and register.
   Its 166 spare flops join the ``clk`` tree and chains 0 to 14, which then
-  hold 1,380 or 1,381 flops (chains 0 to 13 at 1,381 return a bit inverted, in
-  the layout of run *Hits ahead of replays*).
+  hold 1,381 or 1,382 flops (chains 2 to 14 at 1,381 return a bit inverted, in
+  the layout of run *Hits beside a drop*).
   The cells, wires and clock tree are new, so take the models, SPEF, clock
   latency and scan order from its own folder.
 - The metal revision changes only metal and via layers: M2 to M7 and V1 to V6
   differ from the spare revision, and every front-end layer, M1, M8 and M9 are
-  the same (runs *Spare revision and metal ECO*, *Faults at the ports* and
-  *Hits ahead of replays*). It
+  the same (runs *Spare revision and metal ECO*, *Faults at the ports*, *Hits
+  ahead of replays* and *Hits beside a drop*). It
   is a new set of those masks on the spare revision's base masks.
 - In the metal revision ``ID`` reads ``0x4D444302`` and ``CTRL`` reads
   ``0x0000001F`` after reset. Software tells the revisions apart by ``ID``,
   and can write ``CTRL.lock`` to 0 to bring the base's set stall back. Every
   earlier revision reads ``0x4D444301`` and ``0x0000000F``. The layouts of
-  runs *Faults at the ports* and *Hits ahead of replays* keep these values,
+  runs *Faults at the ports*, *Hits ahead of replays* and *Hits beside a drop*
+  keep these values,
   so ``ID`` does not tell them from the same revision of release 1.2.
 - The metal stage moves no cell and keeps the clock tree and scan order, so the
   metal revision's scan order is the spare revision's, two of whose spare

@@ -626,6 +626,114 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `hits-beside-drop`_ (base, clean checkout of 616b352)
+     - final
+     - 91,469
+     - +37.6
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 27,093
+   * - `hits-beside-drop`_ (ECO stage on that base)
+     - final
+     - 91,573 (patched RTL)
+     - +19.9
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 27,106
+   * - `hits-beside-drop`_ (grade)
+     - final
+     - 91,840
+     - +21.8
+     - 0
+     - +11.4
+     - 
+     - 0
+     - 27,154
+   * - `hits-beside-drop`_ (spare revision)
+     - final
+     - 91,840
+     - +39.8
+     - 0
+     - +11.7
+     - 
+     - 0
+     - 27,261
+   * - `hits-beside-drop`_ (metal stage on that spare revision)
+     - final
+     - 91,997 (patched RTL)
+     - +22.0
+     - 0
+     - +11.7
+     - 
+     - 0
+     - 27,261
+   * - `hits-beside-drop`_ (base, ``--record``)
+     - sign-off
+     - 91,469
+     - +47.3
+     - 0
+     - +8.9
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-beside-drop`_ (ECO, ``--record``)
+     - sign-off
+     - 91,573 (patched RTL)
+     - +31.9
+     - 0
+     - +9.1
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-beside-drop`_ (grade, ``--record``)
+     - sign-off
+     - 91,840
+     - +34.5
+     - 0
+     - +11.1
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-beside-drop`_ (spare revision, ``--record``)
+     - sign-off
+     - 91,840
+     - +33.7
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-beside-drop`_ (metal revision, ``--record``)
+     - sign-off, failed: rtl (24 mask registers without a partner)
+     - 91,997 (patched RTL)
+     - +36.3
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 
+   * - `hits-beside-drop`_ (metal revision, ``rtl`` alone on the same build)
+     - sign-off ``--only rtl``, passed 7 of 7
+     - 91,997 (patched RTL)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `hits-beside-drop`_ (metal revision, whole sign-off on the same build)
+     - sign-off, record 27 of 27
+     - 91,997 (patched RTL)
+     - +36.3
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -643,6 +751,11 @@ release bars for all five, with every own check passed, in 3 hours 15 minutes
 (`release-1-3`_). The RTL after release 1.3, with read hits ahead of the replays, is laid out
 again for all five revisions, and all five are signed off with ``--record``
 (`hits-ahead`_).
+With a hit in another way kept past a parity drop, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of commit 616b352 built all five
+layouts and gave SIGNOFF PASS for the base, the ECO revision, the grade and the spare
+revision, with every own check passed; the metal revision failed its ``rtl`` check there
+and passed it on the same build when run again (`hits-beside-drop`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``
@@ -668,3 +781,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _port-faults: port_faults.rst
 .. _release-1-3: release_1_3.rst
 .. _hits-ahead: hits_ahead_of_replays.rst
+.. _hits-beside-drop: hits_beside_a_drop.rst

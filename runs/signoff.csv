@@ -8,19 +8,19 @@ mdc,bench_load_gbps,32
 mdc,bench_load_start_ns,7977
 mdc,bench_miss_gbps,3.18
 mdc,bench_seq_gbps,32
-mdc,cell_area_um2,16723.6
+mdc,cell_area_um2,16820.3
 mdc,core_area_um2,44681.9
 mdc,die_area_um2,46579.6
 mdc,excepted_endpoints,1088
 mdc,exceptions,12
-mdc,hold_slack_ns,0.012202
+mdc,hold_slack_ns,0.008858
 mdc,max_delays_ns,1
 mdc,period_ns,1
-mdc,power_mw,124.901
-mdc,setup_slack_ns,0.027633
-mdc,synth_cells,91709
-mdc,timed_endpoints,86733
-mdc,wire_length_um,1.37257e+06
+mdc,power_mw,125.147
+mdc,setup_slack_ns,0.047341
+mdc,synth_cells,91469
+mdc,timed_endpoints,86745
+mdc,wire_length_um,1.39347e+06
 mdc-eco,bench_cycles,36955
 mdc-eco,bench_hit_gbps,32
 mdc-eco,bench_idle_end_ns,7977
@@ -30,19 +30,19 @@ mdc-eco,bench_load_gbps,32
 mdc-eco,bench_load_start_ns,7977
 mdc-eco,bench_miss_gbps,3.19
 mdc-eco,bench_seq_gbps,32
-mdc-eco,cell_area_um2,16736.6
+mdc-eco,cell_area_um2,16833.2
 mdc-eco,core_area_um2,44681.9
 mdc-eco,die_area_um2,46579.6
 mdc-eco,excepted_endpoints,1088
 mdc-eco,exceptions,12
-mdc-eco,hold_slack_ns,0.010655
+mdc-eco,hold_slack_ns,0.009055
 mdc-eco,max_delays_ns,1
 mdc-eco,period_ns,1
-mdc-eco,power_mw,124.914
-mdc-eco,setup_slack_ns,0.027633
-mdc-eco,synth_cells,91916
-mdc-eco,timed_endpoints,86749
-mdc-eco,wire_length_um,1.37454e+06
+mdc-eco,power_mw,125.158
+mdc-eco,setup_slack_ns,0.031927
+mdc-eco,synth_cells,91573
+mdc-eco,timed_endpoints,86761
+mdc-eco,wire_length_um,1.39578e+06
 mdc_1067,bench_cycles,38188
 mdc_1067,bench_hit_gbps,34.13
 mdc_1067,bench_idle_end_ns,7542.5
@@ -52,19 +52,19 @@ mdc_1067,bench_load_gbps,34.13
 mdc_1067,bench_load_start_ns,7542.5
 mdc_1067,bench_miss_gbps,3.32
 mdc_1067,bench_seq_gbps,34.13
-mdc_1067,cell_area_um2,16959.2
+mdc_1067,cell_area_um2,16881.9
 mdc_1067,core_area_um2,44681.9
 mdc_1067,die_area_um2,46579.6
 mdc_1067,excepted_endpoints,1088
 mdc_1067,exceptions,12
-mdc_1067,hold_slack_ns,0.011405
+mdc_1067,hold_slack_ns,0.011114
 mdc_1067,max_delays_ns,0.9375
 mdc_1067,period_ns,0.9375
-mdc_1067,power_mw,133.22
-mdc_1067,setup_slack_ns,0.015555
-mdc_1067,synth_cells,91634
-mdc_1067,timed_endpoints,86753
-mdc_1067,wire_length_um,1.39698e+06
+mdc_1067,power_mw,133.397
+mdc_1067,setup_slack_ns,0.034532
+mdc_1067,synth_cells,91840
+mdc_1067,timed_endpoints,86765
+mdc_1067,wire_length_um,1.38192e+06
 mdc_1067_metal,bench_cycles,38188
 mdc_1067_metal,bench_hit_gbps,34.13
 mdc_1067_metal,bench_idle_end_ns,7542.5
@@ -77,19 +77,19 @@ mdc_1067_metal,bench_seq_gbps,34.13
 mdc_1067_metal,bench_unlocked_hit_gbps,34.13
 mdc_1067_metal,bench_unlocked_load_gbps,34.13
 mdc_1067_metal,bench_unlocked_seq_gbps,34.13
-mdc_1067_metal,cell_area_um2,17021.8
+mdc_1067_metal,cell_area_um2,16987.9
 mdc_1067_metal,core_area_um2,44681.9
 mdc_1067_metal,die_area_um2,46579.6
 mdc_1067_metal,excepted_endpoints,1092
 mdc_1067_metal,exceptions,12
-mdc_1067_metal,hold_slack_ns,0.010964
+mdc_1067_metal,hold_slack_ns,0.011332
 mdc_1067_metal,max_delays_ns,0.9375
 mdc_1067_metal,period_ns,0.9375
-mdc_1067_metal,power_mw,133.555
-mdc_1067_metal,setup_slack_ns,0.035878
-mdc_1067_metal,synth_cells,91501
-mdc_1067_metal,timed_endpoints,87089
-mdc_1067_metal,wire_length_um,1.37238e+06
+mdc_1067_metal,power_mw,133.875
+mdc_1067_metal,setup_slack_ns,0.036318
+mdc_1067_metal,synth_cells,91997
+mdc_1067_metal,timed_endpoints,87101
+mdc_1067_metal,wire_length_um,1.34717e+06
 mdc_1067_spare,bench_cycles,38188
 mdc_1067_spare,bench_hit_gbps,34.13
 mdc_1067_spare,bench_idle_end_ns,7542.5
@@ -99,16 +99,16 @@ mdc_1067_spare,bench_load_gbps,34.13
 mdc_1067_spare,bench_load_start_ns,7542.5
 mdc_1067_spare,bench_miss_gbps,3.32
 mdc_1067_spare,bench_seq_gbps,34.13
-mdc_1067_spare,cell_area_um2,17021.8
+mdc_1067_spare,cell_area_um2,16987.9
 mdc_1067_spare,core_area_um2,44681.9
 mdc_1067_spare,die_area_um2,46579.6
 mdc_1067_spare,excepted_endpoints,1088
 mdc_1067_spare,exceptions,12
-mdc_1067_spare,hold_slack_ns,0.010921
+mdc_1067_spare,hold_slack_ns,0.011332
 mdc_1067_spare,max_delays_ns,0.9375
 mdc_1067_spare,period_ns,0.9375
-mdc_1067_spare,power_mw,133.551
-mdc_1067_spare,setup_slack_ns,0.035352
-mdc_1067_spare,synth_cells,91634
-mdc_1067_spare,timed_endpoints,87085
-mdc_1067_spare,wire_length_um,1.37175e+06
+mdc_1067_spare,power_mw,133.869
+mdc_1067_spare,setup_slack_ns,0.033671
+mdc_1067_spare,synth_cells,91840
+mdc_1067_spare,timed_endpoints,87097
+mdc_1067_spare,wire_length_um,1.34637e+06

@@ -18,28 +18,48 @@ change.
 
 ## After release 1.3
 
-The RTL after release 1.3 mends one more fault at the ports, in RTL that every revision
-shares: a read hit taken in the cycle in which an older request was sent back to be
-replayed waited behind the replay, up to 636 cycles behind a miss that kept replaying
-while the tracker was full. Such a hit now goes to the head ahead of the replays, and
-requests to one check line keep their order (specification, section *Pipeline*). The port
-tests `replay_hit` and `tag_repair_hit` of `eco/port_tb.patch` fail on release 1.3's RTL
-and pass on this one. All five layouts are new: the base, the grade and the spare
-revision as new runs in release 1.0's outline and with its pins, the ECO revision and the
-metal revision by their ECO stages on the new databases. They were signed off with
-`signoff run --record` one after another (run *Hits ahead of replays*), and the project's
-own checks passed on all five:
+The RTL after release 1.3 mends two more faults at the ports, in RTL that every revision
+shares (specification, section *Pipeline*). A read hit taken in the cycle in which an
+older request is sent back to be replayed goes to the head ahead of the replays, where it
+waited behind them, up to 636 cycles behind a miss that kept replaying while the tracker
+was full (run *Hits ahead of replays*). A parity drop no longer sends back a hit in another
+way of its set, which, with a read of the same check line held behind it, had both
+commands taken at the 12th and 13th edges after acceptance (run *Hits beside a drop*).
+The port tests `replay_hit` and `tag_repair_hit` of `eco/port_tb.patch` fail on release
+1.3's RTL, and `upset_hit` on the RTL between the two changes (commit e51ebc8); all pass
+on this one. All five layouts are new: the base, the grade and the spare revision as new
+runs in release 1.0's outline and with its pins, the ECO revision and the metal revision
+by their ECO stages on the new databases.
 
-| Revision | `signoff run --record` | Own checks |
+They come from one run of `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean
+checkout of commit 616b352 with an empty `build/`, which took 3 hours 10 minutes with a
+peak of 33.0 GB in use (run *Hits beside a drop*). `--record` wrote the figures of the new
+layouts into `runs/signoff.csv`, since the old ones no longer held; a run with
+`--release`, which compares with that record, has not been made. Every own check passed on
+all five layouts:
+
+| Revision | `make signoff`, clean checkout of 616b352 | Own checks |
 |---|---|---|
-| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed; setup +27.6 ps (func, SS), hold +12.2 ps (FF) | all passed |
-| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4 (96 cells added, 0 moved), frozen 6 of 6; setup +27.6 ps, hold +10.7 ps | all passed, equivalence with the patched RTL EQUIVALENT |
-| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +15.6 ps, hold +11.4 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT |
-| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +35.4 ps, hold +10.9 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT, spare distance within 25 um |
-| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 29 checks passed, goals 8 of 8 (0 cells added, removed, moved or resized), frozen 7 of 7 against the spare revision; setup +35.9 ps, hold +11.0 ps; 34.13 GB/s on all three streams | all passed, equivalence with the patched RTL EQUIVALENT |
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed; setup +47.3 ps (func, SS), hold +8.9 ps (FF) | all passed |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4 (92 cells added, 0 moved), frozen 6 of 6; setup +31.9 ps, hold +9.1 ps | all passed, equivalence with the patched RTL EQUIVALENT |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +34.5 ps, hold +11.1 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT |
+| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +33.7 ps, hold +11.3 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT, spare distance within 25 um |
+| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF FAIL, 28 checks passed, failed `rtl` (24 mask registers of the final netlist left without a partner, so 28 `sch_wr_mask` outputs differed); goals 8 of 8 (0 cells added, removed, moved or resized), frozen 7 of 7 against the spare revision; setup +36.3 ps, hold +11.3 ps | all passed, equivalence with the patched RTL EQUIVALENT |
 
-No release run (`make signoff SIGNOFF_FLAGS=--release` from a clean checkout) has been
-made of this RTL, so release 1.3 stays the last release. `ID` reads as in release 1.3.
+The metal revision's `rtl` check compares the final netlist with the RTL. In that run it
+left 24 mask registers of the netlist (`u_east.line_mask[L][8k]` and `u_trk.mcmd_mask[8k]`,
+one for each 8-byte word) without a partner, although the RTL has registers of those
+names and the same check paired them in run *Hits ahead of replays*. Run again alone on
+the same build (`signoff run --only rtl`), it passed with every output proved equal, and a
+whole sign-off run of the metal revision on the same layout after the make (`make
+metal-signoff-run`, 36 minutes) gave SIGNOFF PASS, 30 checks passed, record 27 of 27
+against the figures that the make had written. The own equivalence check of the same
+netlist with the patched RTL had ended EQUIVALENT in the make. The failure is listed
+under *Open* below.
+
+`make handoff` built the views of the five layouts on that build, and the hand-off check
+passed on each; the metal revision changes M2 to M7 and V1 to V6 only. `ID` reads as in
+releases 1.2 and 1.3. Release 1.3 stays the last release.
 
 ## Release 1.3
 
@@ -55,8 +75,8 @@ spare revision as new runs in release 1.0's outline and with its pins, the ECO r
 the metal revision by their ECO stages on the new databases (run *Faults at the ports*).
 `ID` reads as in release 1.2 (`0x4D444301`, and `0x4D444302` in the metal revision).
 Release 1.3's RTL still lets a read hit taken in the cycle in which an older request is
-sent back to be replayed wait behind the replay, which the RTL after it mends (section
-*After release 1.3*).
+sent back to be replayed wait behind the replay, and a parity drop send back a hit in
+another way of its set, which the RTL after it mends (section *After release 1.3*).
 
 Its verdicts come from one run of `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
 clean checkout with an empty `build/`, which took 3 hours 15 minutes (run *Release 1.3* in
@@ -137,30 +157,31 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 
 ## Targets and results
 
-The figures are those of the layouts of run *Hits ahead of replays*, from the RTL after
-release 1.3. A revision's sign-off figures come from its `--record` run on that layout, and
-the rest from the project's own checks on the same layout. Release 1.3's figures are in
-runs *Faults at the ports* and *Release 1.3*, and release 1.2's in runs *Release 1.2* and
-*Spare revision and metal ECO*.
+The figures are those of the layouts of run *Hits beside a drop*, from the RTL after
+release 1.3, built and signed off by one `make signoff` from a clean checkout. A
+revision's sign-off figures come from its sign-off run in that make, and the rest from the
+project's own checks on the same layout. Release 1.3's figures are in runs *Faults at the
+ports* and *Release 1.3*, and release 1.2's in runs *Release 1.2* and *Spare revision and
+metal ECO*.
 
 | Target | Specification | Base | ECO | Grade 1067 | Spare revision | Metal revision |
 |---|---|---|---|---|---|---|
-| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +12.2 ps (FF) | setup +27.6 ps (func, SS), +331.9 ps (shift, SS); hold +10.7 ps (FF) | setup +15.6 ps (func, SS), +275.1 ps (shift, SS); hold +11.4 ps (FF) | setup +35.4 ps (func, SS), +284.8 ps (shift, SS); hold +10.9 ps (FF) | setup +35.9 ps (func, SS), +200.8 ps (shift, SS); hold +11.0 ps (FF) |
+| Clock `clk` | 1.0 GHz at SS, 5% OCV, 30 ps setup and 8 ps hold uncertainty; the grade at 1066.7 MHz (937.5 ps) | setup +47.3 ps (func, SS), +399.7 ps (shift, SS); hold +8.9 ps (FF) | setup +31.9 ps (func, SS), +399.6 ps (shift, SS); hold +9.1 ps (FF) | setup +34.5 ps (func, SS), +292.9 ps (shift, SS); hold +11.1 ps (FF) | setup +33.7 ps (func, SS), +294.9 ps (shift, SS); hold +11.3 ps (FF) | setup +36.3 ps (func, SS), +209.3 ps (shift, SS); hold +11.3 ps (FF) |
 | Port budgets | west 400 ps, scheduler 450 ps, PHY 500 ps, register port 5 ns | met (`sdc`, `slack`) | met | met in picoseconds as at 1.0 GHz (`sdc`, `slack`) | met | met |
 | Hit throughput | at least 32 GB/s; the grade at least 34.13 GB/s on hits, sequential lines and the sustained load, with the DRAM round trip at 80 ns (86 cycles at 937.5 ps) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 32.00, 32.00 and 32.00 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s (sign-off bench) | 34.13, 34.13 and 34.13 GB/s with `CTRL` at reset, and the same with `CTRL.lock` at 0 (reported only), sign-off bench |
-| Check word of a hit | within 5 cycles of acceptance | an RTL assertion on the table write of every read hit that did not replay itself, held in every testbench run, with the port tests `replay_hit` and `tag_repair_hit`; a second assertion flags a hit held back for the order of its check line, which needs an error in the array (listed in `tb/pending`) | the same | the same | the same | the same |
-| Tag stage | within 800 ps; the grade within 750 ps | 767.3 ps routed | 767.3 ps routed | 728.0 ps routed | 725.7 ps routed | 725.7 ps routed |
-| SLVT share | at most 28% of cells | 6.3% | 6.3% | 8.5% | 7.4% | 7.4% |
-| Idle standard-cell power | at most 15% of full load | 11.3% (4.56 of 40.52 mW) | 11.3% (4.56 of 40.53 mW) | 11.1% (4.87 of 43.87 mW) | 11.5% (5.05 of 43.96 mW) | 11.1% (4.86 of 43.78 mW) |
-| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.49%, release 1.0's pins | unchanged, 52.51% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.45% of at most 53% | unchanged, 52.78% with spares of at most 53% | unchanged, the spare revision's cells |
+| Check word of a hit | within 5 cycles of acceptance | an RTL assertion on the table write of every read hit, held in every testbench run; it leaves out only reads in flight when their check line was dropped, reads that read a tag error in their set and reads that found their check line absent. Port tests `replay_hit`, `tag_repair_hit` and `upset_hit` (commands at the sixth edge); a second assertion flags a hit held back for the order of its check line | the same | the same | the same | the same |
+| Tag stage | within 800 ps; the grade within 750 ps | 798.6 ps routed | 799.0 ps routed | 710.7 ps routed | 722.4 ps routed | 722.4 ps routed |
+| SLVT share | at most 28% of cells | 6.6% | 6.6% | 8.1% | 8.1% | 8.1% |
+| Idle standard-cell power | at most 15% of full load | 11.4% (4.67 of 40.77 mW) | 11.4% (4.67 of 40.78 mW) | 11.1% (4.89 of 44.10 mW) | 11.8% (5.25 of 44.34 mW) | 11.5% (5.06 of 44.16 mW) |
+| Outline | rectangle about 1.6:1 at 52% starting utilization, die at most 47,500 um2; the grade in release 1.0's outline, with its pins, die at most 46,580 um2 | die 272.97 x 170.64 um (46,580 um2), core 268.65 x 166.32 um, 52.44%, release 1.0's pins | unchanged, 52.51% | unchanged (frozen against the base: ports, pins, pin order, outline), 52.48% of at most 53% | unchanged, 52.81% with spares of at most 53% | unchanged, the spare revision's cells |
 | Layers | signals on M1 to M7, M8 and M9 power only | routing check passed | routing check passed | routing check passed | routing check passed | routing check passed |
-| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.85% | 1.85% | 1.85% |
-| Gate-to-leaf insertion | at most 300 ps | 232.3 ps worst branch | 232.3 ps worst branch | 231.2 ps worst branch | 234.6 ps worst branch | 234.6 ps worst branch, clock tree untouched |
-| Scan | 16 chains, 0 to 14 within 5% | longest 1,370 flops; shift passes on all 16 | longest 1,374 flops; shift passes on all 16 | longest 1,370 flops; shift passes on all 16 | longest 1,381 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
-| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20 | 98.8% and 98.0%; 26 of 30 and 19 of 20; the survivors listed in `tb/pending` | 98.8% and 98.0%; 26 of 30 and 19 of 20 (the grade's RTL and testbench) | 98.8% and 98.0%; 26 of 30 and 19 of 20 (patched RTL and testbench) |
-| ECO disturbance | at most 150 cells added and 300 moved |  | 96 logic cells added, 0 removed, 76 resized by the ECO stage; the sign-off's goals: 96 added, 0 removed, 0 moved (16 resized by its count); frozen clock tree, ports, pins, pin order and outline |  |  | 0 cells added, removed, moved or resized by the metal stage; 19 spares rewired; the sign-off's goals: 0 added, removed, moved and resized |
+| Static IR drop | at most 3% per rail | 1.74% | 1.74% | 1.84% | 1.84% | 1.84% |
+| Gate-to-leaf insertion | at most 300 ps | 232.2 ps worst branch | 232.2 ps worst branch | 245.5 ps worst branch | 233.4 ps worst branch | 233.4 ps worst branch, clock tree untouched |
+| Scan | 16 chains, 0 to 14 within 5% | longest 1,370 flops; shift passes on all 16 | longest 1,374 flops; shift passes on all 16 | longest 1,371 flops; shift passes on all 16 | longest 1,382 flops with the spare flops; shift passes on all 16 | the spare revision's chains; shift passes on all 16 |
+| Coverage, mutants | 90% of lines and branches; 85% and 70% of mutants | 98.6% and 97.9%; 26 of 30 and 19 of 20 | 98.6% and 97.9%; 26 of 30 and 19 of 20 | 98.6% and 97.9%; 26 of 30 and 19 of 20; the survivors listed in `tb/pending` | 98.6% and 97.9%; 26 of 30 and 19 of 20 (the grade's RTL and testbench) | 98.6% and 97.9%; 26 of 30 and 19 of 20 (patched RTL and testbench) |
+| ECO disturbance | at most 150 cells added and 300 moved |  | 92 logic cells added, 0 removed, 55 resized by the ECO stage; the sign-off's goals: 92 added, 0 removed, 0 moved (3 resized by its count); frozen clock tree, ports, pins, pin order and outline |  |  | 0 cells added, removed, moved or resized by the metal stage; 20 spares rewired; the sign-off's goals: 0 added, removed, moved and resized |
 | Equivalence | the final netlist equal to its RTL | sign-off `equiv` passed | EQUIVALENT to the patched RTL (`make eco-equivalence`) | EQUIVALENT (`make grade-equivalence-final`) | EQUIVALENT | EQUIVALENT to the patched RTL, the two spare flops named as their registers |
-| Size | about 89,700 cells (corrected plan) | 91,729 after synthesis | 91,936 after synthesis of the patched RTL | 91,654 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.6 um2) | the spare revision's cells; 91,521 after synthesis of the patched RTL |
+| Size | about 89,700 cells (corrected plan) | 91,469 after synthesis | 91,573 after synthesis of the patched RTL | 91,840 after synthesis at 937.5 ps | the grade's cells and 1,162 spare cells (147.7 um2) | the spare revision's cells; 91,997 after synthesis of the patched RTL |
 
 ## Status
 
@@ -177,37 +198,40 @@ and the project's own checks pass on both. All five were released in release 1.2
 *Release 1.2*), and again, with the four faults at the ports mended and new layouts, in
 release 1.3 (run *Release 1.3*), signed off at the release bars with every own check
 passed. The RTL after release 1.3 lets a read hit taken before a replay could be known go
-to the head ahead of it. All five revisions were laid out again from it and signed off
-with `--record`, with every own check passed (run *Hits ahead of replays*). A release run
-of this RTL is still to be made.
+to the head ahead of it, and a hit in another way of its set go on past a parity drop.
+All five revisions were laid out again from it by one `make signoff` from a clean
+checkout, with every own check passed (run *Hits beside a drop*): four gave SIGNOFF PASS
+there, and the metal revision failed one check that passed when run again on the same
+layout (section *After release 1.3*). So no single run has yet signed this RTL off at
+every level, and no release run of it has been made.
 
 Open:
 
-- The RTL after release 1.3 has had no release run (`make signoff
-  SIGNOFF_FLAGS=--release` from a clean checkout); its five layouts are signed off with
-  `--record` only.
+- No single run has signed the RTL after release 1.3 off at every level. In the one `make
+  signoff` of it from a clean checkout (run *Hits beside a drop*), four revisions gave
+  SIGNOFF PASS and the metal revision failed the sign-off's `rtl` check, which left 24
+  mask registers without a partner; the same check passed on the same build when run
+  again, alone and in a whole sign-off run of the metal revision, and the own equivalence
+  check is EQUIVALENT. The failure did not repeat, so no pending row stands for it, and
+  its cause inside the sign-off command is not known. A `make signoff` run with
+  `SIGNOFF_FLAGS=--release`, which compares with the record that this run wrote, is still
+  to be made.
 - `ID` reads the same in release 1.2, release 1.3 and the layouts after it (`0x4D444301`,
   and `0x4D444302` in the metal revision), so software cannot tell these blocks apart by
   their registers.
-- A read hit can still be late in the one case that the design review found, after an
-  error in the array: a request for its check line, taken just before it, is sent back
-  while the line stays cached (by a parity drop or a tag repair of another line of its
-  set), and the hit replays behind it, since requests to one check line keep their order. Its check word was in the table
-  in cycle 12 and cycle 9 in the two cases of the design review (RH-2), and a simulation
-  assertion flags every such read; no testbench run brings the case about. It stands in
-  `tb/pending` (`hit_after_upset`).
 - The plan asks for the five sign-off runs side by side within about four hours (review
   item SP-4); that is not met. One run holds a main process of 13 to 15 GB and about
   2.5 to 3 GB for each core that it is given (the spare revision's run at `-j 7` peaked at
   34.5 GB of the build machine's 47 GB, and a run at the default core count at 38.3 GB),
   and its last hour or so, the single-threaded `sdc` audit, still holds about 21 GB. Two
   runs therefore never fit side by side, and `make signoff` runs the five one after
-  another, with the layouts and own checks beside them: 3 hours 15 minutes from a clean
-  checkout in run *Release 1.3* (6 hours 39 minutes in run *Release 1.2*), with a peak of
-  37.8 GB in use while the CI test ran beside it.
-- With the free spares alone, the new metal revision's spare distance is 34.3 um for the
-  AO22 near the register port, where the metal ECO took its spares, and at most 23.3 um
-  for every other function: a second fix there would reach beyond 25 um for an AO22.
+  another, with the layouts and own checks beside them: 3 hours 10 minutes from a clean
+  checkout in run *Hits beside a drop*, with a peak of 33.0 GB in use (3 hours 15 minutes
+  in run *Release 1.3*, 6 hours 39 minutes in run *Release 1.2*).
+- With the free spares alone, the new metal revision's spare distance is 35.0 um for the
+  AO22 near the register port, where the metal ECO took its spares, 25.05 um for the
+  inverter and at most 23.4 um for every other function (run *Hits beside a drop*,
+  reported only): a second fix there would reach beyond 25 um for an AO22 or an inverter.
 - The spare clusters' tie-high cells have no net, so a metal fix that joins one adds a cell
   in the sign-off's count (the first metal sign-off failed its goal on that, with 3 cells
   added). The metal stage joins such inputs to a partner net instead, and the 83 tie-high
@@ -216,31 +240,33 @@ Open:
   registers in the checker's copy (`tools/README.rst`); without the names it ended
   INCONCLUSIVE at its 30-minute budget.
 - The model run `protocol_lock` is close to its 300 s limit at four threads (271 s in the
-  run of run *Hits ahead of replays*, and past the limit in an earlier run); *Protocol and
-  pipeline models* gives the figures.
+  run of run *Hits ahead of replays*, and past the limit in an earlier run; 242 s at six
+  threads in run *Hits beside a drop*); *Protocol and pipeline models* gives the figures.
 - The macros' timing and power are estimates: the kit's SRAM views are typical only, and
   their power is what the requirements state.
 - The DRC deck runs on a sample of the die's windows, and the kit has no antenna rules,
   so neither check covers the whole die.
 - Four mutants of the base survive (26 of 30 caught, the bar is 26): the three of release
   1.2 and the request queue's second position (survivor 27), which the `req_ready` rule
-  never fills; *Testbench* gives the reason for each. The sign-off's `rtl` check leaves 100
-  of 64,674 compare points of the base (98 of 64,686 of the ECO, 87 of 64,689 of the grade)
-  to random cycles (run *Hits ahead of replays*).
+  never fills; *Testbench* gives the reason for each. The sign-off's `rtl` check leaves 88
+  of 64,680 compare points of the base (90 of 64,695 of the ECO, 74 of 64,695 of the grade)
+  to random cycles (run *Hits beside a drop*).
 - The slow and fast SPEF of the hand-off carry the same wires, because the kit's
   extraction rules have one model.
 - The ECO stage repeats the net-shape procedure of the base's repair stage
   (`flow/eco.tcl`); sharing it would change every base layout step's inputs.
 - The grade's surviving mutants (the base's, in the same RTL) are listed in `tb/pending`
   with their reasons.
-- The `sdc` check takes most of each sign-off run, single-threaded: in run *Release 1.3*
-  it ended 1,987 to 2,582 s into runs of 35 to 44 minutes (3,840 to 5,493 s in runs
-  *Release 1.1* and *Release 1.2*), and no two runs fit in memory side by side.
-- The grade's tag stage meets 750 ps by cell choice alone (80 cells to SLVT: 56 after
-  placement, 24 after routing), with 22.0 ps to spare on the routed layout; the enable
-  fan-out from `sch_wr_ready`, whose port net now keeps its buffer, is the grade's worst
-  path (15.6 ps in its sign-off, run *Hits ahead of replays*) and the first that a later
-  change would break.
+- The `sdc` check takes most of each sign-off run, single-threaded: in run *Hits beside a
+  drop* it ended 1,925 to 2,385 s into runs of 33 to 40 minutes (1,987 to 2,582 s in run
+  *Release 1.3*, 3,840 to 5,493 s in runs *Release 1.1* and *Release 1.2*), and no two
+  runs fit in memory side by side.
+- The base's tag stage is 798.6 ps of its 800 on the routed layout (799.0 ps in the ECO
+  revision), with 1.4 ps to spare; it was 767.3 ps in run *Hits ahead of replays*, and
+  the base's flow makes no cell choice for it. It is the first path that a later change
+  of the base would break. The grade's tag stage meets 750 ps by cell choice alone (69
+  cells to SLVT), with 39.3 ps to spare, and its worst setup path is the L2 dirty-row
+  select (34.5 ps in its sign-off, run *Hits beside a drop*).
 
 ## Test
 
@@ -255,11 +281,11 @@ revision's `lock`, `design` and `bench` groups. The speed grade's: the `lock`, `
 `bench` groups of its configuration, its flow through placement, and the early run, the
 floorplan check and equivalence on that placement; then the spare revision's fork from the
 grade's global placement (spare step, stitching, detailed placement) and the same three
-checks on it. It took 10 minutes 12 seconds at
-commit 703c942 from a fresh clone with an empty `build/` and an empty home folder, beside
-the grade's sign-off run of run *Hits ahead of replays* on the 15-core build machine (9
-minutes 58 seconds at commit 0ca51e0 alone, and 15 minutes 35 seconds at commit 218954b
-beside the release run of run *Release 1.3*).
+checks on it. It took 11 minutes 13 seconds at
+commit 35af693 from a fresh clone with an empty `build/` and an empty home folder, beside
+the layouts and the base's sign-off of run *Hits beside a drop* on the 15-core build
+machine (10 minutes 12 seconds at commit 703c942 beside a sign-off run, 9 minutes 58
+seconds at commit 0ca51e0 alone).
 The bench runs the port tests after its protocol run, so the quick groups keep the
 sign-off's bar of at most 12 runs.
 
