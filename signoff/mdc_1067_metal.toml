@@ -4,8 +4,10 @@ name = "mdc_1067_metal"
 design = "$build/g1067_metal/src/design.json"
 
 # The sdc audit of a layout this size runs single-threaded for over an hour, more with other
-# runs beside it.
-patience = 2
+# runs beside it. The RTL comparison's solver calls have time-outs too: in one whole run their
+# answers came back undecided, and the comparison then failed on registers that a run alone
+# paired, so the metal revision gets twice the spare revision's time-outs.
+patience = 4
 
 # The build folder can be moved with -D build=FOLDER
 [vars]
