@@ -734,6 +734,51 @@ router's design area after the stage (standard cells, taps and macros), in um2.
      - 
      - 0 (deck)
      - 
+   * - `release-1-4`_ (base, ``--release``, clean checkout of a207d2f)
+     - sign-off
+     - 91,469
+     - +47.3
+     - 0
+     - +8.9
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-4`_ (ECO, ``--release``, clean checkout of a207d2f)
+     - sign-off
+     - 91,573 (patched RTL)
+     - +31.9
+     - 0
+     - +9.1
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-4`_ (grade, ``--release``, clean checkout of a207d2f)
+     - sign-off
+     - 91,840
+     - +34.5
+     - 0
+     - +11.1
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-4`_ (spare revision, ``--release``, clean checkout of a207d2f)
+     - sign-off
+     - 91,840
+     - +33.7
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 
+   * - `release-1-4`_ (metal revision, ``--release``, clean checkout of a207d2f)
+     - sign-off
+     - 91,997 (patched RTL)
+     - +36.3
+     - 0
+     - +11.3
+     - 
+     - 0 (deck)
+     - 
 
 ``make signoff`` from a clean checkout of commit 463126a also gave SIGNOFF PASS for the
 ECO revision (29 checks passed, record 24 of 24, goals 4 of 4). ``make signoff
@@ -755,7 +800,11 @@ With a hit in another way kept past a parity drop, ``make signoff
 SIGNOFF_FLAGS=--record THREADS=8`` from a clean checkout of commit 616b352 built all five
 layouts and gave SIGNOFF PASS for the base, the ECO revision, the grade and the spare
 revision, with every own check passed; the metal revision failed its ``rtl`` check there
-and passed it on the same build when run again (`hits-beside-drop`_).
+and passed it on the same build when run again (`hits-beside-drop`_). ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` from a clean checkout of commit a207d2f, with the
+metal revision's time-outs doubled, rebuilt the same five layouts and gave SIGNOFF PASS at
+the release bars for all five, with every own check passed, in 3 hours 10 minutes
+(`release-1-4`_).
 
 The sign-off command's figures of the last whole run of each revision are in
 ``signoff.csv`` (rows ``mdc``, ``mdc-eco`` and ``mdc_1067``), which ``signoff run --record``
@@ -782,3 +831,4 @@ by class, are in `worst-paths`_; the grade's, at placement and on the final layo
 .. _release-1-3: release_1_3.rst
 .. _hits-ahead: hits_ahead_of_replays.rst
 .. _hits-beside-drop: hits_beside_a_drop.rst
+.. _release-1-4: release_1_4.rst

@@ -16,50 +16,47 @@ change.
 
 ![Routed mdc, base revision: macros dark blue, cells coloured by unit (front end blue, L1 orange, L2 teal, codec red, tracker green, east yellow, registers purple)](doc/images/mdc_layout.png)
 
-## After release 1.3
+## Release 1.4
 
-The RTL after release 1.3 mends two more faults at the ports, in RTL that every revision
-shares (specification, section *Pipeline*). A read hit taken in the cycle in which an
-older request is sent back to be replayed goes to the head ahead of the replays, where it
-waited behind them, up to 636 cycles behind a miss that kept replaying while the tracker
-was full (run *Hits ahead of replays*). A parity drop no longer sends back a hit in another
-way of its set, which, with a read of the same check line held behind it, had both
-commands taken at the 12th and 13th edges after acceptance (run *Hits beside a drop*).
-The port tests `replay_hit` and `tag_repair_hit` of `eco/port_tb.patch` fail on release
-1.3's RTL, and `upset_hit` on the RTL between the two changes (commit e51ebc8); all pass
-on this one. All five layouts are new: the base, the grade and the spare revision as new
-runs in release 1.0's outline and with its pins, the ECO revision and the metal revision
-by their ECO stages on the new databases.
+Release 1.4 is the five revisions built from the RTL after release 1.3, which mends two
+more faults at the ports, in RTL that every revision shares (specification, section
+*Pipeline*). A read hit taken in the cycle in which an older request is sent back to be
+replayed goes to the head ahead of the replays, where it waited behind them, up to 636
+cycles behind a miss that kept replaying while the tracker was full (run *Hits ahead of
+replays*). A parity drop no longer sends back a hit in another way of its set, which, with
+a read of the same check line held behind it, had both commands taken at the 12th and 13th
+edges after acceptance (run *Hits beside a drop*). The port tests `replay_hit` and
+`tag_repair_hit` of `eco/port_tb.patch` fail on release 1.3's RTL, and `upset_hit` on the
+RTL between the two changes (commit e51ebc8); all pass on this one. All five layouts are
+new: the base, the grade and the spare revision as new runs in release 1.0's outline and
+with its pins, the ECO revision and the metal revision by their ECO stages on the new
+databases. `ID` reads as in releases 1.2 and 1.3.
 
-They come from one run of `make signoff SIGNOFF_FLAGS=--record THREADS=8` in a clean
-checkout of commit 616b352 with an empty `build/`, which took 3 hours 10 minutes with a
-peak of 33.0 GB in use (run *Hits beside a drop*). `--record` wrote the figures of the new
-layouts into `runs/signoff.csv`, since the old ones no longer held; a run with
-`--release`, which compares with that record, has not been made. Every own check passed on
-all five layouts:
+Its verdicts come from one run of `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
+clean checkout of commit a207d2f with an empty `build/`, which took 3 hours 10 minutes
+with a peak of 33.1 GB in use (run *Release 1.4* in [runs/](runs/README.rst)); the
+commits after it add only documents. It rebuilt all five layouts with the DEF SHA-256 of
+those that run *Hits beside a drop* built and recorded with `--record` from commit
+616b352, and every own check passed on all five:
 
-| Revision | `make signoff`, clean checkout of 616b352 | Own checks |
+| Revision | `signoff run --release`, clean checkout of a207d2f | Own checks |
 |---|---|---|
-| base (`signoff/mdc.toml`) | SIGNOFF PASS, 28 checks passed; setup +47.3 ps (func, SS), hold +8.9 ps (FF) | all passed |
-| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4 (92 cells added, 0 moved), frozen 6 of 6; setup +31.9 ps, hold +9.1 ps | all passed, equivalence with the patched RTL EQUIVALENT |
-| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +34.5 ps, hold +11.1 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT |
-| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 29 checks passed, goals 4 of 4, frozen 4 of 4; setup +33.7 ps, hold +11.3 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT, spare distance within 25 um |
-| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF FAIL, 28 checks passed, failed `rtl` (24 mask registers of the final netlist left without a partner, so 28 `sch_wr_mask` outputs differed); goals 8 of 8 (0 cells added, removed, moved or resized), frozen 7 of 7 against the spare revision; setup +36.3 ps, hold +11.3 ps | all passed, equivalence with the patched RTL EQUIVALENT |
+| base (`signoff/mdc.toml`) | SIGNOFF PASS, 29 checks passed, record 24 of 24; setup +47.3 ps (func, SS), hold +8.9 ps (FF) | all passed |
+| ECO (`signoff/mdc_eco.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24, goals 4 of 4 (92 cells added, 0 moved), frozen 6 of 6; setup +31.9 ps, hold +9.1 ps | all passed, equivalence with the patched RTL EQUIVALENT |
+| speed grade 1067 (`signoff/mdc_1067.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24, goals 4 of 4, frozen 4 of 4; setup +34.5 ps, hold +11.1 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT |
+| spare revision (`signoff/mdc_1067_spare.toml`) | SIGNOFF PASS, 30 checks passed, record 24 of 24, goals 4 of 4, frozen 4 of 4; setup +33.7 ps, hold +11.3 ps; 34.13 GB/s on all three streams | all passed, equivalence EQUIVALENT, spare distance within 25 um |
+| metal revision (`signoff/mdc_1067_metal.toml`) | SIGNOFF PASS, 30 checks passed, record 27 of 27, goals 8 of 8 (0 cells added, removed, moved or resized), frozen 7 of 7 against the spare revision; setup +36.3 ps, hold +11.3 ps | all passed, equivalence with the patched RTL EQUIVALENT |
 
-The metal revision's `rtl` check compares the final netlist with the RTL. In that run it
-left 24 mask registers of the netlist (`u_east.line_mask[L][8k]` and `u_trk.mcmd_mask[8k]`,
-one for each 8-byte word) without a partner, although the RTL has registers of those
-names and the same check paired them in run *Hits ahead of replays*. Run again alone on
-the same build (`signoff run --only rtl`), it passed with every output proved equal, and a
-whole sign-off run of the metal revision on the same layout after the make (`make
-metal-signoff-run`, 36 minutes) gave SIGNOFF PASS, 30 checks passed, record 27 of 27
-against the figures that the make had written. The own equivalence check of the same
-netlist with the patched RTL had ended EQUIVALENT in the make. The failure is listed
-under *Open* below.
+In run *Hits beside a drop* the metal revision's `rtl` check had failed once and passed
+when run again on the same build. The failing run had gone on to a second, optimised
+reading of the RTL with a lower solver effort, on the same input files; a time-out of the
+check's solver calls is the likely cause, not a proved one. The metal revision's
+configuration now gives its tools four times their time-outs (`patience = 4`, twice what
+it gave before), and its `rtl` check passed in this run.
 
-`make handoff` built the views of the five layouts on that build, and the hand-off check
-passed on each; the metal revision changes M2 to M7 and V1 to V6 only. `ID` reads as in
-releases 1.2 and 1.3. Release 1.3 stays the last release.
+`make handoff` then built the views of the five layouts in the same clone, in 5 minutes,
+and the hand-off check passed on each; the metal revision changes M2 to M7 and V1 to V6
+only. Release 1.3 rebuilds from commit 218954b, whose RTL carries the two faults.
 
 ## Release 1.3
 
@@ -76,7 +73,7 @@ the metal revision by their ECO stages on the new databases (run *Faults at the 
 `ID` reads as in release 1.2 (`0x4D444301`, and `0x4D444302` in the metal revision).
 Release 1.3's RTL still lets a read hit taken in the cycle in which an older request is
 sent back to be replayed wait behind the replay, and a parity drop send back a hit in
-another way of its set, which the RTL after it mends (section *After release 1.3*).
+another way of its set, which release 1.4 mends.
 
 Its verdicts come from one run of `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
 clean checkout with an empty `build/`, which took 3 hours 15 minutes (run *Release 1.3* in
@@ -157,10 +154,11 @@ check (run *Release 1.0* in [runs/](runs/README.rst)). Each figure below names i
 
 ## Targets and results
 
-The figures are those of the layouts of run *Hits beside a drop*, from the RTL after
-release 1.3, built and signed off by one `make signoff` from a clean checkout. A
-revision's sign-off figures come from its sign-off run in that make, and the rest from the
-project's own checks on the same layout. Release 1.3's figures are in runs *Faults at the
+The figures are those of release 1.4's layouts, from one run of `make signoff
+SIGNOFF_FLAGS=--release` in a clean checkout (run *Release 1.4*). A revision's sign-off
+figures come from its sign-off run in that make, and the rest from the project's own
+checks on the same layout. Run *Hits beside a drop* built the same layouts, byte for byte,
+and gave the same figures. Release 1.3's figures are in runs *Faults at the
 ports* and *Release 1.3*, and release 1.2's in runs *Release 1.2* and *Spare revision and
 metal ECO*.
 
@@ -197,26 +195,21 @@ signed off by the sign-off command with `--record` (run *Spare revision and meta
 and the project's own checks pass on both. All five were released in release 1.2 (run
 *Release 1.2*), and again, with the four faults at the ports mended and new layouts, in
 release 1.3 (run *Release 1.3*), signed off at the release bars with every own check
-passed. The RTL after release 1.3 lets a read hit taken before a replay could be known go
-to the head ahead of it, and a hit in another way of its set go on past a parity drop.
-All five revisions were laid out again from it by one `make signoff` from a clean
-checkout, with every own check passed (run *Hits beside a drop*): four gave SIGNOFF PASS
-there, and the metal revision failed one check that passed when run again on the same
-layout (section *After release 1.3*). So no single run has yet signed this RTL off at
-every level, and no release run of it has been made.
+passed. Release 1.4 is the five built from the RTL after release 1.3, which lets a read
+hit taken before a replay could be known go to the head ahead of it, and a hit in another
+way of its set go on past a parity drop. All five are signed off at the release bars by
+one `make signoff` from a clean checkout, with every own check passed (run *Release
+1.4*).
 
 Open:
 
-- No single run has signed the RTL after release 1.3 off at every level. In the one `make
-  signoff` of it from a clean checkout (run *Hits beside a drop*), four revisions gave
-  SIGNOFF PASS and the metal revision failed the sign-off's `rtl` check, which left 24
-  mask registers without a partner; the same check passed on the same build when run
-  again, alone and in a whole sign-off run of the metal revision, and the own equivalence
-  check is EQUIVALENT. The failure did not repeat, so no pending row stands for it, and
-  its cause inside the sign-off command is not known. A `make signoff` run with
-  `SIGNOFF_FLAGS=--release`, which compares with the record that this run wrote, is still
-  to be made.
-- `ID` reads the same in release 1.2, release 1.3 and the layouts after it (`0x4D444301`,
+- The metal revision's `rtl` check failed once in run *Hits beside a drop* and passed
+  on the same build when run again, and in release 1.4. The failing run's folder shows a
+  second, optimised reading of the RTL at a lower solver effort, which a time-out of the
+  first reading's solver calls would explain; the configuration now doubles the metal
+  revision's time-outs (`patience = 4`). That cause is inferred and not proved, so the
+  failure may come back in a run whose checks run slower.
+- `ID` reads the same in releases 1.2, 1.3 and 1.4 (`0x4D444301`,
   and `0x4D444302` in the metal revision), so software cannot tell these blocks apart by
   their registers.
 - The plan asks for the five sign-off runs side by side within about four hours (review
@@ -226,12 +219,13 @@ Open:
   and its last hour or so, the single-threaded `sdc` audit, still holds about 21 GB. Two
   runs therefore never fit side by side, and `make signoff` runs the five one after
   another, with the layouts and own checks beside them: 3 hours 10 minutes from a clean
-  checkout in run *Hits beside a drop*, with a peak of 33.0 GB in use (3 hours 15 minutes
-  in run *Release 1.3*, 6 hours 39 minutes in run *Release 1.2*).
+  checkout in run *Release 1.4*, with a peak of 33.1 GB in use (3 hours 10 minutes in run
+  *Hits beside a drop*, 3 hours 15 minutes in run *Release 1.3*, 6 hours 39 minutes in run
+  *Release 1.2*).
 - With the free spares alone, the new metal revision's spare distance is 35.0 um for the
   AO22 near the register port, where the metal ECO took its spares, 25.05 um for the
-  inverter and at most 23.4 um for every other function (run *Hits beside a drop*,
-  reported only): a second fix there would reach beyond 25 um for an AO22 or an inverter.
+  inverter and at most 23.4 um for every other function (runs *Hits beside a drop* and
+  *Release 1.4*, reported only): a second fix there would reach beyond 25 um for an AO22 or an inverter.
 - The spare clusters' tie-high cells have no net, so a metal fix that joins one adds a cell
   in the sign-off's count (the first metal sign-off failed its goal on that, with 3 cells
   added). The metal stage joins such inputs to a partner net instead, and the 83 tie-high
@@ -249,24 +243,25 @@ Open:
 - Four mutants of the base survive (26 of 30 caught, the bar is 26): the three of release
   1.2 and the request queue's second position (survivor 27), which the `req_ready` rule
   never fills; *Testbench* gives the reason for each. The sign-off's `rtl` check leaves 88
-  of 64,680 compare points of the base (90 of 64,695 of the ECO, 74 of 64,695 of the grade)
-  to random cycles (run *Hits beside a drop*).
+  of 64,680 compare points of the base (90 of 64,695 of the ECO, 74 of 64,695 of the grade,
+  81 of 64,838 of the spare revision and 78 of 64,843 of the metal revision) to random
+  cycles (run *Release 1.4*).
 - The slow and fast SPEF of the hand-off carry the same wires, because the kit's
   extraction rules have one model.
 - The ECO stage repeats the net-shape procedure of the base's repair stage
   (`flow/eco.tcl`); sharing it would change every base layout step's inputs.
 - The grade's surviving mutants (the base's, in the same RTL) are listed in `tb/pending`
   with their reasons.
-- The `sdc` check takes most of each sign-off run, single-threaded: in run *Hits beside a
-  drop* it ended 1,925 to 2,385 s into runs of 33 to 40 minutes (1,987 to 2,582 s in run
-  *Release 1.3*, 3,840 to 5,493 s in runs *Release 1.1* and *Release 1.2*), and no two
-  runs fit in memory side by side.
+- The `sdc` check takes most of each sign-off run, single-threaded: in run *Release 1.4*
+  it ended 2,007 to 2,465 s into runs of 34 to 42 minutes (1,925 to 2,385 s in run *Hits
+  beside a drop*, 1,987 to 2,582 s in run *Release 1.3*, 3,840 to 5,493 s in runs *Release
+  1.1* and *Release 1.2*), and no two runs fit in memory side by side.
 - The base's tag stage is 798.6 ps of its 800 on the routed layout (799.0 ps in the ECO
   revision), with 1.4 ps to spare; it was 767.3 ps in run *Hits ahead of replays*, and
   the base's flow makes no cell choice for it. It is the first path that a later change
   of the base would break. The grade's tag stage meets 750 ps by cell choice alone (69
   cells to SLVT), with 39.3 ps to spare, and its worst setup path is the L2 dirty-row
-  select (34.5 ps in its sign-off, run *Hits beside a drop*).
+  select (34.5 ps in its sign-off, run *Release 1.4*).
 
 ## Test
 
@@ -324,8 +319,8 @@ cell), the netlist `mdc.v`, `mdc_slow.spef` and `mdc_fast.spef`, the flat constr
 integration notes say what each holds and what the top must allow for, and give each
 one's clock latency. The metal revision's folder also holds `mdc_mask_changes.tsv`, the
 masks that differ from the spare revision's by a KLayout XOR layer by layer: M2 to M7 and
-V1 to V6. The grade's idle power is 11.2% of full load (4.91 of 43.66 mW of
-standard cells, `make grade-idle-power`, run *Faults at the ports*).
+V1 to V6. The grade's idle power is 11.1% of full load (4.89 of 44.10 mW of
+standard cells, `make grade-idle-power`, run *Release 1.4*).
 
 ## Needed tools
 
